@@ -1,0 +1,295 @@
+Earwig-VPF specification
+========================
+
+Earwig-VPF fetches a tiled 10-bit 4:2:0 video plane over one AXI4 read port and feeds two identical pixel pipes. Each pipe upsamples the chroma, converts the plane to R'G'B', linearizes it through a fixed PQ table, applies a gain taken from a segmented tone curve and re-encodes the result to 10-bit PQ for the compositor, at one pixel per core cycle. Both pipes count a luminance histogram. In vertical blanking a curve generator merges the two histograms into the next frame's tone curve. The block is one flat hard macro, `earwig_vpf`, on ASAP7 at 1.125 GHz. Ports and registers are given in the interface specification (doc/interface.rst), and the floorplan, clocking and the derivation of the main sizes are at the end of this document.
+
+The two pipes show either one 3840 x 2160 plane each at 120 Hz, or the left and right halves of one 7680 x 4320 plane at 60 Hz. Each pipe has its own window of the plane (x offset and width), so both uses are the same hardware with different settings.
+
+Units
+-----
+
+Every unit is one module in one file. SRAMs, clock gates and synchronizers are placed behind the wrappers `vpf_sram_128x64`, `vpf_clock_gate` and `vpf_sync`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 10 64
+
+   * - Unit
+     - Count
+     - Clock
+     - Function
+   * - `vpf_axi_read`
+     - 1
+     - clk
+     - AR arbitration over four streams (ARID is the stream), R beat steering by RID, RRESP and RLAST checks, drain after a core reset
+   * - `vpf_fetch`
+     - 2
+     - clk
+     - Luma and chroma stream of one pipe. Walks the tile columns of each output line and reserves RRB slots before it issues a burst
+   * - `vpf_rrb`
+     - 4
+     - clk
+     - Read-return buffer of 128 beats, two macros paired to 128 bits, with its sequence counters
+   * - `vpf_detile`
+     - 2
+     - clk
+     - Reads luma and both chroma lines by the read schedule and unpacks the 16-bit containers
+   * - `vpf_chroma_up`
+     - 2
+     - clk
+     - Vertical bilinear (3/4, 1/4), then fixed 4-tap horizontal, to 4:4:4
+   * - `vpf_csc`
+     - 2
+     - clk
+     - Programmable 3 x 3 matrix with input and output offsets, clamped to 10-bit R'G'B'
+   * - `vpf_pq_eotf`
+     - 6
+     - clk
+     - Fixed interpolated table from 10-bit PQ code to 18-bit linear light
+   * - `vpf_curve_lookup`
+     - 2
+     - clk
+     - max(R',G',B'), segment search on the pipe's own active curve, gain interpolation, histogram index
+   * - `vpf_gain`
+     - 2
+     - clk
+     - Gain times each linear channel, saturated to 18 bits
+   * - `vpf_pq_oetf`
+     - 6
+     - clk
+     - Fixed interpolated table from 18-bit linear light to 10-bit PQ code
+   * - `vpf_histogram`
+     - 2
+     - clk
+     - 256 bins of 24 bits, two bins a word, read, increment and masked write with forwarding
+   * - `vpf_curve_gen`
+     - 1
+     - clk
+     - Merges both histograms in vertical blanking and writes both pipes' shadow curves
+   * - `vpf_frame_ctrl`
+     - 1
+     - clk
+     - Frame snapshot, display set, line sequencing, flush, generator start, curve swap
+   * - `vpf_regs`
+     - 1
+     - hclk
+     - AHB-Lite slave with the staging registers, status and interrupt
+   * - `vpf_cfg_cdc`
+     - 1
+     - both
+     - Request and acknowledge transfer of a committed register set to clk, event and status return to hclk
+   * - `vpf_pipe`
+     - 2
+     - clk
+     - One pipe with its two RRBs, its histogram and every stage from `vpf_detile` to the output registers
+
+The tone-curve segment count `SEGMENTS` is a parameter of the top, 12 to 32, set to 16. It sizes the quantile registers, the shadow and active banks and the segment comparators. Throughput and latency do not depend on it.
+
+Plane format
+------------
+
+Samples are 10 bits in the upper bits of 16-bit little-endian containers (bits 15 to 6, the low six bits are ignored). The luma plane holds one container per pixel. The chroma plane holds Cb and Cr interleaved (Cb first) at half the horizontal and half the vertical resolution, so a chroma line holds as many containers as a luma line. Both planes are tiled in 16 x 4-container tiles of 128 bytes. Inside a tile, line r (0 to 3) starts at byte 32r and container i at byte 2i of its line. Tiles follow each other left to right, and a row of tiles (4 lines) is `STRIDE` bytes long. For plane width Wp and height Hp (both in pixels), the container at column i of line v lies at
+
+    base + (v >> 2) * STRIDE + (i >> 4) * 128 + (v & 3) * 32 + (i & 15) * 2
+
+with base `LUMA_BASE` or `CHROMA_BASE`. Wp is a multiple of 16 from 64 to 7680, Hp a multiple of 4 from 8 to 4320, STRIDE a multiple of 128 of at least 8 * Wp, and both bases are 128-byte aligned. The chroma plane has Hc = Hp / 2 lines.
+
+A chroma site s of chroma line c holds Cb at container 2s and Cr at container 2s + 1. Chroma sites are co-sited with the even luma pixels horizontally (site s with pixel 2s) and lie midway between two luma lines vertically (MPEG-2 siting).
+
+Fetch
+-----
+
+Each pipe k has a window of the plane, starting at pixel X0 = `WINDOW_X` and Ww = `WINDOW_WIDTH` pixels wide, both multiples of 16, with Ww at least 32 and X0 + Ww at most Wp. Every output line y (0 to Hp - 1) of a pipe needs one luma line and two chroma lines:
+
+- Luma line y, tile columns X0/16 to (X0 + Ww)/16 - 1.
+- Chroma lines A (upper) and B (lower). For even y, A = max(y/2 - 1, 0) and B = y/2. For odd y, A = (y - 1)/2 and B = min((y + 1)/2, Hc - 1).
+- Chroma tile columns from tl = X0/16 - e_left to tr = (X0 + Ww)/16 - 1 + e_right, where e_left is 1 when X0 > 0 and e_right is 1 when X0 + Ww < Wp. At an inner window edge the fetch therefore reaches one tile column further, so that the horizontal filter sees the true neighbours and a split plane shows no seam.
+
+Every request is a 2-beat INCR burst of 16-byte beats (ARLEN 1, ARSIZE 4) that reads one 32-byte tile row. The luma stream issues one burst per tile column, left to right. The chroma stream issues, for each tile column from tl to tr, the tile row of line A and then that of line B. A luma line therefore has NL = Ww/8 beats and a chroma line pair NC = 4 (tr - tl + 1) beats. Lines follow each other from y = 0 to Hp - 1 without gaps, and a frame follows the previous one.
+
+Beat b of the luma stream of a line holds pixels 8b to 8b + 7 of the window, container 0 in bits 15 to 0. Chroma beat 4j + 2m + h (tile column tl + j, line m = 0 for A and 1 for B, half h) holds the sites 8j + 4h to 8j + 4h + 3 counted from the first site of tile column tl. In the schedule below, chroma words are numbered per line from the window's first site: word w of a line holds sites 4w to 4w + 3 of the window (window site 0 is plane site X0/2), so word -2 and -1 belong to the left extension column and words Ww/8 and Ww/8 + 1 to the right one.
+
+The four streams share the AR channel. ARID is the stream number (0 pipe 0 luma, 1 pipe 0 chroma, 2 pipe 1 luma, 3 pipe 1 chroma). The arbiter issues at most one request a cycle and serves the streams that have a request ready in round-robin order. A stream has a request ready when its pipe is enabled in the fetch set, its frame has requests left, and the RRB has room for two more beats. ARVALID and the request stay stable until ARREADY. ARCACHE, ARPROT and ARQOS come from the `AXI_ATTR` register of the fetch set.
+
+Read-return buffers
+-------------------
+
+Each stream has its own RRB of 128 beats. The buffer keeps three sequence counters of 9 bits, compared modulo 512:
+
+- reserved, the sequence number of the next beat the fetch will request,
+- arrived, the sequence number of the next beat to arrive,
+- consumed, the first beat that the read schedule has not yet finished with.
+
+A beat with sequence number q lives in slot q mod 128. Beats of one ID arrive in request order, so the arriving beat always has sequence number `arrived`, which then increments. A slot is free once its beat has both arrived and been consumed, so released = consumed when consumed is behind arrived and arrived otherwise. The fetch may issue a burst only if reserved + 2 - released is at most 128.
+
+The read schedule never waits for data. A read of a beat q at or beyond `arrived` is an underrun: every pixel that uses the word leaves with `pixN_valid` low and the underrun flag of the pipe is set. A beat that arrives after the schedule has passed it (q behind consumed) is late. It is discarded, and its slot is released at that moment. Because reads follow positions and not arrival, one late burst costs only the pixels that needed it, and luma and chroma never slip against each other.
+
+Consumption follows the schedule. A word is consumed no later than 8 cycles after its last scheduled read, and all words of a line, including the extension words that the schedule never reads, are consumed when the line's reads end.
+
+A flush sets consumed to reserved on both RRBs of a pipe. Beats still in flight then arrive late and are discarded. A flush happens when a frame starts while the displayed frame is incomplete (see Frame sequencing).
+
+Read schedule and latency
+-------------------------
+
+The pipe reads its RRBs by a fixed schedule relative to the frame-timing input. Let edge n be the clock edge at which the `ft_line_start` port register samples a 1 for an active line of the displayed frame. Schedule cycle c of the line is the clock edge n + 2 + c, for c = 0 to Ww + 3. At that edge the RRB macros capture the read address.
+
+- Luma: at cycle c = p + 4, for every pixel p of the window (0 to Ww - 1), the luma RRB reads word p >> 3 of the line. The luma RRB is read in every cycle of the line even though a word serves eight pixels, because the latency of each pixel counts from the read that fed it.
+- Chroma: at every cycle c from 0 to Ww + 3 the chroma RRB reads one word of line A (c even) or line B (c odd). The word is the smallest w with w = (c >> 1) mod 2 (modulo 2) and 8w + 9 >= c - 4. A read whose word lies outside the fetched words (w < -1 with e_left, w < 0 without it, w > Ww/8 with e_right, w > Ww/8 - 1 without it) is not issued.
+
+Pixel p uses, for each chroma line and word parity, the latest read at a cycle from p + 1 to p + 4. Word w is last needed by pixel 8w + 9, so a pixel never uses a chroma word more than three cycles older than its luma read. The pixel passes the output registers at edge n + 30 + p, exactly 24 cycles after its luma read. Counted from the earliest RRB read whose data it uses, every pixel therefore leaves 27 cycles after that read, within the 34 that the display timing generator counts on. An assertion in `vpf_detile` holds the RTL to this schedule.
+
+A line's reads take Ww + 4 cycles. The next `ft_line_start` must come at least Ww + 8 cycles after the previous one.
+
+Pixel arithmetic
+----------------
+
+All rounding is round-half-up, written here as floor(v + 1/2) or as an added half before an arithmetic right shift. Every intermediate is wide enough that nothing wraps. The reference model (model/vpf_model.py) computes exactly this.
+
+**Chroma upsampling.** For output line y, the near chroma line is B for even y and A for odd y, and the far line is the other one. Each chroma site is first filtered vertically, per component:
+
+    v = (3 * near + far + 2) >> 2
+
+For pixel x (plane column) and s = x >> 1, an even pixel takes v at site s. An odd pixel takes
+
+    h = clamp((-v[s-1] + 9 v[s] + 9 v[s+1] - v[s+2] + 8) >> 4, 0, 1023)
+
+where a site index below 0 is replaced by 0 and one above Wp/2 - 1 by Wp/2 - 1. Sites beyond the window but inside the plane are the fetched extension sites.
+
+**Matrix.** With input (Y, Cb, Cr), coefficients Cjk (16-bit signed, 12 fractional bits), input offsets Ik and output offsets Oj (11-bit signed):
+
+    d_k   = in_k + I_k
+    acc_j = C_j0 d_0 + C_j1 d_1 + C_j2 d_2
+    out_j = clamp(((acc_j + 2048) >> 12) + O_j, 0, 1023)
+
+with j = 0, 1, 2 for R', G', B'.
+
+**Linearization.** The EOTF table T holds 65 entries of 18 bits, T[k] = floor(262143 * min(1, E(16k / 1023)) + 1/2), where E is the ST 2084 EOTF normalized to 10,000 cd/m2. A code x maps to
+
+    L(x) = T[k] + (((T[k+1] - T[k]) * f + 8) >> 4),  k = x >> 4, f = x & 15
+
+**Curve lookup.** The index is m = max(R', G', B'), a 10-bit PQ code. The histogram bin is m >> 2. The active curve holds, for each segment i = 0 to SEGMENTS - 1, its start X_i (11 bits, X_0 = 0, non-decreasing), the gain G_i at its start (16 bits, unsigned, 12 fractional bits, so 4096 is unity) and its slope S_i (25 bits, signed, gain units per code with 10 fractional bits). The segment is i = the number of j from 1 to SEGMENTS - 1 with X_j <= m, so a segment of zero width is never selected. The gain is
+
+    g = clamp(G_i + ((S_i * (m - X_i) + 512) >> 10), 0, 65535)
+
+**Gain.** Each linear channel L becomes min((L * g + 2048) >> 12, 262143).
+
+**Re-encoding.** The OETF uses a direct table D for linear values 0 to 7 and, above, 15 octaves of 8 interpolated segments. For v >= 8, with e the position of the leading one of v (3 to 17), sh = e - 3, j = 8 sh + ((v >> sh) & 7) and r = v & (2^sh - 1):
+
+    out = P[j] + (((P[j+1] - P[j]) * r + half) >> sh),  half = 2^(sh-1) for sh > 0, else 0
+
+The knots are B_j = (8 + (j & 7)) << (j >> 3) for j = 0 to 119 and B_120 = 262144. P[j] = floor(1023 * O(min(1, B_j / 262143)) + 1/2) and D[v] = floor(1023 * O(v / 262143) + 1/2), where O is the ST 2084 inverse EOTF on values normalized to 10,000 cd/m2. The result is at most 1023.
+
+The tables T, P and D are generated by model/gen_pq_tables.py from the ST 2084 equations (m1 = 2610/16384, m2 = 2523/32, c1 = 3424/4096, c2 = 2413/128, c3 = 2392/128) into rtl/vpf_pq_tables_pkg.sv and the model.
+
+Pixel validity
+--------------
+
+A pixel leaves with `pixN_valid` high when it belongs to an active line of a displayed frame and every RRB word that it uses had arrived when read. Otherwise it leaves with valid low, and R, G and B are don't-care. Outside active lines valid is low.
+
+Histogram
+---------
+
+Each pipe counts its valid pixels into 256 bins of 24 bits by bin index m >> 2. Bins 2k and 2k + 1 share word k of the histogram macro (bin 2k in bits 23 to 0, bin 2k + 1 in bits 55 to 32, the other bits written as zero). The loop runs at one pixel per cycle without stalls:
+
+1. Cycle 0 registers the bin and the word address (bin bits 7 to 1).
+2. Cycle 1 reads the macro.
+3. Cycle 2 increments the selected bin and writes the whole word under the write mask of both bins.
+
+A read of a word that is written at the same edge is undefined in the macro, and the read of cycle 1 also misses the write of the pixel ahead. A pixel whose word matches either of the two pixels ahead of it therefore takes that pixel's new word (the nearer one when both match) in place of the macro data, whichever bin it counts. Each bin update is written within three cycles of the pixel entering the loop.
+
+A 128-bit record per pipe marks the words written in the current frame. It is cleared at reset and at every frame start. The first update of a word in a frame takes the word as zero, so the histogram never needs a clearing pass and random power-up contents never count. A word that is not marked reads as zero to the curve generator. A bin holds at most 16,588,800 (a 3840 x 4320 half plane), so 24 bits are enough, and the merged bins of both pipes need 25 bits.
+
+Curve generator
+---------------
+
+The generator follows the method of the reference document "Tone mapping in video conference systems": a segmented curve with breakpoints at population quantiles (section 4.3), a blend between a histogram-equalizing and a fixed mapping (sections 3.2.2 and 4.2, the blend parameter alpha of Duan and Qiu), and a per-frame limit on each segment's change (section 4.3.2). Here the fixed mapping is the anchor curve from the per-scene dynamic metadata, and the limit has separate brighten and darken steps.
+
+The generator starts when the last line of the displayed frame has left both pipes and the last bin update has completed (at least 4 cycles after the last pixel entered the histogram loop). It uses the latest committed anchors, blend, quantiles and limits, so a new scene's metadata shapes that scene's first frame. It streams both histograms twice and stores no copy:
+
+1. Total pass. N = the sum of all 256 merged bins h[b] = h0[b] + h1[b].
+2. Quantile pass. For i = 1 to SEGMENTS - 1, the target is T_i = (Q_i * N + 32768) >> 16 with the 16-bit quantile register Q_i. The breakpoint is X_i = max(4 (b_i + 1), X_(i-1)), where b_i is the first bin whose cumulative count (through b_i) is at least T_i. X_0 = 0 and X_SEGMENTS = 1024.
+
+It then computes, for i = 0 to SEGMENTS:
+
+- The equalizing level H_i = min((Q_i + 32) >> 6, 1023), with H_0 = 0 and H_SEGMENTS = 1023.
+- The anchor level A(X_i), by linear interpolation of the nine anchors a_k at codes 128k: k = min(X_i >> 7, 7), A = a_k + (((a_(k+1) - a_k) * (X_i - 128k) + 64) >> 7).
+- The blend Y'_i = A + ((alpha * (H_i - A) + 128) >> 8), with alpha from 0 (anchors only) to 256 (equalization only).
+- The limited level Y_i = clamp(Y'_i, P_i - darken, P_i + brighten), then clamped to 0 to 1023, where P_i is the level of knot i of the active curve (the curve in use, never a discarded one).
+- The gain G_i = L(Y_i) / L(min(X_i, 1023)) with 12 fractional bits, computed as (2 * 4096 * L(Y_i) + den) / (2 * den) with den = L(min(X_i, 1023)) and clamped to 65535. If den is 0 the gain is 4096 when L(Y_i) is 0 and 65535 otherwise. G_0 is then set equal to G_1, because the gain at black has no meaning.
+- The slope S_i = floor((2 * 1024 * (G_(i+1) - G_i) + W_i) / (2 * W_i)) for W_i = X_(i+1) - X_i > 0, and 0 for W_i = 0, for i = 0 to SEGMENTS - 1. The division is a floor division, also for negative values.
+
+It sends the SEGMENTS knots (X_i, G_i, S_i) over a registered bus to the shadow bank of both pipes, then a finished word. The whole run must end before the next `ft_frame_start`. It takes at most 300 + 120 * SEGMENTS cycles (2,220 cycles at 16 segments), which sets the minimum vertical blanking with the last line's 30-cycle drain.
+
+After reset the active curve, the shadow and the generator's levels hold the identity: X_i = 4 * floor((256 i + SEGMENTS/2) / SEGMENTS), G_i = 4096 and S_i = 0 for i = 0 to SEGMENTS - 1, and P_i = min(X_i, 1023) for i = 0 to SEGMENTS (with X_SEGMENTS = 1024).
+
+Frame sequencing
+----------------
+
+The core holds three register sets: the committed set (the latest one transferred from the AHB side), the fetch set and the display set.
+
+- **Fetch snapshot.** The fetch starts a frame only with a fresh snapshot. When both fetch units have issued every request of their frame (or are idle after reset), the committed set has `ENABLE` set, and the display has started the frame that was fetched last, the frame controller copies the committed set into the fetch set and into a pending display set, and all four streams start the new frame at line 0 with it. A commit that arrives after the snapshot waits for the next frame. The fetch is therefore at most one frame ahead of the display, and it prefetches the next frame's first lines in vertical blanking.
+- **Frame start.** At each `ft_frame_start`, if a pending display set exists and the displayed frame is complete (or nothing is displayed), the pending set becomes the display set and the display frame starts: the next Hp `ft_line_start` pulses are its lines 0 to Hp - 1, and further pulses are ignored. If no pending set exists, nothing is displayed this frame. If the displayed frame is incomplete (fewer than Hp lines, or the fetch is still in an earlier frame), both pipes flush, the fetch abandons its frame, a new snapshot is taken at once and displayed from this frame start, and its first lines may underrun.
+- **Line starts.** Until the first `ft_frame_start` after a set has been loaded (after reset or after enabling), `ft_line_start` is ignored.
+- **Curve swap.** At each `ft_frame_start`, if the generator has finished, both pipes copy their shadow curves into their active banks and the generator's levels P_i take the new levels. If the generator is still running, it is aborted, the bus data still in flight is discarded, the old curve stays, and the sticky `CURVE_LATE` flag is set. The finished flag is cleared at every swap, abort and generator start, so a partly written shadow is never swapped in.
+- **Disable.** When the committed set has `ENABLE` clear, no snapshot is taken and the display goes idle at the next frame start.
+
+Configuration transfer
+----------------------
+
+Software writes the staging registers over AHB-Lite and then writes `COMMIT`. The hclk half of `vpf_cfg_cdc` copies the staging registers into its held data and raises a request. The core synchronizes the request, copies the held data into the committed set, and acknowledges. The hclk side drops the request when it sees the acknowledge, counts the commit and accepts the next one. The held data never changes while the request is up. A `COMMIT` write while a transfer is in progress is held and sent, with the staging registers as they are then, as soon as the transfer ends. Register writes during a transfer change only the staging registers.
+
+Core status returns to hclk through two-flop synchronizers (levels) and toggle synchronizers (events), so AHB reads of status never wait on the core.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period (func)
+     - Period (shift)
+     - Domain
+   * - clk
+     - `clk`
+     - 0.8888 ns
+     - 10 ns
+     - everything but the AHB side
+   * - hclk
+     - `hclk`
+     - 2.5 ns
+     - 10 ns
+     - `vpf_regs` and the hclk half of `vpf_cfg_cdc`
+
+The clocks are asynchronous. Every crossing goes through `vpf_cfg_cdc` (held data qualified by a synchronized request, and the acknowledge back) or a two-flop `vpf_sync`.
+
+Each domain has its own synchronous active-low reset (`rst_n`, `hresetn`). Both arrive synchronized to their clocks from the SoC's reset controller and are timed as inputs, so the block adds no reset synchronizer and every register of a domain leaves reset on the same edge. An access or a frame-timing pulse in the first cycle after a reset ends is therefore taken normally.
+
+- **Core reset alone.** While `rst_n` is asserted, `m_axi_arvalid` and `m_axi_rready` are low, a pending AR is withdrawn, and the pixel outputs are invalid. The committed, fetch and display sets return to their reset values (disabled), the RRB counters and histogram records clear, and the curve returns to the identity. After the reset the master holds `m_axi_rready` high and discards every beat until it has seen no beat for 2,048 cycles, and only then fetches again. This relies on the fabric returning every beat within 2,048 cycles (see the integration notes). Software must commit again. The hclk side sets the sticky `CORE_RESET` flag.
+- **Fabric reset alone.** While `hresetn` is asserted, the AHB slave accepts no transfer and drives `ahb_hreadyout` high, the staging registers and interrupt state return to their reset values, and the core keeps its committed set and keeps running. The held data and request of `vpf_cfg_cdc` stay as they are through `hresetn` until the acknowledge returns, so a commit is applied whole or not at all, and the commit count shows which.
+- **Power-up.** Both resets must be asserted together for at least 4 hclk and 4 clk cycles. While `hresetn` is asserted and the core reset (synchronized to hclk) is also seen, the request of `vpf_cfg_cdc` is cleared, so the block starts idle however the request flop powered up.
+
+The modes are `func` and `shift`. Every flop is a scan flop on one of 16 chains (`scan_in[15:0]`, `scan_out[15:0]`). Chains 0 to 14 hold clk flops and chain 15 the hclk flops, so no chain crosses a domain, and no chain ends on a synchronizer's first stage. The RTL declares the scan ports with the outputs tied low, and the flow swaps and stitches the flops. `scan_en` drives the test enable of every clock gate. `scan_mode` holds the read and write enables of the ten macros low, so that shifting never disturbs their contents.
+
+Clock gates gate each pipe's pixel stages while no line is in flight, the shadow and active curve banks between writes, and the committed, fetch and display sets between loads. Port registers are never gated.
+
+Memories
+--------
+
+All ten macros are `fakeregfile_128x64` (128 words of 64 bits, one read and one write port, both clocked by clk, 64-bit write mask). The project's behavioural model (sim/fakeregfile_128x64.sv) has the LEF's pins and returns X for a word read at the edge that writes it. Its Liberty is typical only, so every timing figure through a macro is an estimate with a 10% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Use
+     - Width
+   * - `u_pipe0.u_rrb_luma`, `u_pipe0.u_rrb_chroma`, and the same in `u_pipe1`
+     - read-return buffers, 128 beats each
+     - two macros, 128 bits
+   * - `u_pipe0.u_histogram`, `u_pipe1.u_histogram`
+     - histogram, bins 2k and 2k + 1 in word k
+     - one macro
+
+A read-return buffer holds 128 beats. The luma stream uses one beat per 8 pixels and the chroma stream two (both chroma lines), so at full rate the luma buffer covers 1,024 cycles and the chroma buffer 512 cycles of fabric latency, less the words in use. Both pipes together need 0.75 beats per pixel cycle during active lines, or 0.69 beats a cycle averaged over a 3840-pixel line of 4,166 cycles.
