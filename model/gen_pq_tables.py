@@ -122,7 +122,7 @@ def main():
 
     text = package_text()
 
-    # compare only
+    # compare with the existing file
     if arguments.check:
         with open(arguments.output) as existing:
             if existing.read() != text:
