@@ -3,7 +3,7 @@ Earwig-VPF specification
 
 Earwig-VPF fetches a tiled 10-bit 4:2:0 video plane over one AXI4 read port and feeds two identical pixel pipes. Each pipe upsamples the chroma, converts the plane to R'G'B', linearizes it through a fixed PQ table, applies a gain taken from a segmented tone curve and re-encodes the result to 10-bit PQ for the compositor, at one pixel per core cycle. Both pipes count a luminance histogram. In vertical blanking a curve generator merges the two histograms into the next frame's tone curve. The block is one flat hard macro, `earwig_vpf`, on ASAP7 at 1.125 GHz. Ports and registers are given in the interface specification (doc/interface.rst), and the floorplan, clocking and the derivation of the main sizes are at the end of this document.
 
-The two pipes show either one 3840 x 2160 plane each at 120 Hz, or the left and right halves of one 7680 x 4320 plane at 60 Hz. Each pipe has its own window of the plane (x offset and width), so both uses are the same hardware with different settings.
+Each pipe sustains one 3840 x 2160 plane at 120 Hz, and together they show the left and right halves of one 7680 x 4320 plane at 60 Hz. Both pipes read windows (x offset and width) of one plane with one set of base addresses, matrix and tone curve, because the curve is generated from their merged histograms. Two unrelated planes can be shown only if they lie side by side in one tiled layout, and then the chroma filter at the inner edge sees the neighbouring plane.
 
 Units
 -----
@@ -173,6 +173,8 @@ with j = 0, 1, 2 for R', G', B'.
 
 **Gain.** Each linear channel L becomes min((L * g + 2048) >> 12, 262143).
 
+Note that 18-bit linear light resolves about 0.04 cd/m2, so codes below about 24 linearize to 0 or 1 and do not survive the round trip exactly. The identity curve returns such codes up to 23 codes off, and codes above 128 within 3 codes.
+
 **Re-encoding.** The OETF uses a direct table D for linear values 0 to 7 and, above, 15 octaves of 8 interpolated segments. For v >= 8, with e the position of the leading one of v (3 to 17), sh = e - 3, j = 8 sh + ((v >> sh) & 7) and r = v & (2^sh - 1):
 
     out = P[j] + (((P[j+1] - P[j]) * r + half) >> sh),  half = 2^(sh-1) for sh > 0, else 0
@@ -206,7 +208,7 @@ The generator follows the method of the reference document "Tone mapping in vide
 
 The generator starts when the last line of the displayed frame has left both pipes and the last bin update has completed (at least 4 cycles after the last pixel entered the histogram loop). It uses the latest committed anchors, blend, quantiles and limits, so a new scene's metadata shapes that scene's first frame. It streams both histograms twice and stores no copy:
 
-1. Total pass. N = the sum of all 256 merged bins h[b] = h0[b] + h1[b].
+1. Total pass. N = the sum of all 256 merged bins h[b] = h0[b] + h1[b]. If N is 0 (no valid pixel was counted), the run ends here without writing the shadow or setting finished, so the active curve stays and no late flag is raised.
 2. Quantile pass. For i = 1 to SEGMENTS - 1, the target is T_i = (Q_i * N + 32768) >> 16 with the 16-bit quantile register Q_i. The breakpoint is X_i = max(4 (b_i + 1), X_(i-1)), where b_i is the first bin whose cumulative count (through b_i) is at least T_i. X_0 = 0 and X_SEGMENTS = 1024.
 
 It then computes, for i = 0 to SEGMENTS:
@@ -215,7 +217,7 @@ It then computes, for i = 0 to SEGMENTS:
 - The anchor level A(X_i), by linear interpolation of the nine anchors a_k at codes 128k: k = min(X_i >> 7, 7), A = a_k + (((a_(k+1) - a_k) * (X_i - 128k) + 64) >> 7).
 - The blend Y'_i = A + ((alpha * (H_i - A) + 128) >> 8), with alpha from 0 (anchors only) to 256 (equalization only).
 - The limited level Y_i = clamp(Y'_i, P_i - darken, P_i + brighten), then clamped to 0 to 1023, where P_i is the level of knot i of the active curve (the curve in use, never a discarded one).
-- The gain G_i = L(Y_i) / L(min(X_i, 1023)) with 12 fractional bits, computed as (2 * 4096 * L(Y_i) + den) / (2 * den) with den = L(min(X_i, 1023)) and clamped to 65535. If den is 0 the gain is 4096 when L(Y_i) is 0 and 65535 otherwise. G_0 is then set equal to G_1, because the gain at black has no meaning.
+- The gain G_i = L(Y_i) / L(min(X_i, 1023)) with 12 fractional bits, computed as (2 * 4096 * L(Y_i) + den) / (2 * den) with den = L(min(X_i, 1023)) and clamped to 65535. If den is 0 the gain is 4096, because codes below about 24 are black in 18-bit linear light and a gain there would only amplify the next knot's error. G_0 is then set equal to G_1, because the gain at black has no meaning.
 - The slope S_i = floor((2 * 1024 * (G_(i+1) - G_i) + W_i) / (2 * W_i)) for W_i = X_(i+1) - X_i > 0, and 0 for W_i = 0, for i = 0 to SEGMENTS - 1. The division is a floor division, also for negative values.
 
 It sends the SEGMENTS knots (X_i, G_i, S_i) over a registered bus to the shadow bank of both pipes, then a finished word. The whole run must end before the next `ft_frame_start`. It takes at most 300 + 120 * SEGMENTS cycles (2,220 cycles at 16 segments), which sets the minimum vertical blanking with the last line's 30-cycle drain.

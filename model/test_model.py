@@ -103,10 +103,17 @@ def test_single_bin_gives_coinciding_breakpoints():
         assert all(0 <= model.curve_gain(m, curve) <= 65535 for m in range(1024))
 
 
-def test_empty_histograms_are_handled():
+def test_empty_histograms_give_no_curve():
     curve = model.generate_curve([0] * 256, [0] * 256, model.Config(), model.Curve.identity(16))
+    assert curve is None
+
+
+def test_black_frame_keeps_unity_gain():
+    histogram = [0] * 256
+    histogram[0] = 500
+    curve = model.generate_curve(histogram, histogram, model.Config(), model.Curve.identity(16))
     assert curve.x[1:] == [4] * 15
-    assert all(0 <= gain <= 65535 for gain in curve.gain)
+    assert curve.gain[1] == 4096
 
 
 def test_levels_follow_limits():

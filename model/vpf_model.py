@@ -298,7 +298,7 @@ def knot_gain(level, start):
     numerator = eotf(level)
     denominator = eotf(min(start, CODE_MAX))
     if denominator == 0:
-        return GAIN_ONE if numerator == 0 else GAIN_MAX
+        return GAIN_ONE
     return min((2 * GAIN_ONE * numerator + denominator) // (2 * denominator), GAIN_MAX)
 
 
@@ -311,6 +311,10 @@ def generate_curve(hist0, hist1, cfg, active_curve):
     # merge both histograms
     merged = [hist0[b] + hist1[b] for b in range(BINS)]
     total = sum(merged)
+
+    # end without a curve when nothing was counted
+    if total == 0:
+        return None
 
     # place breakpoints at the quantiles
     starts = [0]
@@ -584,6 +588,6 @@ def run_frames(frames, segments):
         results.append(FrameResult(pixels, histograms, active, generated))
 
         # swap the curve at the next frame start
-        if not frame.curve_late:
+        if not frame.curve_late and generated is not None:
             active = generated
     return results
