@@ -1,0 +1,213 @@
+// Luma and chroma fetch of one pipe
+
+module vpf_fetch #(
+    parameter int PIPE = 0
+) (
+    input  logic              clk,
+    input  logic              rst_n,
+
+    // frame control
+    input  vpf_pkg::config_t  fetch_config,
+    input  logic              frame_begin,
+    input  logic              abandon,
+    output logic              frame_done,
+
+    // buffer credits
+    input  logic [8:0]        luma_released,
+    input  logic [8:0]        chroma_released,
+    output logic [8:0]        luma_reserved,
+    output logic [8:0]        chroma_reserved,
+
+    // requests to the arbiter
+    output logic              luma_request_valid,
+    output logic [39:0]       luma_request_address,
+    input  logic              luma_grant,
+    output logic              chroma_request_valid,
+    output logic [39:0]       chroma_request_address,
+    input  logic              chroma_grant
+);
+
+    localparam int RRB_BEATS = vpf_pkg::RRB_DEPTH;
+
+    logic [12:0]  window_x;
+    logic [12:0]  window_width;
+    logic         extend_left;
+    logic         extend_right;
+    logic [16:0]  luma_offset;
+    logic [16:0]  chroma_offset;
+    logic [8:0]   luma_columns;
+    logic [8:0]   chroma_columns;
+    logic [20:0]  row_step;
+    logic [12:0]  last_line;
+
+    logic         luma_active;
+    logic [12:0]  luma_line;
+    logic [8:0]   luma_column;
+    logic [39:0]  luma_line_address;
+    logic [39:0]  luma_address;
+    logic [39:0]  luma_next_line_address;
+    logic         luma_credit;
+
+    logic         chroma_active;
+    logic [12:0]  chroma_line;
+    logic [8:0]   chroma_column;
+    logic         chroma_lower;
+    logic [1:0]   lower_row;
+    logic [39:0]  upper_line_address;
+    logic [39:0]  lower_line_address;
+    logic [39:0]  upper_address;
+    logic [39:0]  lower_address;
+    logic [39:0]  lower_next_line_address;
+    logic         lower_advance;
+    logic         chroma_credit;
+
+    // window and extension columns
+    assign window_x = fetch_config.window_x[PIPE];
+    assign window_width = fetch_config.window_width[PIPE];
+    assign extend_left = window_x != 13'd0;
+    assign extend_right = 14'(window_x) + 14'(window_width) < 14'(fetch_config.plane_width);
+    assign luma_offset = {window_x[12:4], 7'd0} + 17'd0;
+    assign chroma_offset = luma_offset - (extend_left ? 17'd128 : 17'd0);
+    assign luma_columns = window_width[12:4] - 9'd1;
+    assign chroma_columns = luma_columns + 9'(extend_left) + 9'(extend_right);
+
+    // frame constants
+    always_ff @(posedge clk) begin
+        if (frame_begin) begin
+            row_step <= 21'(fetch_config.stride) - 21'd96;
+            last_line <= fetch_config.plane_height - 13'd1;
+        end
+    end
+
+    // check credit one beat pair ahead of a grant in flight
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            luma_credit <= 1'b0;
+            chroma_credit <= 1'b0;
+        end else begin
+            if (luma_grant) begin
+                luma_credit <= 9'(luma_reserved + 9'd4 - luma_released) <= 9'(RRB_BEATS);
+            end else begin
+                luma_credit <= 9'(luma_reserved + 9'd2 - luma_released) <= 9'(RRB_BEATS);
+            end
+            if (chroma_grant) begin
+                chroma_credit <= 9'(chroma_reserved + 9'd4 - chroma_released) <= 9'(RRB_BEATS);
+            end else begin
+                chroma_credit <= 9'(chroma_reserved + 9'd2 - chroma_released) <= 9'(RRB_BEATS);
+            end
+        end
+    end
+
+    // hold requests back in the cycle of an abandon so that the flush sees the final reserved count
+    assign luma_request_valid = luma_active && luma_credit && !abandon;
+    assign chroma_request_valid = chroma_active && chroma_credit && !abandon;
+    assign frame_done = !luma_active && !chroma_active;
+
+    // reserved counters
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            luma_reserved <= '0;
+            chroma_reserved <= '0;
+        end else begin
+            if (luma_grant) begin
+                luma_reserved <= luma_reserved + 9'd2;
+            end
+            if (chroma_grant) begin
+                chroma_reserved <= chroma_reserved + 9'd2;
+            end
+        end
+    end
+
+    // step to the next tile row every fourth line
+    assign luma_next_line_address = luma_line_address + (luma_line[1:0] == 2'd3 ? 40'(row_step) : 40'd32);
+
+    // luma stream
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            luma_active <= 1'b0;
+        end else if (frame_begin) begin
+            luma_active <= fetch_config.pipe_enable[PIPE];
+        end else if (abandon) begin
+            luma_active <= 1'b0;
+        end else if (luma_grant && luma_column == 9'd0 && luma_line == last_line) begin
+            luma_active <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (frame_begin) begin
+            luma_line <= '0;
+            luma_column <= luma_columns;
+            luma_line_address <= fetch_config.luma_base + 40'(luma_offset);
+            luma_address <= fetch_config.luma_base + 40'(luma_offset);
+        end else if (luma_grant) begin
+            if (luma_column == 9'd0) begin
+                luma_line <= luma_line + 13'd1;
+                luma_column <= luma_columns;
+                luma_line_address <= luma_next_line_address;
+                luma_address <= luma_next_line_address;
+            end else begin
+                luma_column <= luma_column - 9'd1;
+                luma_address <= luma_address + 40'd128;
+            end
+        end
+    end
+
+    assign luma_request_address = luma_address;
+
+    // advance the lower chroma line on every odd output line except the last
+    assign lower_next_line_address = lower_line_address + (lower_row == 2'd3 ? 40'(row_step) : 40'd32);
+    assign lower_advance = !chroma_line[0] && chroma_line + 13'd1 != last_line;
+
+    // chroma stream
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            chroma_active <= 1'b0;
+        end else if (frame_begin) begin
+            chroma_active <= fetch_config.pipe_enable[PIPE];
+        end else if (abandon) begin
+            chroma_active <= 1'b0;
+        end else if (chroma_grant && chroma_lower && chroma_column == 9'd0 && chroma_line == last_line) begin
+            chroma_active <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (frame_begin) begin
+            chroma_line <= '0;
+            chroma_column <= chroma_columns;
+            chroma_lower <= 1'b0;
+            lower_row <= '0;
+            upper_line_address <= fetch_config.chroma_base + 40'(chroma_offset);
+            lower_line_address <= fetch_config.chroma_base + 40'(chroma_offset);
+            upper_address <= fetch_config.chroma_base + 40'(chroma_offset);
+            lower_address <= fetch_config.chroma_base + 40'(chroma_offset);
+        end else if (chroma_grant) begin
+            chroma_lower <= !chroma_lower;
+            if (chroma_lower && chroma_column == 9'd0) begin
+                chroma_line <= chroma_line + 13'd1;
+                chroma_column <= chroma_columns;
+                if (!chroma_line[0]) begin
+                    upper_line_address <= lower_line_address;
+                    upper_address <= lower_line_address;
+                end else begin
+                    upper_address <= upper_line_address;
+                end
+                if (lower_advance) begin
+                    lower_row <= lower_row + 2'd1;
+                    lower_line_address <= lower_next_line_address;
+                    lower_address <= lower_next_line_address;
+                end else begin
+                    lower_address <= lower_line_address;
+                end
+            end else if (chroma_lower) begin
+                chroma_column <= chroma_column - 9'd1;
+                upper_address <= upper_address + 40'd128;
+                lower_address <= lower_address + 40'd128;
+            end
+        end
+    end
+
+    assign chroma_request_address = chroma_lower ? lower_address : upper_address;
+
+endmodule
