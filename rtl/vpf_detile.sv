@@ -33,7 +33,6 @@ module vpf_detile (
     output logic [3:0]        chroma_consume_count,
 
     // unpacked pixel
-    output logic              pixel_present,
     output logic              pixel_valid,
     output logic              pixel_odd,
     output logic [9:0]        pixel_y,
@@ -328,10 +327,8 @@ module vpf_detile (
     // register the unpacked pixel
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            pixel_present <= 1'b0;
             pixel_valid <= 1'b0;
         end else begin
-            pixel_present <= data_present;
             pixel_valid <= data_present && !pixel_underrun;
         end
     end
