@@ -40,8 +40,7 @@ module vpf_axi_read (
     output logic [127:0]      beat_data,
 
     // status
-    output logic              fabric_error,
-    output logic              drained
+    output logic              fabric_error
 );
 
     import vpf_pkg::*;
@@ -50,6 +49,7 @@ module vpf_axi_read (
     logic [1:0]   beat_id;
     logic [1:0]   beat_resp;
     logic         beat_last;
+    logic         drained;
     logic [10:0]  quiet_count;
     logic [3:0]   second_beat;
     logic         beat_seen;

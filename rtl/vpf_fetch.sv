@@ -7,7 +7,9 @@ module vpf_fetch #(
     input  logic              rst_n,
 
     // frame control
+    /* verilator lint_off UNUSEDSIGNAL */
     input  vpf_pkg::config_t  fetch_config,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic              frame_begin,
     input  logic              abandon,
     output logic              frame_done,

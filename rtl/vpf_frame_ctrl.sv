@@ -6,7 +6,9 @@ module vpf_frame_ctrl (
     input  logic              scan_en,
 
     // committed set and frame timing port registers
+    /* verilator lint_off UNUSEDSIGNAL */
     input  vpf_pkg::config_t  committed_config,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic              ft_frame_start,
     input  logic              ft_line_start,
 
