@@ -51,7 +51,8 @@ module vpf_detile (
         logic [2:0] site;
         logic       odd;
         logic       clamp_left;
-        logic       clamp_right;
+        logic       clamp_right_outer;
+        logic       clamp_right_inner;
     } descriptor_t;
 
     logic              start;
@@ -214,7 +215,8 @@ module vpf_detile (
         schedule_descriptor_next.site = pixel[3:1];
         schedule_descriptor_next.odd = pixel[0];
         schedule_descriptor_next.clamp_left = (pixel[12:1] == 12'd0) && !extend_left;
-        schedule_descriptor_next.clamp_right = in_last_tile_next && (slot_next[3:1] == 3'd1) && !extend_right;
+        schedule_descriptor_next.clamp_right_outer = in_last_tile_next && (slot_next[3:2] == 2'd0) && !extend_right;
+        schedule_descriptor_next.clamp_right_inner = in_last_tile_next && (slot_next[3:1] == 3'd1) && !extend_right;
     end
 
     // register the next slot
@@ -294,9 +296,11 @@ module vpf_detile (
         if (data_descriptor.clamp_left) begin
             tap_code[0] = 3'd0;
         end
-        if (data_descriptor.clamp_right) begin
-            tap_code[2] = 3'd7;
+        if (data_descriptor.clamp_right_outer) begin
             tap_code[3] = 3'd7;
+        end
+        if (data_descriptor.clamp_right_inner) begin
+            tap_code[2] = 3'd7;
         end
     end
 
