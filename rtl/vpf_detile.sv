@@ -104,6 +104,12 @@ module vpf_detile (
     logic [3:0][2:0]   tap_code;
     logic [1:0]        parity_used;
     logic              pixel_underrun;
+    logic [3:0][9:0]   beat_cb;
+    logic [3:0][9:0]   beat_cr;
+    logic [7:0][9:0]   near_cb_sites;
+    logic [7:0][9:0]   near_cr_sites;
+    logic [7:0][9:0]   far_cb_sites;
+    logic [7:0][9:0]   far_cr_sites;
     logic [3:0][9:0]   tap_near_cb;
     logic [3:0][9:0]   tap_near_cr;
     logic [3:0][9:0]   tap_far_cb;
@@ -277,55 +283,52 @@ module vpf_detile (
         end
     end
 
+    // split the chroma beat into sites
+    for (genvar site = 0; site < 4; site++) begin : g_beat_site
+        assign beat_cb[site] = chroma_read_data[32 * site + 6 +: 10];
+        assign beat_cr[site] = chroma_read_data[32 * site + 22 +: 10];
+    end
+
     // file each chroma word as near or far line
-    always_ff @(posedge pixel_clk) begin
-        if (read_chroma_load) begin
-            for (int site = 0; site < 4; site++) begin
-                chroma_cb[read_chroma_far][read_chroma_parity][site] <= chroma_read_data[32 * site + 6 +: 10];
-                chroma_cr[read_chroma_far][read_chroma_parity][site] <= chroma_read_data[32 * site + 22 +: 10];
+    for (genvar line = 0; line < 2; line++) begin : g_chroma_line
+        for (genvar parity = 0; parity < 2; parity++) begin : g_chroma_parity
+            always_ff @(posedge pixel_clk) begin
+                if (read_chroma_load && (read_chroma_far == 1'(line)) && (read_chroma_parity == 1'(parity))) begin
+                    chroma_cb[line][parity] <= beat_cb;
+                    chroma_cr[line][parity] <= beat_cr;
+                    chroma_underrun[line][parity] <= chroma_read_underrun;
+                end
             end
-            chroma_underrun[read_chroma_far][read_chroma_parity] <= chroma_read_underrun;
         end
     end
 
     // select the sites of the four taps, clamped at the plane edges
-    always_comb begin
-        for (int tap = 0; tap < 4; tap++) begin
-            tap_code[tap] = data_descriptor.site + 3'(tap) - 3'd1;
-        end
-        if (data_descriptor.clamp_left) begin
-            tap_code[0] = 3'd0;
-        end
-        if (data_descriptor.clamp_right_outer) begin
-            tap_code[3] = 3'd7;
-        end
-        if (data_descriptor.clamp_right_inner) begin
-            tap_code[2] = 3'd7;
-        end
-    end
+    assign tap_code[0] = data_descriptor.clamp_left ? 3'd0 : data_descriptor.site - 3'd1;
+    assign tap_code[1] = data_descriptor.site;
+    assign tap_code[2] = data_descriptor.clamp_right_inner ? 3'd7 : data_descriptor.site + 3'd1;
+    assign tap_code[3] = data_descriptor.clamp_right_outer ? 3'd7 : data_descriptor.site + 3'd2;
 
-    // find the chroma words the pixel uses
-    always_comb begin
-        parity_used = '0;
-        parity_used[tap_code[1][2]] = 1'b1;
-        if (data_descriptor.odd) begin
-            for (int tap = 0; tap < 4; tap++) begin
-                parity_used[tap_code[tap][2]] = 1'b1;
-            end
-        end
-    end
+    // find the chroma words the pixel uses, tap 1 only for an even pixel
+    assign parity_used[0] = !tap_code[1][2]
+                         || (data_descriptor.odd && (!tap_code[0][2] || !tap_code[2][2] || !tap_code[3][2]));
+    assign parity_used[1] = tap_code[1][2]
+                         || (data_descriptor.odd && (tap_code[0][2] || tap_code[2][2] || tap_code[3][2]));
 
     assign pixel_underrun = luma_word_underrun
                          || (|(parity_used & chroma_underrun[NEAR]))
                          || (|(parity_used & chroma_underrun[FAR]));
 
-    always_comb begin
-        for (int tap = 0; tap < 4; tap++) begin
-            tap_near_cb[tap] = chroma_cb[NEAR][tap_code[tap][2]][tap_code[tap][1:0]];
-            tap_near_cr[tap] = chroma_cr[NEAR][tap_code[tap][2]][tap_code[tap][1:0]];
-            tap_far_cb[tap] = chroma_cb[FAR][tap_code[tap][2]][tap_code[tap][1:0]];
-            tap_far_cr[tap] = chroma_cr[FAR][tap_code[tap][2]][tap_code[tap][1:0]];
-        end
+    // pick each tap from the eight sites of its line
+    assign near_cb_sites = {chroma_cb[NEAR][1], chroma_cb[NEAR][0]};
+    assign near_cr_sites = {chroma_cr[NEAR][1], chroma_cr[NEAR][0]};
+    assign far_cb_sites = {chroma_cb[FAR][1], chroma_cb[FAR][0]};
+    assign far_cr_sites = {chroma_cr[FAR][1], chroma_cr[FAR][0]};
+
+    for (genvar tap = 0; tap < 4; tap++) begin : g_tap
+        assign tap_near_cb[tap] = near_cb_sites[tap_code[tap]];
+        assign tap_near_cr[tap] = near_cr_sites[tap_code[tap]];
+        assign tap_far_cb[tap] = far_cb_sites[tap_code[tap]];
+        assign tap_far_cr[tap] = far_cr_sites[tap_code[tap]];
     end
 
     // register the unpacked pixel
@@ -363,7 +366,7 @@ module vpf_detile (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always @(posedge clk) begin
         if (rst_n && (start || reading)) begin
             int cycle;
             int width;
@@ -419,7 +422,7 @@ module vpf_detile (
     end
 
     // check line sequencing
-    always_ff @(posedge clk) begin
+    always @(posedge clk) begin
         if (rst_n) begin
             assert (!(line_start && reading))
                 else $error("vpf_detile: line start while a line is read");

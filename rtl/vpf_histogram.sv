@@ -165,7 +165,7 @@ module vpf_histogram (
     assign busy = entry_valid || lookup_valid || update_valid;
 
     // check that the generator never reads while pixels are counted
-    always_ff @(posedge clk) begin
+    always @(posedge clk) begin
         if (rst_n) begin
             assert (!(entry_valid && request_valid))
                 else $error("vpf_histogram: generator read meets a bin update");

@@ -109,7 +109,7 @@ module vpf_rrb (
     );
 
     // check that no slot is read and written in one cycle unless the read underruns
-    always_ff @(posedge clk) begin
+    always @(posedge clk) begin
         if (rst_n && read_enable && write_enable && !read_ahead) begin
             assert (read_sequence[6:0] != arrived[6:0])
                 else $error("vpf_rrb: slot %0d read and written in one cycle", arrived[6:0]);
