@@ -20,7 +20,10 @@ module vpf_detile (
     input  logic [8:0]        luma_consumed,
     output logic              luma_read_enable,
     output logic [8:0]        luma_read_sequence,
+    // bits 5 to 0 of every container carry no sample
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [127:0]      luma_read_data,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic              luma_read_underrun,
     output logic [3:0]        luma_consume_count,
 
@@ -28,7 +31,9 @@ module vpf_detile (
     input  logic [8:0]        chroma_consumed,
     output logic              chroma_read_enable,
     output logic [8:0]        chroma_read_sequence,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [127:0]      chroma_read_data,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic              chroma_read_underrun,
     output logic [3:0]        chroma_consume_count,
 
