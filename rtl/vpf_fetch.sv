@@ -31,23 +31,24 @@ module vpf_fetch #(
 
     localparam int RRB_BEATS = vpf_pkg::RRB_DEPTH;
 
+    // Addresses are kept in 32-byte units, because every burst reads one aligned tile row.
     logic [12:0]  window_x;
     logic [12:0]  window_width;
     logic         extend_left;
     logic         extend_right;
-    logic [16:0]  luma_offset;
-    logic [16:0]  chroma_offset;
+    logic [10:0]  luma_offset;
+    logic [10:0]  chroma_offset;
     logic [8:0]   luma_columns;
     logic [8:0]   chroma_columns;
-    logic [20:0]  row_step;
+    logic [14:0]  row_step;
     logic [12:0]  last_line;
 
     logic         luma_active;
     logic [12:0]  luma_line;
     logic [8:0]   luma_column;
-    logic [39:0]  luma_line_address;
-    logic [39:0]  luma_address;
-    logic [39:0]  luma_next_line_address;
+    logic         luma_last_column;
+    logic [34:0]  luma_line_address;
+    logic [34:0]  luma_sum;
     logic         luma_credit;
 
     logic         chroma_active;
@@ -55,11 +56,10 @@ module vpf_fetch #(
     logic [8:0]   chroma_column;
     logic         chroma_lower;
     logic [1:0]   lower_row;
-    logic [39:0]  upper_line_address;
-    logic [39:0]  lower_line_address;
-    logic [39:0]  upper_address;
-    logic [39:0]  lower_address;
-    logic [39:0]  lower_next_line_address;
+    logic         chroma_last_column;
+    logic [34:0]  upper_line_address;
+    logic [34:0]  lower_line_address;
+    logic [34:0]  lower_sum;
     logic         lower_advance;
     logic         chroma_credit;
 
@@ -68,15 +68,15 @@ module vpf_fetch #(
     assign window_width = fetch_config.window_width[PIPE];
     assign extend_left = window_x != 13'd0;
     assign extend_right = 14'(window_x) + 14'(window_width) < 14'(fetch_config.plane_width);
-    assign luma_offset = {window_x[12:4], 7'd0} + 17'd0;
-    assign chroma_offset = luma_offset - (extend_left ? 17'd128 : 17'd0);
+    assign luma_offset = {window_x[12:4], 2'd0};
+    assign chroma_offset = luma_offset - (extend_left ? 11'd4 : 11'd0);
     assign luma_columns = window_width[12:4] - 9'd1;
     assign chroma_columns = luma_columns + 9'(extend_left) + 9'(extend_right);
 
     // frame constants
     always_ff @(posedge clk) begin
         if (frame_begin) begin
-            row_step <= 21'(fetch_config.stride) - 21'd96;
+            row_step <= fetch_config.stride[19:5] - 15'd3;
             last_line <= fetch_config.plane_height - 13'd1;
         end
     end
@@ -120,8 +120,16 @@ module vpf_fetch #(
         end
     end
 
-    // step to the next tile row every fourth line
-    assign luma_next_line_address = luma_line_address + (luma_line[1:0] == 2'd3 ? 40'(row_step) : 40'd32);
+    // first line of the window, or the next line with a tile-row step every fourth line
+    always_comb begin
+        if (frame_begin) begin
+            luma_sum = fetch_config.luma_base[39:5] + 35'(luma_offset);
+        end else if (luma_line[1:0] == 2'd3) begin
+            luma_sum = luma_line_address + 35'(row_step);
+        end else begin
+            luma_sum = luma_line_address + 35'd1;
+        end
+    end
 
     // luma stream
     always_ff @(posedge clk) begin
@@ -131,34 +139,43 @@ module vpf_fetch #(
             luma_active <= fetch_config.pipe_enable[PIPE];
         end else if (abandon) begin
             luma_active <= 1'b0;
-        end else if (luma_grant && luma_column == 9'd0 && luma_line == last_line) begin
+        end else if (luma_grant && luma_last_column && luma_line == last_line) begin
             luma_active <= 1'b0;
         end
     end
 
+    assign luma_last_column = luma_column == luma_columns;
+
     always_ff @(posedge clk) begin
         if (frame_begin) begin
             luma_line <= '0;
-            luma_column <= luma_columns;
-            luma_line_address <= fetch_config.luma_base + 40'(luma_offset);
-            luma_address <= fetch_config.luma_base + 40'(luma_offset);
+            luma_column <= '0;
+            luma_line_address <= luma_sum;
         end else if (luma_grant) begin
-            if (luma_column == 9'd0) begin
+            if (luma_last_column) begin
                 luma_line <= luma_line + 13'd1;
-                luma_column <= luma_columns;
-                luma_line_address <= luma_next_line_address;
-                luma_address <= luma_next_line_address;
+                luma_column <= '0;
+                luma_line_address <= luma_sum;
             end else begin
-                luma_column <= luma_column - 9'd1;
-                luma_address <= luma_address + 40'd128;
+                luma_column <= luma_column + 9'd1;
             end
         end
     end
 
-    assign luma_request_address = luma_address;
+    assign luma_request_address = {luma_line_address + 35'({luma_column, 2'd0}), 5'd0};
+
+    // first chroma line, or the next lower line
+    always_comb begin
+        if (frame_begin) begin
+            lower_sum = fetch_config.chroma_base[39:5] + 35'(chroma_offset);
+        end else if (lower_row == 2'd3) begin
+            lower_sum = lower_line_address + 35'(row_step);
+        end else begin
+            lower_sum = lower_line_address + 35'd1;
+        end
+    end
 
     // advance the lower chroma line on every odd output line except the last
-    assign lower_next_line_address = lower_line_address + (lower_row == 2'd3 ? 40'(row_step) : 40'd32);
     assign lower_advance = !chroma_line[0] && chroma_line + 13'd1 != last_line;
 
     // chroma stream
@@ -169,47 +186,39 @@ module vpf_fetch #(
             chroma_active <= fetch_config.pipe_enable[PIPE];
         end else if (abandon) begin
             chroma_active <= 1'b0;
-        end else if (chroma_grant && chroma_lower && chroma_column == 9'd0 && chroma_line == last_line) begin
+        end else if (chroma_grant && chroma_lower && chroma_last_column && chroma_line == last_line) begin
             chroma_active <= 1'b0;
         end
     end
 
+    assign chroma_last_column = chroma_column == chroma_columns;
+
     always_ff @(posedge clk) begin
         if (frame_begin) begin
             chroma_line <= '0;
-            chroma_column <= chroma_columns;
+            chroma_column <= '0;
             chroma_lower <= 1'b0;
             lower_row <= '0;
-            upper_line_address <= fetch_config.chroma_base + 40'(chroma_offset);
-            lower_line_address <= fetch_config.chroma_base + 40'(chroma_offset);
-            upper_address <= fetch_config.chroma_base + 40'(chroma_offset);
-            lower_address <= fetch_config.chroma_base + 40'(chroma_offset);
+            upper_line_address <= lower_sum;
+            lower_line_address <= lower_sum;
         end else if (chroma_grant) begin
             chroma_lower <= !chroma_lower;
-            if (chroma_lower && chroma_column == 9'd0) begin
+            if (chroma_lower && chroma_last_column) begin
                 chroma_line <= chroma_line + 13'd1;
-                chroma_column <= chroma_columns;
+                chroma_column <= '0;
                 if (!chroma_line[0]) begin
                     upper_line_address <= lower_line_address;
-                    upper_address <= lower_line_address;
-                end else begin
-                    upper_address <= upper_line_address;
                 end
                 if (lower_advance) begin
                     lower_row <= lower_row + 2'd1;
-                    lower_line_address <= lower_next_line_address;
-                    lower_address <= lower_next_line_address;
-                end else begin
-                    lower_address <= lower_line_address;
+                    lower_line_address <= lower_sum;
                 end
             end else if (chroma_lower) begin
-                chroma_column <= chroma_column - 9'd1;
-                upper_address <= upper_address + 40'd128;
-                lower_address <= lower_address + 40'd128;
+                chroma_column <= chroma_column + 9'd1;
             end
         end
     end
 
-    assign chroma_request_address = chroma_lower ? lower_address : upper_address;
+    assign chroma_request_address = {(chroma_lower ? lower_line_address : upper_line_address) + 35'({chroma_column, 2'd0}), 5'd0};
 
 endmodule
