@@ -1,0 +1,178 @@
+// Colour space matrix
+
+module vpf_csc (
+    input  logic                  clk,
+    input  logic [9:0]            y,
+    input  logic [9:0]            cb,
+    input  logic [9:0]            cr,
+    input  logic [2:0][2:0][15:0] csc_coef,
+    input  logic [2:0][10:0]      csc_in_offset,
+    input  logic [2:0][10:0]      csc_out_offset,
+    output logic [9:0]            r,
+    output logic [9:0]            g,
+    output logic [9:0]            b
+);
+
+    localparam int WIDTH = 30;
+    localparam int DIGITS = 6;
+    localparam int ROWS = 3 * DIGITS + 1;
+
+    // Each partial product enters the tree with its sign bit inverted and without sign
+    // extension. This constant adds the missing -2^17 of every row.
+    function automatic logic [WIDTH-1:0] sign_constant();
+        logic [WIDTH-1:0] constant;
+        constant = '0;
+        for (int k = 0; k < 3; k++) begin
+            for (int digit = 0; digit < DIGITS; digit++) begin
+                constant = constant - (WIDTH'(1) << (2 * digit + 17));
+            end
+        end
+        return constant;
+    endfunction
+
+    localparam logic [WIDTH-1:0] SIGN_CONSTANT = sign_constant();
+
+    // Radix-4 Booth rows of the three products, reduced to a sum and a carry word with 3:2
+    // compressors. The +1 of a negated row is placed in the empty low bits of the next row
+    // of the same product.
+    function automatic logic [1:0][WIDTH-1:0] carry_save(logic [2:0][15:0] coef, logic [2:0][DIGITS-1:0] single,
+                                                         logic [2:0][DIGITS-1:0] double, logic [2:0][DIGITS-1:0] negate);
+        logic [ROWS-1:0][WIDTH-1:0] level;
+        logic [ROWS-1:0][WIDTH-1:0] next;
+        logic [15:0]                multiplicand;
+        logic [17:0]                magnitude;
+        logic [17:0]                pattern;
+        logic [WIDTH-1:0]           row_bits;
+        logic [DIGITS-1:0]          digit_single;
+        logic [DIGITS-1:0]          digit_double;
+        logic [DIGITS-1:0]          digit_negate;
+        logic [1:0]                 negate_count;
+        int                         count;
+        int                         groups;
+        for (int k = 0; k < 3; k++) begin
+            multiplicand = coef[k];
+            digit_single = single[k];
+            digit_double = double[k];
+            digit_negate = negate[k];
+            for (int digit = 0; digit < DIGITS; digit++) begin
+                magnitude = '0;
+                if (digit_single[digit]) begin
+                    magnitude = {multiplicand[15], multiplicand[15], multiplicand};
+                end
+                if (digit_double[digit]) begin
+                    magnitude = {multiplicand[15], multiplicand, 1'b0};
+                end
+                pattern = digit_negate[digit] ? ~magnitude : magnitude;
+                row_bits = WIDTH'({~pattern[17], pattern[16:0]}) << (2 * digit);
+                if (digit > 0) begin
+                    row_bits[2 * digit - 2] = digit_negate[digit - 1];
+                end
+                level[DIGITS * k + digit] = row_bits;
+            end
+        end
+        negate_count = 2'(negate[0][DIGITS - 1]) + 2'(negate[1][DIGITS - 1]) + 2'(negate[2][DIGITS - 1]);
+        level[ROWS - 1] = SIGN_CONSTANT | (WIDTH'(negate_count) << (2 * DIGITS - 2));
+        count = ROWS;
+        while (count > 2) begin
+            groups = count / 3;
+            next = '0;
+            for (int group = 0; group < groups; group++) begin
+                next[2 * group] = level[3 * group] ^ level[3 * group + 1] ^ level[3 * group + 2];
+                next[2 * group + 1] = majority(level[3 * group], level[3 * group + 1], level[3 * group + 2]) << 1;
+            end
+            for (int row = 3 * groups; row < count; row++) begin
+                next[row - groups] = level[row];
+            end
+            count = count - groups;
+            level = next;
+        end
+        return level[1:0];
+    endfunction
+
+    function automatic logic [WIDTH-1:0] majority(logic [WIDTH-1:0] first, logic [WIDTH-1:0] second, logic [WIDTH-1:0] third);
+        return (first & second) | (first & third) | (second & third);
+    endfunction
+
+    // add input offsets and recode
+    logic [2:0][11:0]       shifted;
+    logic [2:0][DIGITS-1:0] single;
+    logic [2:0][DIGITS-1:0] double;
+    logic [2:0][DIGITS-1:0] negate;
+
+    assign shifted[0] = 12'(y) + {csc_in_offset[0][10], csc_in_offset[0]};
+    assign shifted[1] = 12'(cb) + {csc_in_offset[1][10], csc_in_offset[1]};
+    assign shifted[2] = 12'(cr) + {csc_in_offset[2][10], csc_in_offset[2]};
+
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < 3; k++) begin
+            single[k] <= booth_single(shifted[k]);
+            double[k] <= booth_double(shifted[k]);
+            negate[k] <= booth_negate(shifted[k]);
+        end
+    end
+
+    function automatic logic [DIGITS-1:0] booth_single(logic [11:0] operand);
+        logic [12:0] extended;
+        extended = {operand, 1'b0};
+        for (int digit = 0; digit < DIGITS; digit++) begin
+            booth_single[digit] = extended[2 * digit + 1] ^ extended[2 * digit];
+        end
+    endfunction
+
+    function automatic logic [DIGITS-1:0] booth_double(logic [11:0] operand);
+        logic [12:0] extended;
+        extended = {operand, 1'b0};
+        for (int digit = 0; digit < DIGITS; digit++) begin
+            booth_double[digit] = (extended[2 * digit + 2] ^ extended[2 * digit + 1]) & !(extended[2 * digit + 1] ^ extended[2 * digit]);
+        end
+    endfunction
+
+    // A window of 111 is a zero digit, so it is not negated.
+    function automatic logic [DIGITS-1:0] booth_negate(logic [11:0] operand);
+        logic [12:0] extended;
+        extended = {operand, 1'b0};
+        for (int digit = 0; digit < DIGITS; digit++) begin
+            booth_negate[digit] = extended[2 * digit + 2] & !(extended[2 * digit + 1] & extended[2 * digit]);
+        end
+    endfunction
+
+    // form the partial products
+    logic [2:0][1:0][WIDTH-1:0] product;
+
+    always_ff @(posedge clk) begin
+        product[0] <= carry_save(csc_coef[0], single, double, negate);
+        product[1] <= carry_save(csc_coef[1], single, double, negate);
+        product[2] <= carry_save(csc_coef[2], single, double, negate);
+    end
+
+    // add, round and add the output offset
+    function automatic logic [17:0] round_offset(logic [1:0][WIDTH-1:0] words, logic [10:0] offset);
+        return 18'((words[0] + words[1] + {{7{offset[10]}}, offset, 12'h800}) >> 12);
+    endfunction
+
+    logic [2:0][17:0] scaled;
+
+    always_ff @(posedge clk) begin
+        scaled[0] <= round_offset(product[0], csc_out_offset[0]);
+        scaled[1] <= round_offset(product[1], csc_out_offset[1]);
+        scaled[2] <= round_offset(product[2], csc_out_offset[2]);
+    end
+
+    // clamp to 10 bits
+    always_ff @(posedge clk) begin
+        r <= clamp_code(scaled[0]);
+        g <= clamp_code(scaled[1]);
+        b <= clamp_code(scaled[2]);
+    end
+
+    function automatic logic [9:0] clamp_code(logic [17:0] value);
+        if (value[17]) begin
+            return 10'd0;
+        end
+        if (value[16:10] != 7'd0) begin
+            return 10'd1023;
+        end
+        return value[9:0];
+    endfunction
+
+endmodule
