@@ -70,7 +70,7 @@ module vpf_axi_read (
         select_stream = last_stream;
         select_found = 1'b0;
         for (int offset = 1; offset <= 4; offset++) begin
-            candidate = last_stream + offset[1:0];
+            candidate = last_stream + 2'(offset);
             if (!select_found && request_valid[candidate]) begin
                 select_stream = candidate;
                 select_found = 1'b1;
