@@ -81,7 +81,8 @@ module vpf_fetch #(
         end
     end
 
-    // check credit one beat pair ahead of a grant in flight
+    // Register the credit check for the next cycle. A grant of this cycle already counts as reserved, and the
+    // released count is one cycle old, so the check is never more generous than the rule.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             luma_credit <= 1'b0;
@@ -100,7 +101,7 @@ module vpf_fetch #(
         end
     end
 
-    // hold requests back in the cycle of an abandon so that the flush sees the final reserved count
+    // Drop the requests in the cycle of an abandon, so that the flush sees the final reserved count.
     assign luma_request_valid = luma_active && luma_credit && !abandon;
     assign chroma_request_valid = chroma_active && chroma_credit && !abandon;
     assign frame_done = !luma_active && !chroma_active;

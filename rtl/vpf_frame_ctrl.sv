@@ -254,7 +254,8 @@ module vpf_frame_ctrl (
         end
     end
 
-    // start the generator once the last line has left both pipes
+    // Start the generator once the last line has left both pipes. Busy is looked at only three cycles after the
+    // last line start, because the pipes raise it a cycle or two after their line start.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             generator_wait <= 1'b0;
@@ -276,7 +277,8 @@ module vpf_frame_ctrl (
         end
     end
 
-    // swap a finished curve at frame start, abort a late one
+    // Swap a finished curve at frame start and abort a late one. A run counts from its start request, because
+    // the generator raises busy one cycle later.
     assign generator_late = !generator_finished && (generator_busy || generator_start || generator_wait);
 
     always_ff @(posedge clk) begin
