@@ -39,13 +39,38 @@ module vpf_cfg_cdc #(
 
     localparam int EVENTS = 5;
 
-    // BT.2020 limited-range YCbCr to full-range R'G'B'
-    localparam logic [8:0][15:0] CSC_COEF_RESET = {
-        16'd0, 16'd8798, 16'd4783,
-        -16'sd2672, -16'sd770, 16'd4783,
-        16'd6896, 16'd0, 16'd4783
-    };
-    localparam logic [2:0][10:0] CSC_IN_OFFSET_RESET = {-11'sd512, -11'sd512, -11'sd64};
+    // committed set at reset, equal to the staging registers at reset
+    function automatic vpf_pkg::config_t config_reset();
+        vpf_pkg::config_t value;
+        value = '0;
+        value.axi_cache = 4'd3;
+        value.plane_width = 13'd3840;
+        value.plane_height = 13'd2160;
+        value.stride = 20'd30720;
+        value.window_width = {13'd3840, 13'd3840};
+        value.csc_coef = {
+            16'd0, 16'd8798, 16'd4783,
+            -16'sd2672, -16'sd770, 16'd4783,
+            16'd6896, 16'd0, 16'd4783
+        };
+        value.csc_in_offset = {-11'sd512, -11'sd512, -11'sd64};
+        value.anchor = {10'd1023, 10'd896, 10'd768, 10'd640, 10'd512, 10'd384, 10'd256, 10'd128, 10'd0};
+        value.blend = 9'd128;
+        value.brighten_step = 10'd16;
+        value.darken_step = 10'd16;
+        return value;
+    endfunction
+
+    function automatic logic [SEGMENTS-1:1][15:0] quantile_reset();
+        logic [SEGMENTS-1:1][15:0] value;
+        for (int i = 1; i < SEGMENTS; i++) begin
+            value[i] = 16'((65536 * i) / SEGMENTS);
+        end
+        return value;
+    endfunction
+
+    localparam logic [$bits(vpf_pkg::config_t)-1:0] CONFIG_RESET = config_reset();
+    localparam logic [16*(SEGMENTS-1)-1:0] QUANTILE_RESET = quantile_reset();
 
     logic request;
     logic acknowledge;
@@ -155,76 +180,65 @@ module vpf_cfg_cdc #(
 
     always_ff @(posedge committed_clk) begin
         if (!rst_n) begin
-            committed_config.enable <= 1'b0;
-            committed_config.pipe_enable <= 2'b00;
-            committed_config.axi_cache <= 4'd3;
-            committed_config.axi_prot <= 3'd0;
-            committed_config.axi_qos <= 4'd0;
-            committed_config.plane_width <= 13'd3840;
-            committed_config.plane_height <= 13'd2160;
-            committed_config.stride <= 20'd30720;
-            committed_config.luma_base <= 40'd0;
-            committed_config.chroma_base <= 40'd0;
-            committed_config.window_x <= '0;
-            committed_config.window_width <= {13'd3840, 13'd3840};
-            committed_config.csc_coef <= CSC_COEF_RESET;
-            committed_config.csc_in_offset <= CSC_IN_OFFSET_RESET;
-            committed_config.csc_out_offset <= '0;
-            for (int k = 0; k < 9; k++) begin
-                committed_config.anchor[k] <= (k == 8) ? 10'd1023 : 10'(128 * k);
-            end
-            committed_config.blend <= 9'd128;
-            committed_config.brighten_step <= 10'd16;
-            committed_config.darken_step <= 10'd16;
-            for (int i = 1; i < SEGMENTS; i++) begin
-                committed_quantile[i] <= 16'((65536 * i) / SEGMENTS);
-            end
+            committed_config <= CONFIG_RESET;
+            committed_quantile <= QUANTILE_RESET;
         end else begin
             committed_config <= held_config;
             committed_quantile <= held_quantile;
         end
     end
 
-    // event toggles
+    // Return events by a four-phase handshake each. Events that meet an open handshake wait in
+    // a pending bit and are merged, which the sticky flags allow, and a core reset drops only
+    // the request, which the fabric side never takes as an event.
     logic [EVENTS-1:0] core_events;
-    logic [EVENTS-1:0] event_toggle;
-    logic [EVENTS-1:0] event_toggle_sync;
-    logic [EVENTS-1:0] event_toggle_last;
-    logic [EVENTS-1:0] event_toggle_older;
-    logic [EVENTS-1:0] hclk_events;
+    logic [EVENTS-1:0] event_pending;
+    logic [EVENTS-1:0] event_request;
+    logic [EVENTS-1:0] event_request_sync;
+    logic [EVENTS-1:0] event_acknowledge;
+    logic [EVENTS-1:0] event_acknowledge_sync;
+    logic [EVENTS-1:0] event_open;
 
     assign core_events = {frame_start, curve_late, underrun1, underrun0, fabric_error};
+    assign event_open = ~event_request & ~event_acknowledge_sync & (event_pending | core_events);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            event_toggle <= '0;
+            event_pending <= '0;
+            event_request <= '0;
         end else begin
-            event_toggle <= event_toggle ^ core_events;
+            event_pending <= (event_pending | core_events) & ~event_open;
+            event_request <= (event_request & ~event_acknowledge_sync) | event_open;
         end
     end
 
     vpf_sync #(
         .WIDTH (EVENTS)
-    ) u_event_sync (
+    ) u_event_request_sync (
         .clk      (hclk),
         .rst_n    (1'b1),
-        .async_in (event_toggle),
-        .sync_out (event_toggle_sync)
+        .async_in (event_request),
+        .sync_out (event_request_sync)
     );
 
-    // A core reset clears the toggles, which can reach hclk one edge ahead of the reset itself.
-    // Compare one stage late and mask while the core is seen in reset to drop that false event.
     always_ff @(posedge hclk) begin
-        event_toggle_last <= event_toggle_sync;
-        event_toggle_older <= event_toggle_last;
+        event_acknowledge <= event_request_sync;
     end
 
-    assign hclk_events = (event_toggle_last ^ event_toggle_older) & {EVENTS{!core_in_reset}};
-    assign event_fabric_error = hclk_events[0];
-    assign event_underrun0 = hclk_events[1];
-    assign event_underrun1 = hclk_events[2];
-    assign event_curve_late = hclk_events[3];
-    assign event_frame_start = hclk_events[4];
+    vpf_sync #(
+        .WIDTH (EVENTS)
+    ) u_event_acknowledge_sync (
+        .clk      (clk),
+        .rst_n    (1'b1),
+        .async_in (event_acknowledge),
+        .sync_out (event_acknowledge_sync)
+    );
+
+    assign event_fabric_error = event_request_sync[0] && !event_acknowledge[0];
+    assign event_underrun0 = event_request_sync[1] && !event_acknowledge[1];
+    assign event_underrun1 = event_request_sync[2] && !event_acknowledge[2];
+    assign event_curve_late = event_request_sync[3] && !event_acknowledge[3];
+    assign event_frame_start = event_request_sync[4] && !event_acknowledge[4];
 
     // core enable level
     vpf_sync u_enabled_sync (

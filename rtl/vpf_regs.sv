@@ -66,16 +66,72 @@ module vpf_regs #(
     localparam logic [31:0] ID_VALUE = {16'h5646, 8'h01, 8'(SEGMENTS)};
 
     // BT.2020 limited-range YCbCr to full-range R'G'B'
-    localparam logic [8:0][15:0] CSC_COEF_RESET = {
+    localparam logic [143:0] CSC_COEF_RESET = {
         16'd0, 16'd8798, 16'd4783,
         -16'sd2672, -16'sd770, 16'd4783,
         16'd6896, 16'd0, 16'd4783
     };
-    localparam logic [2:0][10:0] CSC_IN_OFFSET_RESET = {-11'sd512, -11'sd512, -11'sd64};
+    localparam logic [32:0] CSC_IN_OFFSET_RESET = {-11'sd512, -11'sd512, -11'sd64};
+    localparam logic [89:0] ANCHOR_RESET = {
+        10'd1023, 10'd896, 10'd768, 10'd640, 10'd512, 10'd384, 10'd256, 10'd128, 10'd0
+    };
 
-    logic [6:0] irq_status;
-    logic [6:0] irq_enable;
-    logic       commit_held;
+    function automatic logic [SEGMENTS-1:1][15:0] quantile_reset();
+        logic [SEGMENTS-1:1][15:0] value;
+        for (int i = 1; i < SEGMENTS; i++) begin
+            value[i] = 16'((65536 * i) / SEGMENTS);
+        end
+        return value;
+    endfunction
+
+    localparam logic [16*(SEGMENTS-1)-1:0] QUANTILE_RESET = quantile_reset();
+
+    // staging registers
+    logic                   enable;
+    logic [1:0]             pipe_enable;
+    logic [3:0]             axi_cache;
+    logic [2:0]             axi_prot;
+    logic [3:0]             axi_qos;
+    logic [12:0]            plane_width;
+    logic [12:0]            plane_height;
+    logic [19:0]            stride;
+    logic [39:0]            luma_base;
+    logic [39:0]            chroma_base;
+    logic [1:0][12:0]       window_x;
+    logic [1:0][12:0]       window_width;
+    logic [8:0][15:0]       csc_coef;
+    logic [2:0][10:0]       csc_in_offset;
+    logic [2:0][10:0]       csc_out_offset;
+    logic [8:0][9:0]        anchor;
+    logic [8:0]             blend;
+    logic [9:0]             brighten_step;
+    logic [9:0]             darken_step;
+    logic [6:0]             irq_status;
+    logic [6:0]             irq_enable;
+    logic                   commit_held;
+
+    always_comb begin
+        staging_config = '0;
+        staging_config.enable = enable;
+        staging_config.pipe_enable = pipe_enable;
+        staging_config.axi_cache = axi_cache;
+        staging_config.axi_prot = axi_prot;
+        staging_config.axi_qos = axi_qos;
+        staging_config.plane_width = plane_width;
+        staging_config.plane_height = plane_height;
+        staging_config.stride = stride;
+        staging_config.luma_base = luma_base;
+        staging_config.chroma_base = chroma_base;
+        staging_config.window_x = window_x;
+        staging_config.window_width = window_width;
+        staging_config.csc_coef = csc_coef;
+        staging_config.csc_in_offset = csc_in_offset;
+        staging_config.csc_out_offset = csc_out_offset;
+        staging_config.anchor = anchor;
+        staging_config.blend = blend;
+        staging_config.brighten_step = brighten_step;
+        staging_config.darken_step = darken_step;
+    end
 
     // address phase
     logic       transfer;
@@ -121,101 +177,95 @@ module vpf_regs #(
         end
     end
 
-    // staging registers
+    // register writes
     always_ff @(posedge hclk) begin
         if (!hresetn) begin
-            staging_config.enable <= 1'b0;
-            staging_config.pipe_enable <= 2'b00;
-            staging_config.axi_cache <= 4'd3;
-            staging_config.axi_prot <= 3'd0;
-            staging_config.axi_qos <= 4'd0;
-            staging_config.plane_width <= 13'd3840;
-            staging_config.plane_height <= 13'd2160;
-            staging_config.stride <= 20'd30720;
-            staging_config.luma_base <= 40'd0;
-            staging_config.chroma_base <= 40'd0;
-            staging_config.window_x <= '0;
-            staging_config.window_width <= {13'd3840, 13'd3840};
-            staging_config.csc_coef <= CSC_COEF_RESET;
-            staging_config.csc_in_offset <= CSC_IN_OFFSET_RESET;
-            staging_config.csc_out_offset <= '0;
-            for (int k = 0; k < 9; k++) begin
-                staging_config.anchor[k] <= (k == 8) ? 10'd1023 : 10'(128 * k);
-            end
-            staging_config.blend <= 9'd128;
-            staging_config.brighten_step <= 10'd16;
-            staging_config.darken_step <= 10'd16;
-            for (int i = 1; i < SEGMENTS; i++) begin
-                staging_quantile[i] <= 16'((65536 * i) / SEGMENTS);
-            end
+            enable <= 1'b0;
+            pipe_enable <= 2'b00;
+            axi_cache <= 4'd3;
+            axi_prot <= 3'd0;
+            axi_qos <= 4'd0;
+            plane_width <= 13'd3840;
+            plane_height <= 13'd2160;
+            stride <= 20'd30720;
+            luma_base <= 40'd0;
+            chroma_base <= 40'd0;
+            window_x <= '0;
+            window_width <= {13'd3840, 13'd3840};
+            csc_coef <= CSC_COEF_RESET;
+            csc_in_offset <= CSC_IN_OFFSET_RESET;
+            csc_out_offset <= '0;
+            anchor <= ANCHOR_RESET;
+            blend <= 9'd128;
+            brighten_step <= 10'd16;
+            darken_step <= 10'd16;
+            staging_quantile <= QUANTILE_RESET;
             irq_enable <= 7'd0;
         end else if (write_pending) begin
             case (write_word)
                 WORD_CTRL: begin
-                    staging_config.enable <= ahb_hwdata[0];
-                    staging_config.pipe_enable <= ahb_hwdata[2:1];
+                    enable <= ahb_hwdata[0];
+                    pipe_enable <= ahb_hwdata[2:1];
                 end
                 WORD_IRQ_ENABLE: begin
                     irq_enable <= ahb_hwdata[6:0];
                 end
                 WORD_AXI_ATTR: begin
-                    staging_config.axi_cache <= ahb_hwdata[3:0];
-                    staging_config.axi_prot <= ahb_hwdata[6:4];
-                    staging_config.axi_qos <= ahb_hwdata[11:8];
+                    axi_cache <= ahb_hwdata[3:0];
+                    axi_prot <= ahb_hwdata[6:4];
+                    axi_qos <= ahb_hwdata[11:8];
                 end
                 WORD_PLANE_SIZE: begin
-                    staging_config.plane_width <= ahb_hwdata[12:0];
-                    staging_config.plane_height <= ahb_hwdata[28:16];
+                    plane_width <= ahb_hwdata[12:0];
+                    plane_height <= ahb_hwdata[28:16];
                 end
                 WORD_STRIDE: begin
-                    staging_config.stride <= ahb_hwdata[19:0];
+                    stride <= ahb_hwdata[19:0];
                 end
                 WORD_LUMA_BASE_LO: begin
-                    staging_config.luma_base[31:0] <= ahb_hwdata;
+                    luma_base[31:0] <= ahb_hwdata;
                 end
                 WORD_LUMA_BASE_HI: begin
-                    staging_config.luma_base[39:32] <= ahb_hwdata[7:0];
+                    luma_base[39:32] <= ahb_hwdata[7:0];
                 end
                 WORD_CHROMA_BASE_LO: begin
-                    staging_config.chroma_base[31:0] <= ahb_hwdata;
+                    chroma_base[31:0] <= ahb_hwdata;
                 end
                 WORD_CHROMA_BASE_HI: begin
-                    staging_config.chroma_base[39:32] <= ahb_hwdata[7:0];
+                    chroma_base[39:32] <= ahb_hwdata[7:0];
                 end
                 WORD_BLEND: begin
-                    staging_config.blend <= ahb_hwdata[8:0];
+                    blend <= ahb_hwdata[8:0];
                 end
                 WORD_LIMITS: begin
-                    staging_config.brighten_step <= ahb_hwdata[9:0];
-                    staging_config.darken_step <= ahb_hwdata[25:16];
+                    brighten_step <= ahb_hwdata[9:0];
+                    darken_step <= ahb_hwdata[25:16];
                 end
                 default: begin
                 end
             endcase
             for (int pipe = 0; pipe < 2; pipe++) begin
                 if (write_word == WORD_WINDOW + 10'(pipe)) begin
-                    staging_config.window_x[pipe] <= ahb_hwdata[12:0];
-                    staging_config.window_width[pipe] <= ahb_hwdata[28:16];
+                    window_x[pipe] <= ahb_hwdata[12:0];
+                    window_width[pipe] <= ahb_hwdata[28:16];
                 end
             end
-            for (int j = 0; j < 3; j++) begin
-                for (int k = 0; k < 3; k++) begin
-                    if (write_word == WORD_CSC_COEF + 10'(3 * j + k)) begin
-                        staging_config.csc_coef[j][k] <= ahb_hwdata[15:0];
-                    end
+            for (int n = 0; n < 9; n++) begin
+                if (write_word == WORD_CSC_COEF + 10'(n)) begin
+                    csc_coef[n] <= ahb_hwdata[15:0];
                 end
             end
             for (int k = 0; k < 3; k++) begin
                 if (write_word == WORD_CSC_IN_OFFSET + 10'(k)) begin
-                    staging_config.csc_in_offset[k] <= ahb_hwdata[10:0];
+                    csc_in_offset[k] <= ahb_hwdata[10:0];
                 end
                 if (write_word == WORD_CSC_OUT_OFFSET + 10'(k)) begin
-                    staging_config.csc_out_offset[k] <= ahb_hwdata[10:0];
+                    csc_out_offset[k] <= ahb_hwdata[10:0];
                 end
             end
             for (int k = 0; k < 9; k++) begin
                 if (write_word == WORD_ANCHOR + 10'(k)) begin
-                    staging_config.anchor[k] <= ahb_hwdata[9:0];
+                    anchor[k] <= ahb_hwdata[9:0];
                 end
             end
             for (int i = 1; i < SEGMENTS; i++) begin
@@ -292,45 +342,43 @@ module vpf_regs #(
         register_value = 32'd0;
         case (address_word)
             WORD_ID: register_value = ID_VALUE;
-            WORD_CTRL: register_value[2:0] = {staging_config.pipe_enable, staging_config.enable};
+            WORD_CTRL: register_value[2:0] = {pipe_enable, enable};
             WORD_STATUS: register_value = status_value;
             WORD_IRQ_STATUS: register_value[6:0] = irq_status;
             WORD_IRQ_ENABLE: register_value[6:0] = irq_enable;
-            WORD_AXI_ATTR: register_value[11:0] = {staging_config.axi_qos, 1'b0, staging_config.axi_prot, staging_config.axi_cache};
-            WORD_PLANE_SIZE: register_value = {3'd0, staging_config.plane_height, 3'd0, staging_config.plane_width};
-            WORD_STRIDE: register_value[19:0] = staging_config.stride;
-            WORD_LUMA_BASE_LO: register_value = staging_config.luma_base[31:0];
-            WORD_LUMA_BASE_HI: register_value[7:0] = staging_config.luma_base[39:32];
-            WORD_CHROMA_BASE_LO: register_value = staging_config.chroma_base[31:0];
-            WORD_CHROMA_BASE_HI: register_value[7:0] = staging_config.chroma_base[39:32];
-            WORD_BLEND: register_value[8:0] = staging_config.blend;
-            WORD_LIMITS: register_value = {6'd0, staging_config.darken_step, 6'd0, staging_config.brighten_step};
+            WORD_AXI_ATTR: register_value[11:0] = {axi_qos, 1'b0, axi_prot, axi_cache};
+            WORD_PLANE_SIZE: register_value = {3'd0, plane_height, 3'd0, plane_width};
+            WORD_STRIDE: register_value[19:0] = stride;
+            WORD_LUMA_BASE_LO: register_value = luma_base[31:0];
+            WORD_LUMA_BASE_HI: register_value[7:0] = luma_base[39:32];
+            WORD_CHROMA_BASE_LO: register_value = chroma_base[31:0];
+            WORD_CHROMA_BASE_HI: register_value[7:0] = chroma_base[39:32];
+            WORD_BLEND: register_value[8:0] = blend;
+            WORD_LIMITS: register_value = {6'd0, darken_step, 6'd0, brighten_step};
             default: begin
             end
         endcase
         for (int pipe = 0; pipe < 2; pipe++) begin
             if (address_word == WORD_WINDOW + 10'(pipe)) begin
-                register_value = {3'd0, staging_config.window_width[pipe], 3'd0, staging_config.window_x[pipe]};
+                register_value = {3'd0, window_width[pipe], 3'd0, window_x[pipe]};
             end
         end
-        for (int j = 0; j < 3; j++) begin
-            for (int k = 0; k < 3; k++) begin
-                if (address_word == WORD_CSC_COEF + 10'(3 * j + k)) begin
-                    register_value = {16'd0, staging_config.csc_coef[j][k]};
-                end
+        for (int n = 0; n < 9; n++) begin
+            if (address_word == WORD_CSC_COEF + 10'(n)) begin
+                register_value = {16'd0, csc_coef[n]};
             end
         end
         for (int k = 0; k < 3; k++) begin
             if (address_word == WORD_CSC_IN_OFFSET + 10'(k)) begin
-                register_value = {21'd0, staging_config.csc_in_offset[k]};
+                register_value = {21'd0, csc_in_offset[k]};
             end
             if (address_word == WORD_CSC_OUT_OFFSET + 10'(k)) begin
-                register_value = {21'd0, staging_config.csc_out_offset[k]};
+                register_value = {21'd0, csc_out_offset[k]};
             end
         end
         for (int k = 0; k < 9; k++) begin
             if (address_word == WORD_ANCHOR + 10'(k)) begin
-                register_value = {22'd0, staging_config.anchor[k]};
+                register_value = {22'd0, anchor[k]};
             end
         end
         for (int i = 1; i < SEGMENTS; i++) begin
