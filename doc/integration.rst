@@ -19,7 +19,7 @@ Fabric
 - Every read is a 2-beat INCR burst of 16 bytes with ARID 0 to 3. Beats of different IDs may interleave in any order, and beats of one ID must return in request order.
 - The fabric must accept up to 64 outstanding bursts per ID (256 in all) without blocking other masters. At 400 core cycles of latency, both pipes at full rate keep about 150 bursts outstanding, 50 of them on each chroma ID.
 - `m_axi_rready` is high in every cycle outside reset, so the fabric never has to hold a beat for this master.
-- After `rst_n` alone the master discards beats until it has seen none for 2,048 core cycles (1.82 us). The fabric must return every beat of a burst that was accepted before the reset within that time, or a stale beat can be taken for a new one.
+- After `rst_n` alone the master discards beats until it has seen none for 2,048 core cycles (1.82 us). The fabric must return every beat of a burst that was accepted before the reset within fewer than 2,048 cycles counted from the edge at which `rst_n` rises, or a stale beat can be taken for a new one.
 - An RRESP error or a misplaced RLAST sets `FABRIC_ERROR`. The beat's data is still used, so the picture shows whatever the fabric returned.
 
 Frame timing

@@ -249,7 +249,7 @@ Where two requests meet on one address or resource, the outcome is:
    * - Histogram updates of one word in consecutive cycles
      - Forwarded. Every update counts, in pixel order.
    * - RRB read and write of one slot in one cycle
-     - Cannot meet. A slot is written only while it is reserved and not consumed, and read only when the schedule reaches it. A read of a beat that has not been written by that edge is an underrun.
+     - Can meet when a beat arrives at the edge of its first scheduled read. The read counts as an underrun (the beat had not arrived before that edge), and the write completes. A slot is written only while it is reserved and not consumed.
    * - Frame start while the displayed frame is incomplete
      - Both pipes flush, a new snapshot is taken and displayed from this frame start.
    * - Set event and W1C clear of one flag
