@@ -457,17 +457,13 @@ module vpf_curve_gen #(
                     breakpoint[i] <= compare_bin + 8'd1;
                 end
             end
-        end else if (shift_targets) begin
-            for (int i = 1; i < TARGETS; i++) begin
-                breakpoint[i] <= breakpoint[i + 1];
-            end
         end
     end
 
     // knot start and the level it is limited against
     logic [10:0] x_candidate;
 
-    assign x_candidate = {1'b0, breakpoint[1], 2'b00} + 11'd4;
+    assign x_candidate = {1'b0, breakpoint[knot], 2'b00} + 11'd4;
 
     always_ff @(posedge run_clk) begin
         if (state == KNOT) begin
