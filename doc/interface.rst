@@ -223,7 +223,7 @@ The staging registers (types RW) hold what the next commit will transfer. The co
 
 The matrix resets to BT.2020 limited-range YCbCr to full-range R'G'B': C00 = 4783, C01 = 0, C02 = 6896, C10 = 4783, C11 = -770, C12 = -2672, C20 = 4783, C21 = 8798, C22 = 0.
 
-`IRQ_STATUS` flags are set by events and cleared by writing 1. If a set event and a clear meet in one cycle, the flag stays set. `irq` is the OR of `IRQ_STATUS & IRQ_ENABLE`, registered. `COMMIT_COUNT` counts the commits applied by the core since the hclk side's power-up reset, modulo 65536. `CORE_IN_RESET` and `CORE_ENABLED` are synchronized levels and may lag the core by three hclk cycles. `CORE_RESET` is set when `CORE_IN_RESET` rises outside `hresetn`, so a power-up with both resets asserted together does not set it.
+`IRQ_STATUS` flags are set by events and cleared by writing 1. If a set event and a clear meet in one cycle, the flag stays set. `irq` is the OR of `IRQ_STATUS & IRQ_ENABLE`, registered. `COMMIT_COUNT` counts the commits applied by the core since power-up, modulo 65536. It is cleared only while both resets are asserted, so an `hresetn` alone keeps it, and `COMMIT_BUSY` stays high through `hresetn` while a transfer is in flight. `CORE_IN_RESET` and `CORE_ENABLED` are synchronized levels and may lag the core by three hclk cycles. `CORE_RESET` is set when `CORE_IN_RESET` rises outside `hresetn`, so a power-up with both resets asserted together does not set it.
 
 Collisions and ordering
 -----------------------

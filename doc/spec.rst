@@ -240,7 +240,7 @@ Configuration transfer
 
 Software writes the staging registers over AHB-Lite and then writes `COMMIT`. The hclk half of `vpf_cfg_cdc` copies the staging registers into its held data and raises a request. The core synchronizes the request, copies the held data into the committed set, and acknowledges. The hclk side drops the request when it sees the acknowledge, counts the commit and accepts the next one. The held data never changes while the request is up. A `COMMIT` write while a transfer is in progress is held and sent, with the staging registers as they are then, as soon as the transfer ends. Register writes during a transfer change only the staging registers.
 
-Core status returns to hclk through two-flop synchronizers (levels) and toggle synchronizers (events), so AHB reads of status never wait on the core.
+Core status returns to hclk through two-flop synchronizers (levels) and a request and acknowledge pair for each event, so AHB reads of status never wait on the core. An event that comes while its previous one is still crossing is merged into it, which suits sticky flags. A toggle synchronizer was not used because two events about two core cycles apart would cancel within one hclk period.
 
 Clocks, resets and modes
 ------------------------
@@ -270,6 +270,7 @@ Each domain has its own synchronous active-low reset (`rst_n`, `hresetn`). Both 
 
 - **Core reset alone.** While `rst_n` is asserted, `m_axi_arvalid` and `m_axi_rready` are low, a pending AR is withdrawn, and the pixel outputs are invalid. The committed, fetch and display sets return to their reset values (disabled), the RRB counters and histogram records clear, and the curve returns to the identity. After the reset the master holds `m_axi_rready` high and discards every beat until it has seen no beat for 2,048 cycles, and only then fetches again. This relies on the fabric returning every beat within 2,048 cycles (see the integration notes). Software must commit again. The hclk side sets the sticky `CORE_RESET` flag.
 - **Fabric reset alone.** While `hresetn` is asserted, the AHB slave accepts no transfer and drives `ahb_hreadyout` high, the staging registers and interrupt state return to their reset values, and the core keeps its committed set and keeps running. The held data and request of `vpf_cfg_cdc` stay as they are through `hresetn` until the acknowledge returns, so a commit is applied whole or not at all, and the commit count shows which.
+- **Length of a core reset.** A core reset alone must last at least 3 hclk cycles, or the hclk side may miss it (`CORE_IN_RESET` and `CORE_RESET`).
 - **Power-up.** Both resets must be asserted together for at least 4 hclk and 4 clk cycles. While `hresetn` is asserted and the core reset (synchronized to hclk) is also seen, the request of `vpf_cfg_cdc` is cleared, so the block starts idle however the request flop powered up.
 
 The modes are `func` and `shift`. Every flop is a scan flop on one of 16 chains (`scan_in[15:0]`, `scan_out[15:0]`). Chains 0 to 14 hold clk flops and chain 15 the hclk flops, so no chain crosses a domain, and no chain ends on a synchronizer's first stage. The RTL declares the scan ports with the outputs tied low, and the flow swaps and stitches the flops. `scan_en` drives the test enable of every clock gate. `scan_mode` holds the read and write enables of the ten macros low, so that shifting never disturbs their contents.
