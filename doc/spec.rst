@@ -199,7 +199,7 @@ Each pipe counts its valid pixels into 256 bins of 24 bits by bin index m >> 2. 
 
 A read of a word that is written at the same edge is undefined in the macro, and the read of cycle 1 also misses the write of the pixel ahead. A pixel whose word matches either of the two pixels ahead of it therefore takes that pixel's new word (the nearer one when both match) in place of the macro data, whichever bin it counts. Each bin update is written within three cycles of the pixel entering the loop.
 
-A 128-bit record per pipe marks the words written in the current frame. It is cleared at reset and at every frame start. The first update of a word in a frame takes the word as zero, so the histogram never needs a clearing pass and random power-up contents never count. A word that is not marked reads as zero to the curve generator. A bin holds at most 16,588,800 (a 3840 x 4320 half plane), so 24 bits are enough, and the merged bins of both pipes need 25 bits.
+A 128-bit record per pipe marks the words written in the current frame. It is cleared at reset and at every frame start, and updates still in the loop at a frame start are dropped, because they count the old frame. The first update of a word in a frame takes the word as zero, so the histogram never needs a clearing pass and random power-up contents never count. A word that is not marked reads as zero to the curve generator. A bin holds at most 16,588,800 (a 3840 x 4320 half plane), so 24 bits are enough, and the merged bins of both pipes need 25 bits.
 
 Curve generator
 ---------------

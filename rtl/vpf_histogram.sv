@@ -57,7 +57,7 @@ module vpf_histogram (
             entry_valid <= 1'b0;
             request_valid <= 1'b0;
         end else begin
-            entry_valid <= bin_valid;
+            entry_valid <= bin_valid && !frame_start;
             request_valid <= read_enable;
         end
     end
@@ -76,7 +76,7 @@ module vpf_histogram (
             lookup_valid <= 1'b0;
             lookup_request <= 1'b0;
         end else begin
-            lookup_valid <= entry_valid;
+            lookup_valid <= entry_valid && !frame_start;
             lookup_request <= request_valid && !entry_valid;
         end
     end
@@ -94,11 +94,12 @@ module vpf_histogram (
     end
 
     // compare with the two pixels ahead
+    // Pixels in flight at a frame start are dropped, because their counts belong to the old frame and would mark their words in the new one.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             update_valid <= 1'b0;
         end else begin
-            update_valid <= lookup_valid;
+            update_valid <= lookup_valid && !frame_start;
         end
     end
 
@@ -132,7 +133,7 @@ module vpf_histogram (
         if (!rst_n) begin
             previous_valid <= 1'b0;
         end else begin
-            previous_valid <= update_valid;
+            previous_valid <= update_valid && !frame_start;
         end
     end
 
