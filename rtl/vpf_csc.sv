@@ -145,34 +145,45 @@ module vpf_csc (
         product[2] <= carry_save(csc_coef[2], single, double, negate);
     end
 
-    // add, round and add the output offset
-    function automatic logic [17:0] round_offset(logic [1:0][WIDTH-1:0] words, logic [10:0] offset);
-        return 18'((words[0] + words[1] + {{7{offset[10]}}, offset, 12'h800}) >> 12);
+    // The final add is split at bit 16 over two stages. The low half gives bits 15 to 12 of
+    // the result and a carry of up to 2, and the high half is added together with the clamp.
+    function automatic logic [5:0] low_half(logic [1:0][WIDTH-1:0] words, logic [3:0] offset_low);
+        return 6'((18'(words[0][15:0]) + 18'(words[1][15:0]) + 18'({offset_low, 12'h800})) >> 12);
     endfunction
 
-    logic [2:0][17:0] scaled;
+    logic [2:0][5:0]  low;
+    logic [2:0][13:0] high_sum;
+    logic [2:0][13:0] high_carry;
 
     always_ff @(posedge clk) begin
-        scaled[0] <= round_offset(product[0], csc_out_offset[0]);
-        scaled[1] <= round_offset(product[1], csc_out_offset[1]);
-        scaled[2] <= round_offset(product[2], csc_out_offset[2]);
+        low[0] <= low_half(product[0], csc_out_offset[0][3:0]);
+        low[1] <= low_half(product[1], csc_out_offset[1][3:0]);
+        low[2] <= low_half(product[2], csc_out_offset[2][3:0]);
+        high_sum[0] <= product[0][0][WIDTH-1:16];
+        high_sum[1] <= product[1][0][WIDTH-1:16];
+        high_sum[2] <= product[2][0][WIDTH-1:16];
+        high_carry[0] <= product[0][1][WIDTH-1:16];
+        high_carry[1] <= product[1][1][WIDTH-1:16];
+        high_carry[2] <= product[2][1][WIDTH-1:16];
     end
 
-    // clamp to 10 bits
-    always_ff @(posedge clk) begin
-        r <= clamp_code(scaled[0]);
-        g <= clamp_code(scaled[1]);
-        b <= clamp_code(scaled[2]);
-    end
-
-    function automatic logic [9:0] clamp_code(logic [17:0] value);
-        if (value[17]) begin
+    // add the high half and clamp
+    function automatic logic [9:0] clamp_code(logic [5:0] low_bits, logic [13:0] sum_bits, logic [13:0] carry_bits, logic [6:0] offset_high);
+        logic [13:0] high;
+        high = sum_bits + carry_bits + {{7{offset_high[6]}}, offset_high} + 14'(low_bits[5:4]);
+        if (high[13]) begin
             return 10'd0;
         end
-        if (value[16:10] != 7'd0) begin
+        if (high[12:6] != 7'd0) begin
             return 10'd1023;
         end
-        return value[9:0];
+        return {high[5:0], low_bits[3:0]};
     endfunction
+
+    always_ff @(posedge clk) begin
+        r <= clamp_code(low[0], high_sum[0], high_carry[0], csc_out_offset[0][10:4]);
+        g <= clamp_code(low[1], high_sum[1], high_carry[1], csc_out_offset[1][10:4]);
+        b <= clamp_code(low[2], high_sum[2], high_carry[2], csc_out_offset[2][10:4]);
+    end
 
 endmodule

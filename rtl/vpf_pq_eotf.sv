@@ -31,13 +31,22 @@ module vpf_pq_eotf (
     localparam int STEP_WIDTH = step_width();
     localparam int PRODUCT_WIDTH = STEP_WIDTH + 4;
 
-    function automatic logic [17:0] base_of(logic [5:0] index);
-        return eotf_table({1'b0, index});
+    // Build both tables at elaboration, so that the steps are constants and not subtractors.
+    // They are flat vectors because Icarus takes no packed array parameters.
+    function automatic logic [64*18-1:0] bases();
+        for (int k = 0; k < 64; k++) begin
+            bases[18 * k +: 18] = eotf_table(7'(k));
+        end
     endfunction
 
-    function automatic logic [STEP_WIDTH-1:0] step_of(logic [5:0] index);
-        return STEP_WIDTH'(eotf_table(7'(index) + 7'd1) - eotf_table({1'b0, index}));
+    function automatic logic [64*STEP_WIDTH-1:0] steps();
+        for (int k = 0; k < 64; k++) begin
+            steps[STEP_WIDTH * k +: STEP_WIDTH] = STEP_WIDTH'(eotf_table(7'(k + 1)) - eotf_table(7'(k)));
+        end
     endfunction
+
+    localparam logic [64*18-1:0] BASE = bases();
+    localparam logic [64*STEP_WIDTH-1:0] STEP = steps();
 
     // align with the curve lookup
     logic [1:0][9:0] code_delay;
@@ -53,8 +62,8 @@ module vpf_pq_eotf (
     logic [3:0]            fraction;
 
     always_ff @(posedge clk) begin
-        base <= base_of(code_delay[1][9:4]);
-        step <= step_of(code_delay[1][9:4]);
+        base <= BASE[18 * code_delay[1][9:4] +: 18];
+        step <= STEP[STEP_WIDTH * code_delay[1][9:4] +: STEP_WIDTH];
         fraction <= code_delay[1][3:0];
     end
 

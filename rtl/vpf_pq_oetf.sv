@@ -48,6 +48,23 @@ module vpf_pq_oetf (
     localparam int STEP_WIDTH = step_width();
     localparam int PRODUCT_WIDTH = STEP_WIDTH + 14;
 
+    // Build both tables at elaboration, so that the steps are constants and not subtractors.
+    // They are flat vectors because Icarus takes no packed array parameters.
+    function automatic logic [128*10-1:0] bases();
+        for (int index = 0; index < 128; index++) begin
+            bases[10 * index +: 10] = base_of(7'(index));
+        end
+    endfunction
+
+    function automatic logic [128*STEP_WIDTH-1:0] steps();
+        for (int index = 0; index < 128; index++) begin
+            steps[STEP_WIDTH * index +: STEP_WIDTH] = STEP_WIDTH'(knot_step(7'(index)));
+        end
+    endfunction
+
+    localparam logic [128*10-1:0] BASE = bases();
+    localparam logic [128*STEP_WIDTH-1:0] STEP = steps();
+
     // find the leading one
     logic [18:3] above;
     logic [17:3] leading;
@@ -93,8 +110,8 @@ module vpf_pq_oetf (
     logic [13:0]           lookup_remainder;
 
     always_ff @(posedge clk) begin
-        base <= base_of(index);
-        step <= STEP_WIDTH'(knot_step(index));
+        base <= BASE[10 * index +: 10];
+        step <= STEP[STEP_WIDTH * index +: STEP_WIDTH];
         lookup_shift <= shift;
         lookup_remainder <= remainder;
     end
