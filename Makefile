@@ -1,0 +1,69 @@
+# Earwig-VPF build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+WORK ?= build/flow
+RESULTS = $(WORK)/results/asap7/earwig_vpf/base
+LOGS = $(WORK)/logs/asap7/earwig_vpf/base
+
+# Keep DFFHQx4 out of synthesis because it has no scan equivalent, and RVT cells out of repair because only the port driver is RVT. The platform sets this list, so it must come from the command line.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	PROJECT_DIR=$(CURDIR) \
+	WORK_HOME=$(abspath $(WORK)) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: synth floorplan place ci-flow ci-checks check-floorplan model test clean-flow
+
+synth:
+	mkdir -p $(WORK)
+	$(ORFS) synth
+
+floorplan:
+	mkdir -p $(WORK)
+	$(ORFS) floorplan
+
+place:
+	mkdir -p $(WORK)
+	$(ORFS) place
+
+# CI flow: synthesis through global placement, then the placement, sign-off and floorplan checks
+PLACED = $(RESULTS)/3_3_place_gp.odb
+
+ci-flow:
+	mkdir -p $(WORK)
+	@echo "ci-flow: synthesis through global placement"
+	$(ORFS) $(abspath $(PLACED))
+	$(MAKE) --no-print-directory ci-checks
+	@echo "ci-flow: early sign-off on $(PLACED)"
+	signoff run signoff/earwig_vpf.toml --early $(PLACED)
+	$(MAKE) --no-print-directory check-floorplan
+
+ci-checks:
+	@for mode in func shift; do \
+	  echo "ci-checks: constraints, macros and supplies in mode $$mode"; \
+	  CHECK_ODB=$(abspath $(PLACED)) CHECK_SDC=$(CURDIR)/constraints/earwig_vpf_$$mode.sdc \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$$mode || exit 1; \
+	done
+
+check-floorplan:
+	@echo "check-floorplan: placed design against flow/config.mk"
+	FLOORPLAN_ODB=$(PLACED) FLOORPLAN_SETTINGS=flow/config.mk openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
+	@echo "check-floorplan: the check must fail on tests/cases/floorplan_bad_settings.mk"
+	@if FLOORPLAN_ODB=$(PLACED) FLOORPLAN_SETTINGS=tests/cases/floorplan_bad_settings.mk openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(WORK)/check_floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan: FAIL, the check passed bad settings"; exit 1; \
+	else \
+	  grep "^FAIL" $(WORK)/check_floorplan_bad.log; echo "check-floorplan: bad settings rejected as expected"; \
+	fi
+
+model:
+	$(MAKE) -C model/murphi
+
+test:
+	signoff run signoff/earwig_vpf.toml --only design,bench
+
+clean-flow:
+	rm -rf $(WORK)

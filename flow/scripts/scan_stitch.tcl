@@ -1,0 +1,210 @@
+# Scan chain stitching by location
+
+# Chains 0 to 14 hold core-clock flops and chain 15 the fabric-clock flops
+set core_chains 15
+set fabric_chain 15
+set band_height 2.7
+
+# Synchronizer first stages, which must feed only their own second stage and so never end a chain
+set synchronizer_first_stages {*sync?stage1*}
+
+set block [ord::get_db_block]
+
+# Find the clock port behind a pin through buffers, inverters and clock gates
+proc clock_port_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Collect the scan flops by clock domain
+set core_flops {}
+set fabric_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port [clock_port_of [$inst findITerm CLK]]
+  switch $port {
+    clk {lappend core_flops $inst}
+    hclk {lappend fabric_flops $inst}
+    default {utl::error FLW 30 "Scan: [$inst getName] is clocked from '$port', not clk or hclk."}
+  }
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Order flops in bands of rows, alternating direction, so that each link is short
+proc serpentine {insts band_height} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [centre_of $inst] x y
+    set band [expr {int($y / $band_height)}]
+    set key [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $key $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+# Find the flop that a synchronizer first stage feeds, through buffers and inverters
+proc second_stage_of {inst} {
+  set net [[$inst findITerm QN] getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set next NULL
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set cell [$load getInst]
+      set master [[$cell getMaster] getName]
+      if {[string match SDFH* $master] && [[$load getMTerm] getName] eq "D"} {
+        return $cell
+      }
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        set next [[$cell findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  return NULL
+}
+
+# Move each synchronizer first stage just ahead of its second stage
+proc keep_synchronizers_together {chain patterns} {
+  set first_stages {}
+  set rest {}
+  foreach inst $chain {
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set matched 1
+      }
+    }
+    if {$matched} {
+      set partner [second_stage_of $inst]
+      if {$partner eq "NULL"} {
+        utl::error FLW 31 "Scan: synchronizer stage [$inst getName] feeds no second stage."
+      }
+      dict set first_stages [$partner getName] $inst
+    } else {
+      lappend rest $inst
+    }
+  }
+  set ordered {}
+  foreach inst $rest {
+    if {[dict exists $first_stages [$inst getName]]} {
+      lappend ordered [dict get $first_stages [$inst getName]]
+      dict unset first_stages [$inst getName]
+    }
+    lappend ordered $inst
+  }
+  if {[dict size $first_stages]} {
+    utl::error FLW 32 "Scan: second stages of [dict values $first_stages] lie in another domain."
+  }
+  return $ordered
+}
+
+# Split the core flops into vertical strips, west to east, one chain each
+set by_x {}
+foreach inst $core_flops {
+  lappend by_x [list [lindex [centre_of $inst] 0] $inst]
+}
+set by_x [lsort -real -index 0 $by_x]
+set total [llength $by_x]
+set chains {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {($chain * $total) / $core_chains}]
+  set last [expr {(($chain + 1) * $total) / $core_chains - 1}]
+  set strip {}
+  foreach entry [lrange $by_x $first $last] {
+    lappend strip [lindex $entry 1]
+  }
+  lappend chains [serpentine $strip $band_height]
+}
+lappend chains [serpentine $fabric_flops $band_height]
+
+# Stitch each chain from its scan_in port to its scan_out port
+proc net_of_port {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set flops [keep_synchronizers_together [lindex $chains $chain] $synchronizer_first_stages]
+  set previous [net_of_port $block "scan_in\[$chain\]"]
+  foreach inst $flops {
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "[$inst getName]_scan"]
+    }
+    set previous [$output getNet]
+    puts $record "$chain [$inst getName]"
+  }
+
+  # Take the scan output off its tie cell
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$port getNet]
+  if {$tied ne "NULL"} {
+    $port disconnect
+    if {[llength [$tied getBTerms]] == 0} {
+      set loads 0
+      set ties {}
+      foreach iterm [$tied getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend ties [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        foreach tie $ties {
+          odb::dbInst_destroy $tie
+        }
+        odb::dbNet_destroy $tied
+      }
+    }
+  }
+  $port connect $previous
+  puts [format "Scan: chain %2d, %5d flops on %s" $chain [llength $flops] [expr {$chain == $fabric_chain ? "hclk" : "clk"}]]
+}
+close $record
