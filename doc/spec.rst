@@ -114,7 +114,7 @@ The four streams share the AR channel. ARID is the stream number (0 pipe 0 luma,
 Read-return buffers
 -------------------
 
-Each stream has its own RRB of 128 beats. The buffer keeps three sequence counters of 9 bits, compared modulo 512:
+Each stream has its own RRB of 128 beats. The buffer keeps three sequence counters of 24 bits, compared modulo 2^24 (a difference is read as negative when its top bit is set):
 
 - reserved, the sequence number of the next beat the fetch will request,
 - arrived, the sequence number of the next beat to arrive,
@@ -125,6 +125,8 @@ A beat with sequence number q lives in slot q mod 128. Beats of one ID arrive in
 The read schedule never waits for data. A read of a beat q at or beyond `arrived` is an underrun: every pixel that uses the word leaves with `pixN_valid` low and the underrun flag of the pipe is set. A beat that arrives after the schedule has passed it (q behind consumed) is late. It is discarded, and its slot is released at that moment. Because reads follow positions and not arrival, one late burst costs only the pixels that needed it, and luma and chroma never slip against each other.
 
 Consumption follows the schedule. A word is consumed no later than 8 cycles after its last scheduled read, and all words of a line, including the extension words that the schedule never reads, are consumed when the line's reads end.
+
+Because the schedule never waits, consumption can run ahead of arrival by up to one frame of beats plus 128 during a long fabric stall. The counters are wide enough for the largest frame of one stream (a 7680-pixel window of 4,320 lines has 1,928 chroma beats a line, 8,328,960 in all, below 2^23), so a late beat is never taken for a new one.
 
 A flush sets consumed to reserved on both RRBs of a pipe. Beats still in flight then arrive late and are discarded. A flush happens when a frame starts while the displayed frame is incomplete (see Frame sequencing).
 
