@@ -33,11 +33,23 @@
   "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
   "bench": {
     "top": "earwig_vpf_tb",
-    "files": ["tb/earwig_vpf_tb.sv"],
+    "files": ["tb/vpf_tb_fabric.sv", "tb/vpf_tb_axi_checker.sv", "tb/earwig_vpf_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 10,
-    "plusargs": ["+test=workload"]
+    "seconds": 8,
+    "plusargs": [
+      "+test=workload",
+      "+test=histogram",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=split",
+      "+test=scene_cut",
+      "+test=late_curve",
+      "+test=underrun",
+      "+test=commit_timing",
+      "+test=enable_midframe",
+      "+test=registers"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/vpf_model.py",
