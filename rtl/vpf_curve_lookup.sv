@@ -40,6 +40,15 @@ module vpf_curve_lookup #(
         search_code <= maximum;
     end
 
+    // The select below relies on segment starts that never decrease. The check passes
+    // unknown starts, which the banks hold only before reset.
+    always @(posedge clk) begin
+        for (int j = 1; j < SEGMENTS; j++) begin
+            assert ((knot_x[j] < knot_x[j - 1]) !== 1'b1)
+                else $error("vpf_curve_lookup: segment %0d starts at %0d, before segment %0d at %0d", j, knot_x[j], j - 1, knot_x[j - 1]);
+        end
+    end
+
     // Segment starts never decrease, so the reached flags form a thermometer code and its last
     // set flag marks the segment. A zero-width segment is passed over because the next start
     // is reached too.
