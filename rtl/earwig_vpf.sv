@@ -117,10 +117,10 @@ module earwig_vpf #(
     logic [3:0]               request_valid;
     logic [3:0][39:0]         request_address;
     logic [3:0]               request_grant;
-    logic [1:0][8:0]          luma_reserved;
-    logic [1:0][8:0]          chroma_reserved;
-    logic [1:0][8:0]          luma_released;
-    logic [1:0][8:0]          chroma_released;
+    logic [1:0][SEQ_WIDTH-1:0] luma_reserved;
+    logic [1:0][SEQ_WIDTH-1:0] chroma_reserved;
+    logic [1:0][SEQ_WIDTH-1:0] luma_released;
+    logic [1:0][SEQ_WIDTH-1:0] chroma_released;
     logic [1:0]               luma_beat_valid;
     logic [1:0]               chroma_beat_valid;
     logic [127:0]             beat_data;

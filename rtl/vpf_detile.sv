@@ -1,54 +1,55 @@
 // Read schedule and unpack
 
 module vpf_detile (
-    input  logic              clk,
-    input  logic              pixel_clk,
-    input  logic              rst_n,
+    input  logic                          clk,
+    input  logic                          pixel_clk,
+    input  logic                          rst_n,
 
     // display geometry
-    input  logic [12:0]       plane_width,
-    input  logic [12:0]       window_x,
-    input  logic [12:0]       window_width,
+    input  logic [12:0]                   plane_width,
+    input  logic [12:0]                   window_x,
+    input  logic [12:0]                   window_width,
 
     // line sequencing
-    input  logic              line_start,
-    input  logic              line_odd,
-    input  logic              flush,
-    output logic              reading,
+    input  logic                          line_start,
+    input  logic                          line_odd,
+    input  logic                          flush,
+    output logic                          reading,
 
     // luma buffer
-    input  logic [8:0]        luma_consumed,
-    output logic              luma_read_enable,
-    output logic [8:0]        luma_read_sequence,
+    input  logic [vpf_pkg::SEQ_WIDTH-1:0] luma_consumed,
+    output logic                          luma_read_enable,
+    output logic [vpf_pkg::SEQ_WIDTH-1:0] luma_read_sequence,
     // bits 5 to 0 of every container carry no sample
     /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [127:0]      luma_read_data,
+    input  logic [127:0]                  luma_read_data,
     /* verilator lint_on UNUSEDSIGNAL */
-    input  logic              luma_read_underrun,
-    output logic [3:0]        luma_consume_count,
+    input  logic                          luma_read_underrun,
+    output logic [3:0]                    luma_consume_count,
 
     // chroma buffer
-    input  logic [8:0]        chroma_consumed,
-    output logic              chroma_read_enable,
-    output logic [8:0]        chroma_read_sequence,
+    input  logic [vpf_pkg::SEQ_WIDTH-1:0] chroma_consumed,
+    output logic                          chroma_read_enable,
+    output logic [vpf_pkg::SEQ_WIDTH-1:0] chroma_read_sequence,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [127:0]      chroma_read_data,
+    input  logic [127:0]                  chroma_read_data,
     /* verilator lint_on UNUSEDSIGNAL */
-    input  logic              chroma_read_underrun,
-    output logic [3:0]        chroma_consume_count,
+    input  logic                          chroma_read_underrun,
+    output logic [3:0]                    chroma_consume_count,
 
     // unpacked pixel
-    output logic              pixel_valid,
-    output logic              pixel_odd,
-    output logic [9:0]        pixel_y,
-    output logic [3:0][9:0]   near_cb,
-    output logic [3:0][9:0]   near_cr,
-    output logic [3:0][9:0]   far_cb,
-    output logic [3:0][9:0]   far_cr
+    output logic                          pixel_valid,
+    output logic                          pixel_odd,
+    output logic [9:0]                    pixel_y,
+    output logic [3:0][9:0]               near_cb,
+    output logic [3:0][9:0]               near_cr,
+    output logic [3:0][9:0]               far_cb,
+    output logic [3:0][9:0]               far_cr
 );
 
     localparam int NEAR = 0;
     localparam int FAR = 1;
+    localparam int SEQ_WIDTH = vpf_pkg::SEQ_WIDTH;
 
     // pixel descriptor that travels with a luma read
     typedef struct packed {
@@ -60,72 +61,72 @@ module vpf_detile (
         logic       clamp_right_inner;
     } descriptor_t;
 
-    logic              start;
-    logic              extend_left_now;
-    logic [8:0]        first_chroma_sequence;
+    logic                 start;
+    logic                 extend_left_now;
+    logic [SEQ_WIDTH-1:0] first_chroma_sequence;
 
-    logic [12:0]       slot;
-    logic [12:0]       slot_next;
-    logic              reading_next;
-    logic              at_line_end;
-    logic              at_line_end_next;
-    logic              in_last_tile_next;
-    logic              luma_reading;
-    logic              luma_reading_next;
-    logic              extend_left;
-    logic              extend_right;
-    logic [12:4]       width_tiles;
-    logic              near_is_a;
+    logic [12:0]          slot;
+    logic [12:0]          slot_next;
+    logic                 reading_next;
+    logic                 at_line_end;
+    logic                 at_line_end_next;
+    logic                 in_last_tile_next;
+    logic                 luma_reading;
+    logic                 luma_reading_next;
+    logic                 extend_left;
+    logic                 extend_right;
+    logic [12:4]          width_tiles;
+    logic                 near_is_a;
 
-    logic [8:0]        luma_sequence_next;
-    logic [8:0]        even_column_sequence;
-    logic [8:0]        odd_column_sequence;
-    logic [8:0]        even_column_next;
-    logic [8:0]        odd_column_next;
-    logic              chroma_parity_next;
-    logic              chroma_issue_next;
-    logic [8:0]        chroma_sequence_next;
-    logic              luma_consume_next;
-    logic [3:0]        chroma_consume_next;
-    logic              chroma_read_enable_slot;
-    logic [8:0]        chroma_read_sequence_slot;
+    logic [SEQ_WIDTH-1:0] luma_sequence_next;
+    logic [SEQ_WIDTH-1:0] even_column_sequence;
+    logic [SEQ_WIDTH-1:0] odd_column_sequence;
+    logic [SEQ_WIDTH-1:0] even_column_next;
+    logic [SEQ_WIDTH-1:0] odd_column_next;
+    logic                 chroma_parity_next;
+    logic                 chroma_issue_next;
+    logic [SEQ_WIDTH-1:0] chroma_sequence_next;
+    logic                 luma_consume_next;
+    logic [3:0]           chroma_consume_next;
+    logic                 chroma_read_enable_slot;
+    logic [SEQ_WIDTH-1:0] chroma_read_sequence_slot;
 
-    descriptor_t       schedule_descriptor;
-    descriptor_t       schedule_descriptor_next;
-    descriptor_t       read_descriptor;
-    descriptor_t       data_descriptor;
-    logic              read_present;
-    logic              data_present;
-    logic              read_chroma_load;
-    logic              read_chroma_far;
-    logic              read_chroma_parity;
+    descriptor_t          schedule_descriptor;
+    descriptor_t          schedule_descriptor_next;
+    descriptor_t          read_descriptor;
+    descriptor_t          data_descriptor;
+    logic                 read_present;
+    logic                 data_present;
+    logic                 read_chroma_load;
+    logic                 read_chroma_far;
+    logic                 read_chroma_parity;
 
-    logic [7:0][9:0]       luma_word;
-    logic                  luma_word_underrun;
+    logic [7:0][9:0]      luma_word;
+    logic                 luma_word_underrun;
     logic [1:0][1:0][3:0][9:0] chroma_cb;
     logic [1:0][1:0][3:0][9:0] chroma_cr;
-    logic [1:0][1:0]       chroma_underrun;
+    logic [1:0][1:0]      chroma_underrun;
 
-    logic [3:0][2:0]   tap_code;
-    logic [1:0]        parity_used;
-    logic              pixel_underrun;
-    logic [3:0][9:0]   beat_cb;
-    logic [3:0][9:0]   beat_cr;
-    logic [7:0][9:0]   near_cb_sites;
-    logic [7:0][9:0]   near_cr_sites;
-    logic [7:0][9:0]   far_cb_sites;
-    logic [7:0][9:0]   far_cr_sites;
-    logic [3:0][9:0]   tap_near_cb;
-    logic [3:0][9:0]   tap_near_cr;
-    logic [3:0][9:0]   tap_far_cb;
-    logic [3:0][9:0]   tap_far_cr;
+    logic [3:0][2:0]      tap_code;
+    logic [1:0]           parity_used;
+    logic                 pixel_underrun;
+    logic [3:0][9:0]      beat_cb;
+    logic [3:0][9:0]      beat_cr;
+    logic [7:0][9:0]      near_cb_sites;
+    logic [7:0][9:0]      near_cr_sites;
+    logic [7:0][9:0]      far_cb_sites;
+    logic [7:0][9:0]      far_cr_sites;
+    logic [3:0][9:0]      tap_near_cb;
+    logic [3:0][9:0]      tap_near_cr;
+    logic [3:0][9:0]      tap_far_cb;
+    logic [3:0][9:0]      tap_far_cr;
 
     // accept a line only while idle
     assign start = line_start && !reading;
 
     // slot 0 reads word 0 of line A, addressed straight from the consumed count
     assign extend_left_now = (window_x != 13'd0);
-    assign first_chroma_sequence = chroma_consumed + {6'd0, extend_left_now, 2'd0};
+    assign first_chroma_sequence = chroma_consumed + SEQ_WIDTH'({extend_left_now, 2'd0});
 
     // step the schedule, slots 1 to Ww + 4
     assign slot_next = start ? 13'd1 : slot + 13'd1;
@@ -167,7 +168,7 @@ module vpf_detile (
         if (start) begin
             luma_sequence_next = luma_consumed;
         end else if ((slot_next[2:0] == 3'd4) && (slot_next != 13'd4)) begin
-            luma_sequence_next = luma_read_sequence + 9'd1;
+            luma_sequence_next = luma_read_sequence + SEQ_WIDTH'(1);
         end
     end
 
@@ -177,13 +178,13 @@ module vpf_detile (
         odd_column_next = odd_column_sequence;
         if (start) begin
             even_column_next = first_chroma_sequence;
-            odd_column_next = first_chroma_sequence - 9'd4;
+            odd_column_next = first_chroma_sequence - SEQ_WIDTH'(4);
         end else begin
             if (slot_next[3:0] == 4'd0) begin
-                even_column_next = even_column_sequence + 9'd4;
+                even_column_next = even_column_sequence + SEQ_WIDTH'(4);
             end
             if (slot_next[3:0] == 4'd6) begin
-                odd_column_next = odd_column_sequence + 9'd4;
+                odd_column_next = odd_column_sequence + SEQ_WIDTH'(4);
             end
         end
     end
@@ -199,7 +200,7 @@ module vpf_detile (
             chroma_issue_next = 1'b0;
         end
         chroma_sequence_next = (chroma_parity_next ? odd_column_next : even_column_next)
-                             + {7'd0, slot_next[0], chroma_parity_next};
+                             + SEQ_WIDTH'({slot_next[0], chroma_parity_next});
     end
 
     // release words one slot after their last read
@@ -355,11 +356,11 @@ module vpf_detile (
     end
 
     // hold the reads to the schedule
-    logic [8:0]  check_luma_base;
-    logic [8:0]  check_chroma_base;
-    logic        check_extend_left;
-    logic        check_extend_right;
-    logic [12:0] check_width;
+    logic [SEQ_WIDTH-1:0] check_luma_base;
+    logic [SEQ_WIDTH-1:0] check_chroma_base;
+    logic                 check_extend_left;
+    logic                 check_extend_right;
+    logic [12:0]          check_width;
 
     always_ff @(posedge clk) begin
         if (start) begin
@@ -383,8 +384,8 @@ module vpf_detile (
             logic right;
             logic expect_luma;
             logic expect_chroma;
-            logic [8:0] chroma_base;
-            logic [8:0] expect_sequence;
+            logic [SEQ_WIDTH-1:0] chroma_base;
+            logic [SEQ_WIDTH-1:0] expect_sequence;
 
             // take slot 0 from the ports and later slots from the line start
             cycle = start ? 0 : int'(slot);
@@ -398,7 +399,7 @@ module vpf_detile (
             assert (luma_read_enable == expect_luma)
                 else $error("vpf_detile: luma read enable %0b at schedule cycle %0d", luma_read_enable, cycle);
             if (expect_luma) begin
-                expect_sequence = check_luma_base + 9'((cycle - 4) >> 3);
+                expect_sequence = check_luma_base + SEQ_WIDTH'((cycle - 4) >> 3);
                 assert (luma_read_sequence == expect_sequence)
                     else $error("vpf_detile: luma read %0d at schedule cycle %0d, expected %0d",
                                 luma_read_sequence, cycle, expect_sequence);
@@ -418,7 +419,7 @@ module vpf_detile (
             // beat 4j + 2m + h of the line pair, counted from the first fetched column
             if (expect_chroma) begin
                 sites = 4 * word + (left ? 8 : 0);
-                expect_sequence = chroma_base + 9'(4 * (sites / 8) + 2 * (cycle & 1) + ((sites / 4) & 1));
+                expect_sequence = chroma_base + SEQ_WIDTH'(4 * (sites / 8) + 2 * (cycle & 1) + ((sites / 4) & 1));
                 assert (chroma_read_sequence == expect_sequence)
                     else $error("vpf_detile: chroma read %0d at schedule cycle %0d, expected %0d",
                                 chroma_read_sequence, cycle, expect_sequence);

@@ -3,33 +3,34 @@
 module vpf_fetch #(
     parameter int PIPE = 0
 ) (
-    input  logic              clk,
-    input  logic              rst_n,
+    input  logic                          clk,
+    input  logic                          rst_n,
 
     // frame control
     /* verilator lint_off UNUSEDSIGNAL */
-    input  vpf_pkg::config_t  fetch_config,
+    input  vpf_pkg::config_t              fetch_config,
     /* verilator lint_on UNUSEDSIGNAL */
-    input  logic              frame_begin,
-    input  logic              abandon,
-    output logic              frame_done,
+    input  logic                          frame_begin,
+    input  logic                          abandon,
+    output logic                          frame_done,
 
     // buffer credits
-    input  logic [8:0]        luma_released,
-    input  logic [8:0]        chroma_released,
-    output logic [8:0]        luma_reserved,
-    output logic [8:0]        chroma_reserved,
+    input  logic [vpf_pkg::SEQ_WIDTH-1:0] luma_released,
+    input  logic [vpf_pkg::SEQ_WIDTH-1:0] chroma_released,
+    output logic [vpf_pkg::SEQ_WIDTH-1:0] luma_reserved,
+    output logic [vpf_pkg::SEQ_WIDTH-1:0] chroma_reserved,
 
     // requests to the arbiter
-    output logic              luma_request_valid,
-    output logic [39:0]       luma_request_address,
-    input  logic              luma_grant,
-    output logic              chroma_request_valid,
-    output logic [39:0]       chroma_request_address,
-    input  logic              chroma_grant
+    output logic                          luma_request_valid,
+    output logic [39:0]                   luma_request_address,
+    input  logic                          luma_grant,
+    output logic                          chroma_request_valid,
+    output logic [39:0]                   chroma_request_address,
+    input  logic                          chroma_grant
 );
 
     localparam int RRB_BEATS = vpf_pkg::RRB_DEPTH;
+    localparam int SEQ_WIDTH = vpf_pkg::SEQ_WIDTH;
 
     // Addresses are kept in 32-byte units, because every burst reads one aligned tile row.
     logic [12:0]  window_x;
@@ -89,14 +90,14 @@ module vpf_fetch #(
             chroma_credit <= 1'b0;
         end else begin
             if (luma_grant) begin
-                luma_credit <= 9'(luma_reserved + 9'd4 - luma_released) <= 9'(RRB_BEATS);
+                luma_credit <= SEQ_WIDTH'(luma_reserved + SEQ_WIDTH'(4) - luma_released) <= SEQ_WIDTH'(RRB_BEATS);
             end else begin
-                luma_credit <= 9'(luma_reserved + 9'd2 - luma_released) <= 9'(RRB_BEATS);
+                luma_credit <= SEQ_WIDTH'(luma_reserved + SEQ_WIDTH'(2) - luma_released) <= SEQ_WIDTH'(RRB_BEATS);
             end
             if (chroma_grant) begin
-                chroma_credit <= 9'(chroma_reserved + 9'd4 - chroma_released) <= 9'(RRB_BEATS);
+                chroma_credit <= SEQ_WIDTH'(chroma_reserved + SEQ_WIDTH'(4) - chroma_released) <= SEQ_WIDTH'(RRB_BEATS);
             end else begin
-                chroma_credit <= 9'(chroma_reserved + 9'd2 - chroma_released) <= 9'(RRB_BEATS);
+                chroma_credit <= SEQ_WIDTH'(chroma_reserved + SEQ_WIDTH'(2) - chroma_released) <= SEQ_WIDTH'(RRB_BEATS);
             end
         end
     end
@@ -113,10 +114,10 @@ module vpf_fetch #(
             chroma_reserved <= '0;
         end else begin
             if (luma_grant) begin
-                luma_reserved <= luma_reserved + 9'd2;
+                luma_reserved <= luma_reserved + SEQ_WIDTH'(2);
             end
             if (chroma_grant) begin
-                chroma_reserved <= chroma_reserved + 9'd2;
+                chroma_reserved <= chroma_reserved + SEQ_WIDTH'(2);
             end
         end
     end

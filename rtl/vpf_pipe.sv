@@ -4,50 +4,50 @@ module vpf_pipe #(
     parameter int SEGMENTS = 16,
     parameter int PIPE = 0
 ) (
-    input  logic               clk,
-    input  logic               rst_n,
-    input  logic               scan_en,
-    input  logic               scan_mode,
+    input  logic                          clk,
+    input  logic                          rst_n,
+    input  logic                          scan_en,
+    input  logic                          scan_mode,
 
     // display set and line sequencing, of which the pipe uses its window, the plane width and the matrix
     /* verilator lint_off UNUSEDSIGNAL */
-    input  vpf_pkg::config_t   display_config,
+    input  vpf_pkg::config_t              display_config,
     /* verilator lint_on UNUSEDSIGNAL */
-    input  logic               line_start,
-    input  logic               line_odd,
-    input  logic               frame_start,
-    input  logic               flush,
+    input  logic                          line_start,
+    input  logic                          line_odd,
+    input  logic                          frame_start,
+    input  logic                          flush,
 
     // fetch credits
-    input  logic [8:0]         luma_reserved,
-    input  logic [8:0]         chroma_reserved,
-    output logic [8:0]         luma_released,
-    output logic [8:0]         chroma_released,
+    input  logic [vpf_pkg::SEQ_WIDTH-1:0] luma_reserved,
+    input  logic [vpf_pkg::SEQ_WIDTH-1:0] chroma_reserved,
+    output logic [vpf_pkg::SEQ_WIDTH-1:0] luma_released,
+    output logic [vpf_pkg::SEQ_WIDTH-1:0] chroma_released,
 
     // returned beats
-    input  logic               luma_beat_valid,
-    input  logic               chroma_beat_valid,
-    input  logic [127:0]       beat_data,
+    input  logic                          luma_beat_valid,
+    input  logic                          chroma_beat_valid,
+    input  logic [127:0]                  beat_data,
 
     // curve generator
-    input  logic               hist_read_enable,
-    input  logic [6:0]         hist_read_address,
-    output logic [47:0]        hist_read_data,
+    input  logic                          hist_read_enable,
+    input  logic [6:0]                    hist_read_address,
+    output logic [47:0]                   hist_read_data,
     // the finished flag on the curve bus is for the frame controller
     /* verilator lint_off UNUSEDSIGNAL */
-    input  vpf_pkg::knot_bus_t knot_bus,
+    input  vpf_pkg::knot_bus_t            knot_bus,
     /* verilator lint_on UNUSEDSIGNAL */
-    input  logic               curve_swap,
+    input  logic                          curve_swap,
 
     // pixel output
-    output logic               pix_valid,
-    output logic [9:0]         pix_r,
-    output logic [9:0]         pix_g,
-    output logic [9:0]         pix_b,
+    output logic                          pix_valid,
+    output logic [9:0]                    pix_r,
+    output logic [9:0]                    pix_g,
+    output logic [9:0]                    pix_b,
 
     // status
-    output logic               underrun,
-    output logic               busy
+    output logic                          underrun,
+    output logic                          busy
 );
 
     import vpf_pkg::*;
@@ -73,19 +73,19 @@ module vpf_pipe #(
     logic active_clk;
 
     // read schedule
-    logic         reading;
-    logic         luma_read_enable;
-    logic [8:0]   luma_read_sequence;
-    logic [127:0] luma_read_data;
-    logic         luma_read_underrun;
-    logic [3:0]   luma_consume_count;
-    logic [8:0]   luma_consumed;
-    logic         chroma_read_enable;
-    logic [8:0]   chroma_read_sequence;
-    logic [127:0] chroma_read_data;
-    logic         chroma_read_underrun;
-    logic [3:0]   chroma_consume_count;
-    logic [8:0]   chroma_consumed;
+    logic                 reading;
+    logic                 luma_read_enable;
+    logic [SEQ_WIDTH-1:0] luma_read_sequence;
+    logic [127:0]         luma_read_data;
+    logic                 luma_read_underrun;
+    logic [3:0]           luma_consume_count;
+    logic [SEQ_WIDTH-1:0] luma_consumed;
+    logic                 chroma_read_enable;
+    logic [SEQ_WIDTH-1:0] chroma_read_sequence;
+    logic [127:0]         chroma_read_data;
+    logic                 chroma_read_underrun;
+    logic [3:0]           chroma_consume_count;
+    logic [SEQ_WIDTH-1:0] chroma_consumed;
 
     // pixel stages
     logic               pixel_valid;

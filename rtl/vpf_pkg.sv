@@ -8,7 +8,7 @@ package vpf_pkg;
 
     // read-return buffers
     localparam int RRB_DEPTH = 128;
-    localparam int SEQ_WIDTH = 9;
+    localparam int SEQ_WIDTH = 24;
 
     // drain after a core reset
     localparam int DRAIN_QUIET_CYCLES = 2048;

@@ -1,52 +1,55 @@
 // Read-return buffer
 
 module vpf_rrb (
-    input  logic         clk,
-    input  logic         rst_n,
-    input  logic         scan_mode,
+    input  logic                          clk,
+    input  logic                          rst_n,
+    input  logic                          scan_mode,
 
     // returned beats
-    input  logic         beat_valid,
-    input  logic [127:0] beat_data,
+    input  logic                          beat_valid,
+    input  logic [127:0]                  beat_data,
 
     // scheduled reads
-    input  logic         read_enable,
-    input  logic [8:0]   read_sequence,
-    output logic [127:0] read_data,
-    output logic         read_underrun,
+    input  logic                          read_enable,
+    input  logic [vpf_pkg::SEQ_WIDTH-1:0] read_sequence,
+    output logic [127:0]                  read_data,
+    output logic                          read_underrun,
 
     // consumption and flush
-    input  logic [3:0]   consume_count,
-    input  logic         flush,
-    input  logic [8:0]   reserved,
-    output logic [8:0]   consumed,
-    output logic [8:0]   released
+    input  logic [3:0]                    consume_count,
+    input  logic                          flush,
+    input  logic [vpf_pkg::SEQ_WIDTH-1:0] reserved,
+    output logic [vpf_pkg::SEQ_WIDTH-1:0] consumed,
+    output logic [vpf_pkg::SEQ_WIDTH-1:0] released
 );
 
-    logic [8:0] arrived;
-    logic [8:0] arrived_to_consumed;
-    logic [8:0] read_to_arrived;
-    logic [8:0] consumed_to_arrived;
-    logic       beat_late;
-    logic       read_ahead;
-    logic       consumed_behind;
-    logic       write_enable;
-    logic       macro_read_enable;
+    import vpf_pkg::*;
 
-    // compare sequence numbers modulo 512
+    logic [SEQ_WIDTH-1:0] arrived;
+    logic [SEQ_WIDTH-1:0] arrived_to_consumed;
+    logic [SEQ_WIDTH-1:0] read_to_arrived;
+    logic [SEQ_WIDTH-1:0] consumed_to_arrived;
+    logic                 beat_late;
+    logic                 read_ahead;
+    logic                 consumed_behind;
+    logic                 write_enable;
+    logic                 macro_read_enable;
+
+    // Compare sequence numbers modulo 2^SEQ_WIDTH. The schedule never waits, so consumption can lead arrival by
+    // a whole frame of beats in a fabric stall, and a narrower difference would take a late beat for a new one.
     assign arrived_to_consumed = consumed - arrived;
     assign read_to_arrived = arrived - read_sequence;
     assign consumed_to_arrived = arrived - consumed;
-    assign beat_late = (arrived_to_consumed != 9'd0) && !arrived_to_consumed[8];
-    assign read_ahead = (read_to_arrived == 9'd0) || read_to_arrived[8];
-    assign consumed_behind = (consumed_to_arrived != 9'd0) && !consumed_to_arrived[8];
+    assign beat_late = (arrived_to_consumed != '0) && !arrived_to_consumed[SEQ_WIDTH-1];
+    assign read_ahead = (read_to_arrived == '0) || read_to_arrived[SEQ_WIDTH-1];
+    assign consumed_behind = (consumed_to_arrived != '0) && !consumed_to_arrived[SEQ_WIDTH-1];
 
     // count arrivals and discard late beats
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             arrived <= '0;
         end else if (beat_valid) begin
-            arrived <= arrived + 9'd1;
+            arrived <= arrived + SEQ_WIDTH'(1);
         end
     end
 
@@ -59,7 +62,7 @@ module vpf_rrb (
         end else if (flush) begin
             consumed <= reserved;
         end else begin
-            consumed <= consumed + 9'(consume_count);
+            consumed <= consumed + SEQ_WIDTH'(consume_count);
         end
     end
 
