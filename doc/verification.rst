@@ -79,7 +79,7 @@ Runs
      - Both pipes at full rate on a 256 x 16 plane split between the pipes, five displayed frames with a new base address, new anchors and new AXI attributes each frame, `ft_frame_start` one horizontal blanking (40 cycles) before line 0. Fabric latency of 40 to 160 cycles with 3% of bursts at 400 to 460 cycles, ARREADY high 70% of the time, interleaved beats. Every pixel, the address order of all four streams, no underrun or late curve. Prints both figures and gives the activity for power.
      - review 2, 7, requirement 2
    * - `test=histogram`
-     - Lines that alternate two bins of one word, ramps over neighbouring bins, pixels whose word matches the pixel two ahead but not the one ahead, runs of one bin. The matrix is the identity, so each pixel's bin is known. The quantiles are designed from the model so that a single miscount in any bin up to the top probe bin moves a breakpoint, and the next frame holds every code, so every miscount changes a pixel. Two generator runs, checked through frames 1 and 2.
+     - Lines that alternate two bins of one word, ramps over neighbouring bins, pixels whose word matches the pixel two ahead but not the one ahead, runs of one bin. The matrix is the identity, so each pixel's bin is known. The quantiles are designed from the model so that a single miscount in any bin up to the top probe bin moves a breakpoint, and the next frame holds every code, so every miscount changes a pixel. Two generator runs are checked through frames 1 and 2. A third run counts a frame with half of its pixels in bin 100, so that several breakpoints coincide and segments have no width, and is checked through frame 3.
      - review 1
    * - `test=reset_core`
      - `rst_n` alone in mid-line of frame 1, with fabric returns held until every stream has 50 beats or more outstanding and ARREADY held low so that a request is pending. ARVALID and RREADY low in reset, `CORE_IN_RESET` during it, `ft_frame_start` in the first cycle after it (`FRAME_START` set), `CORE_RESET` set, the drain of the held beats, no old beat owed when the fetch restarts. Line starts before a set is loaded and before its first frame start are ignored. After the recommit, frame 2 is checked with the identity curve and frame 3 with the curve from frame 2, which the counts left in the histograms by frame 1 would change.
@@ -88,28 +88,88 @@ Runs
      - `hresetn` one, two, three and four hclk cycles after a `COMMIT` write, one per frame. HREADYOUT high, OKAY and `irq` low during the reset. An AHB write and read (or a read of `ID` and a write) in the first cycle after it. The next frame shows the new set if `COMMIT_COUNT` rose and the previous set if it did not, never a mix or the reset values.
      - review 5, 6
    * - `test=split`
-     - A 128-wide plane split at x = 64 with a chroma step at the split, then windows 16 to 63 and 64 to 111, so that both inner and outer edges occur. The generator checks each pipe's window against a full-width pipe of the model, and the bench checks the extension fetches through the address order.
+     - A 128 x 20 plane split at x = 64 with a chroma step at the split, then windows 16 to 63 and 64 to 111, so that both inner and outer edges occur. The last chroma tile row is half filled. The generator checks each pipe's window against a full-width pipe of the model, and the bench checks the extension fetches through the address order.
      - review 9
    * - `test=scene_cut`
-     - New anchors committed in frame 0 and again in frame 1. The generator requires that the old anchors would give other pixels, and the bench checks frames 1 and 2.
+     - New anchors committed in frame 0 and again in frame 1, on a 128 x 12 plane whose last chroma tile row is half filled. The generator requires that the old anchors would give other pixels, and the bench checks frames 1 and 2.
      - review 8
    * - `test=late_curve`
      - Two frames with 2,600 cycles of vertical blanking, then 120 cycles twice in a row (`CURVE_LATE` set, the old curve kept), then 2,600 again. A search then finds, to within 4 cycles, the shortest blanking in which the generator finishes and checks it against the specification's 300 + 120 x SEGMENTS cycles. Five more runs are cut off 2 to 22 cycles before they would finish, while the shadow is written. Every frame is checked against the curve given by the number of swaps so far, so a partly written shadow that is swapped in matches no allowed frame.
      - review 17
    * - `test=underrun`
-     - One SLVERR beat in frame 0 and a burst with RLAST on its first beat in frame 2 (`FABRIC_ERROR` each time, pixels still correct). A 900-cycle stall of pipe 0's chroma stream in mid-line 4 of frame 1: some invalid pixels on pipe 0 and none on pipe 1, every valid pixel correct, `UNDERRUN0` set and `UNDERRUN1` clear. Frame 2 is fully valid and correct.
+     - One SLVERR beat in frame 0 and a burst with RLAST on its first beat in frame 2 (`FABRIC_ERROR` each time, pixels still correct). A 900-cycle stall of pipe 0's chroma stream in mid-line 4 of frame 1, and a 1,700-cycle stall of pipe 1's luma stream in mid-line 2 of frame 2: some invalid pixels on the stalled pipe and none on the other, every valid pixel correct, only the stalled pipe's underrun flag set. Frame 3 is fully valid and correct, with no flag.
      - review 14
    * - `test=commit_timing`
      - A change between windows 64 and 32 pixels wide committed in the last line of frame 0, in the blanking after frame 2 and 60 cycles before frame 5. A write to `WINDOW0` during the first transfer must not reach the core. Each frame shows one set whole.
      - review 13
    * - `test=enable_midframe`
-     - Enable committed in mid-frame while the frame timing runs: the rest of that frame is not displayed. Three line starts after the last line are ignored. Disable committed in frame 1: the next frame is not displayed and no stream fetches it. A set with pipe 1 left out, enabled in mid-frame, shows pipe 0 only, with no request on streams 2 and 3.
+     - Enable committed in mid-frame while the frame timing runs: the rest of that frame is not displayed. Three line starts after the last line are ignored. Disable committed in frame 1: the next frame is not displayed and no stream fetches it. A set with pipe 1 left out, enabled in mid-frame, shows pipe 0 only, with no request on streams 2 and 3. A frame with neither pipe follows, whose empty histogram must leave the curve in place for the next frame with both pipes.
      - review 16
    * - `test=registers`
      - Reset value of every register and of unmapped addresses, every field written with ones, zeros and a pattern, read-only and W1C registers unchanged by writes. A two-cycle ERROR for every HSIZE other than 2, with no effect. IDLE and unselected transfers ignored. `irq` against `IRQ_ENABLE`. A W1C clear at the same edge as a `FRAME_START` event leaves the flag set, a clear one edge later clears it. Two back-to-back commits (`COMMIT_HELD`, both counted, `COMMIT_DONE`), `CORE_ENABLED`. `rst_n` alone (`CORE_IN_RESET`, `CORE_RESET`, staging kept). `hresetn` alone with a write during it (staging and flags back to reset values, `COMMIT_COUNT` kept).
      - interface registers
 
 The same-edge W1C check first measures, from `irq`, the edge at which a `FRAME_START` event sets the flag and the edge at which a W1C write clears it. Both clocks are then returned to the same phase, so the synchronizer latency repeats, and the clear is placed one edge before, on and after the set.
+
+Results
+-------
+
+All eleven runs passed in the bench check of `signoff run signoff/earwig_vpf.toml --only design,bench` on a clean checkout of commit 00cd1dc, with these figures and processor times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 30 24
+
+   * - Run
+     - Result
+     - Figures
+     - CPU time (s)
+   * - `test=workload`
+     - pass
+     - 1.0000 pixels per cycle, 27 cycles
+     - 1.34
+   * - `test=histogram`
+     - pass
+     - 27 cycles
+     - 0.37
+   * - `test=reset_core`
+     - pass
+     - 27 cycles
+     - 0.69
+   * - `test=reset_fabric`
+     - pass
+     - 27 cycles
+     - 0.65
+   * - `test=split`
+     - pass
+     - 27 cycles
+     - 0.47
+   * - `test=scene_cut`
+     - pass
+     - 27 cycles
+     - 0.48
+   * - `test=late_curve`
+     - pass
+     - 27 cycles
+     - 1.02
+   * - `test=underrun`
+     - pass
+     - 27 cycles
+     - 0.60
+   * - `test=commit_timing`
+     - pass
+     - 27 cycles
+     - 0.73
+   * - `test=enable_midframe`
+     - pass
+     - 27 cycles
+     - 0.91
+   * - `test=registers`
+     - pass
+     -
+     - 0.19
+
+The cycle figure is `pixel_latency_cycles`, against the specification's limit of 34. In that run `test=late_curve` found that the generator finishes in 1,605 cycles of vertical blanking (counted from the end of the last line period) and not in 1,601. `test=reset_core` saw 64 and 128 beats outstanding on the luma and chroma streams when the reset came, and the first request 2,052 cycles after the last drained beat.
 
 Limits of the bench
 -------------------

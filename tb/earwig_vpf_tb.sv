@@ -811,9 +811,9 @@ module earwig_vpf_tb;
     task automatic test_histogram();
         u_axi_checker.check_addresses = 1'b1;
         for (int slot = 0; slot < MAX_SLOTS; slot++)
-            commit_plan[slot] = slot < 3 ? slot + 1 : -1;
+            commit_plan[slot] = slot < 4 ? slot + 1 : -1;
         start_frames(0, 1);
-        run_frames(3, 40, 2600);
+        run_frames(4, 40, 2600);
     endtask
 
     task automatic test_split();
@@ -841,7 +841,7 @@ module earwig_vpf_tb;
             commit_plan[slot] = -1;
         start_frames(0, -1);
         fork
-            run_frames(3, 40, 2600);
+            run_frames(4, 40, 2600);
             begin
                 // send one beat with SLVERR in frame 0
                 wait (frames_started == 1);
@@ -866,20 +866,34 @@ module earwig_vpf_tb;
                 check(!flags[FABRIC_ERROR], "FABRIC_ERROR set without an error beat");
                 clear_flags(32'h7F);
 
-                // end one burst with RLAST on its first beat in frame 2, which must show no underrun
+                // end one burst with RLAST on its first beat and stall the luma stream of pipe 1 in frame 2
                 clk_cycles(300);
                 u_fabric.last_error_burst = 1'b1;
-                wait (lines_started == 3 * 16);
-                clk_cycles(PIXEL_DELAY + 128);
+                wait (lines_started == 2 * 16 + 3);
+                clk_cycles(PIXEL_DELAY + 64);
+                u_fabric.stall_stream = 2;
+                u_fabric.stall_until = u_fabric.cycle + 1700;
+                note("luma stream of pipe 1 stalled for 1700 cycles");
+                wait (frames_started == 4);
                 read_flags(flags);
                 check(flags[FABRIC_ERROR], "FABRIC_ERROR not set by a burst with RLAST on its first beat");
-                check(!flags[UNDERRUN0] && !flags[UNDERRUN1], $sformatf("underrun in frame 2, IRQ_STATUS %h", flags));
+                check(flags[UNDERRUN1], "UNDERRUN1 not set by the stall");
+                check(!flags[UNDERRUN0], "UNDERRUN0 set although pipe 0 was not stalled");
+                clear_flags(32'h7F);
+
+                // frame 3 must show no underrun
+                wait (lines_started == 4 * 16);
+                clk_cycles(PIXEL_DELAY + 128);
+                read_flags(flags);
+                check(flags == 32'h0 || flags == 32'h1 << FRAME_START, $sformatf("flags after frame 3, IRQ_STATUS %h", flags));
             end
         join
         check(u_axi_checker.error_beats == 1, $sformatf("%0d error beats seen, 1 sent", u_axi_checker.error_beats));
         check(u_axi_checker.bad_last_beats == 2, $sformatf("%0d beats with a wrong RLAST seen, 2 sent", u_axi_checker.bad_last_beats));
-        check(slot_chosen[1] >= 0 && slot_missing[1][0][0] > 0, "the stall caused no underrun pixel in frame 1");
+        check(slot_chosen[1] >= 0 && slot_missing[1][0][0] > 0, "the chroma stall caused no underrun pixel in frame 1");
         check(slot_chosen[1] >= 0 && slot_missing[1][0][1] == 0, "pipe 1 lost pixels in frame 1");
+        check(slot_chosen[2] >= 0 && slot_missing[2][0][1] > 0, "the luma stall caused no underrun pixel in frame 2");
+        check(slot_chosen[2] >= 0 && slot_missing[2][0][0] == 0, "pipe 0 lost pixels in frame 2");
     endtask
 
     // Core reset alone in mid-line, with the drain and a frame start in the first cycle after it
@@ -1170,6 +1184,8 @@ module earwig_vpf_tb;
                 play_frame(-1, 16, 168, 40);
                 clk_cycles(2600);
                 play_slot(2, 40, 2600);
+                play_slot(3, 40, 2600);
+                play_slot(4, 40, 2600);
             end
             begin
                 program_config(0);
@@ -1189,6 +1205,18 @@ module earwig_vpf_tb;
                 wait (lines_started == 16 * 5 + 3 + 6);
                 commit();
                 note("enabled in mid-frame with pipe 1 left out");
+
+                // a frame with neither pipe, whose empty histogram must leave the curve as it is
+                program_config(3);
+                wait (frames_started == 7);
+                clk_cycles(20);
+                commit();
+                note("committed a set with neither pipe");
+                program_config(4);
+                wait (lines_started == 16 * 7 + 3);
+                clk_cycles(1000);
+                commit();
+                note("committed both pipes again in the blanking");
             end
         join
     endtask

@@ -315,7 +315,8 @@ def case_histogram():
     luma_frames = [
         histogram_lines(1, pattern_a, width),
         histogram_lines(2, pattern_b + codes, width),
-        histogram_lines(3, codes + [("codes", 128 * k + 64) for k in range(8)], width),
+        histogram_lines(3, codes + [("same", 100)] * 8, width),
+        histogram_lines(4, codes + [("codes", 128 * k + 64) for k in range(8)], width),
     ]
 
     # display through an identity matrix, so that a pixel's bin is its luma code over 4
@@ -338,9 +339,11 @@ def case_histogram():
         quantile_sets.append([0] + quantiles + [min(65535, quantiles[-1] + 3000)])
 
     # The set of frame k + 1 is committed at the start of frame k, so it also
-    # carries the quantiles of the generator run after frame k.
-    for frame, quantiles in enumerate([quantile_sets[0], quantile_sets[0], quantile_sets[1], quantile_sets[1]]):
-        case.add_config(copy_config(planes[min(frame, 2)], quantile=list(quantiles)))
+    # carries the quantiles of the generator run after frame k. The third run
+    # keeps the reset quantiles, so that half of its breakpoints fall in bin 100.
+    uniform = list(display.quantile)
+    for frame, quantiles in enumerate([quantile_sets[0], quantile_sets[0], quantile_sets[1], uniform, uniform]):
+        case.add_config(copy_config(planes[min(frame, 3)], quantile=list(quantiles)))
 
     # require every single miscount up to the top probe to show in the next frame
     for run in range(2):
@@ -360,11 +363,13 @@ def case_histogram():
             raise ValueError(f"histogram: miscounts {hidden[:8]} ({len(hidden)}) do not change frame {run + 1}")
 
     active = identity
-    for frame in range(3):
+    for frame in range(4):
         pixels, histograms = run_pipes(case.configs[frame], case.memory, active)
         case.add_slot([Alternative(frame, pixels)])
         active = next_curve(histograms, case.configs[frame + 1], active)
-    case.expect_fetch([0, 1, 2, 3])
+        if frame == 2 and len(set(active.x)) > SEGMENTS - 4:
+            raise ValueError("histogram: frame 2 leaves too few coinciding breakpoints")
+    case.expect_fetch([0, 1, 2, 3, 4])
     return case
 
 
@@ -430,7 +435,7 @@ def case_reset_fabric():
 
 def case_split():
     case = Case("split")
-    first = make_config(128, 16, [(0, 64), (64, 64)], stride=1152, blend=160, brighten_step=40, darken_step=40)
+    first = make_config(128, 20, [(0, 64), (64, 64)], stride=1152, blend=160, brighten_step=40, darken_step=40)
     planes = step_planes(first, 51, 32)
     case.add_config(first, planes)
     second = copy_config(first, window_x=[16, 64], window_width=[48, 48])
@@ -464,7 +469,7 @@ def case_scene_cut():
         [0] + [min(128 * k + 90, 1023) for k in range(1, 9)],
         [0] + [max(128 * k - 70, 0) for k in range(1, 8)] + [1023],
     ]
-    first = make_config(128, 16, [(0, 64), (64, 64)], blend=64, brighten_step=200, darken_step=200, anchor=anchors[0])
+    first = make_config(128, 12, [(0, 64), (64, 64)], blend=64, brighten_step=200, darken_step=200, anchor=anchors[0])
     case.add_config(first, scene_planes(first, 61, 100, 800, 50))
     for scene in (1, 2):
         case.add_config(copy_config(first, anchor=anchors[scene]))
@@ -513,9 +518,9 @@ def case_underrun():
     pixels, histograms = run_pipes(cfg, case.memory, model.Curve.identity(SEGMENTS))
     require_flat(case, histograms)
     require_unity(case, next_curve(histograms, cfg, model.Curve.identity(SEGMENTS)))
-    for frame in range(3):
-        case.add_slot([Alternative(0, pixels, allow_invalid=1 if frame == 1 else 0)])
-    case.expect_fetch([0] * 5)
+    for allow_invalid in (0, 1, 2, 0):
+        case.add_slot([Alternative(0, pixels, allow_invalid=allow_invalid)])
+    case.expect_fetch([0] * 6)
     return case
 
 
@@ -543,17 +548,20 @@ def case_enable_midframe():
     case.add_config(copy_config(first, enable=0))
     second = copy_config(first, pipe_enable=[1, 0], axi_cache=7, axi_qos=2)
     case.add_config(second, scene_planes(second, 102, 150, 900, 60))
+    case.add_config(copy_config(second, pipe_enable=[0, 0]))
+    case.add_config(copy_config(second, pipe_enable=[1, 1]))
 
+    # The frame with no pipe counts nothing, so the generator leaves the curve in place.
     identity = model.Curve.identity(SEGMENTS)
-    pixels0, counted0 = run_pipes(first, case.memory, identity)
-    curve1 = next_curve(counted0, first, identity)
-    pixels1, counted1 = run_pipes(first, case.memory, curve1)
-    curve2 = next_curve(counted1, case.configs[1], curve1)
-    pixels2, _ = run_pipes(second, case.memory, curve2)
-    case.add_slot([Alternative(0, pixels0)])
-    case.add_slot([Alternative(0, pixels1)])
-    case.add_slot([Alternative(2, pixels2)])
-    case.expect_fetch([0, 0, 2, 2, 2])
+    active = identity
+    shown = [(0, 0), (0, 1), (2, 3), (3, 4), (4, 4)]
+    for display, generator in shown:
+        pixels, counted = run_pipes(case.configs[display], case.memory, active)
+        case.add_slot([Alternative(display, pixels)])
+        active = next_curve(counted, case.configs[generator], active)
+    if model.generate_curve([0] * model.BINS, [0] * model.BINS, case.configs[4], active) is not None:
+        raise ValueError("enable_midframe: an empty histogram gives a curve")
+    case.expect_fetch([0, 0, 2, 3, 4, 4])
     return case
 
 
