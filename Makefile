@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place ci-flow ci-checks check-floorplan model test clean-flow
+.PHONY: synth floorplan place ci-flow ci-checks ci-early check-floorplan model test clean-flow
 
 synth:
 	mkdir -p $(WORK)
@@ -36,24 +36,25 @@ PLACED = $(RESULTS)/3_3_place_gp.odb
 ci-flow:
 	mkdir -p $(WORK)
 	@echo "ci-flow: synthesis through global placement"
-	$(ORFS) $(abspath $(PLACED))
-	$(MAKE) --no-print-directory ci-checks
-	@echo "ci-flow: early sign-off on $(PLACED)"
-	signoff run signoff/earwig_vpf.toml --early $(PLACED)
-	$(MAKE) --no-print-directory check-floorplan
+	$(ORFS) SKIP_REPORT_METRICS=1 $(abspath $(PLACED))
+	@echo "ci-flow: checks on $(PLACED)"
+	$(MAKE) --no-print-directory -j3 ci-checks ci-early check-floorplan
 
+ci-early:
+	@echo "ci-early: early sign-off on $(PLACED)"
+	signoff run signoff/earwig_vpf.toml --early $(PLACED) > $(WORK)/ci_early.log 2>&1; status=$$?; cat $(WORK)/ci_early.log; exit $$status
+
+# The sign-off modes' constraints are held by the early sign-off run, so these checks read the flow's own
 ci-checks:
-	@for mode in func shift; do \
-	  echo "ci-checks: constraints, macros and supplies in mode $$mode"; \
-	  CHECK_ODB=$(abspath $(PLACED)) CHECK_SDC=$(CURDIR)/constraints/earwig_vpf_$$mode.sdc \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$$mode || exit 1; \
-	done
+	@echo "ci-checks: flow constraints, macros and supplies on $(PLACED)"
+	CHECK_ODB=$(abspath $(PLACED)) CHECK_SDC=$(CURDIR)/constraints/earwig_vpf_flow.sdc \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
 
 check-floorplan:
 	@echo "check-floorplan: placed design against flow/config.mk"
-	FLOORPLAN_ODB=$(PLACED) FLOORPLAN_SETTINGS=flow/config.mk openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
+	FLOORPLAN_ODB=$(PLACED) FLOORPLAN_SETTINGS=flow/config.mk openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl > $(WORK)/check_floorplan.log 2>&1; status=$$?; grep -v "chain [0-9]*," $(WORK)/check_floorplan.log; exit $$status
 	@echo "check-floorplan: the check must fail on tests/cases/floorplan_bad_settings.mk"
-	@if FLOORPLAN_ODB=$(PLACED) FLOORPLAN_SETTINGS=tests/cases/floorplan_bad_settings.mk openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(WORK)/check_floorplan_bad.log 2>&1; then \
+	@if FLOORPLAN_ODB=$(PLACED) FLOORPLAN_SETTINGS=tests/cases/floorplan_bad_settings.mk openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl > $(WORK)/check_floorplan_bad.log 2>&1; then \
 	  echo "check-floorplan: FAIL, the check passed bad settings"; exit 1; \
 	else \
 	  grep "^FAIL" $(WORK)/check_floorplan_bad.log; echo "check-floorplan: bad settings rejected as expected"; \

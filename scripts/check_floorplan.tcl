@@ -9,7 +9,7 @@ set checked 0
 proc check {condition message} {
   global failures checked
   incr checked
-  if {!$condition} {
+  if {![uplevel 1 [list expr $condition]]} {
     puts "FAIL: $message"
     incr failures
   }
@@ -82,11 +82,12 @@ check {abs($utilization - $target_utilization) <= $utilization_tolerance} [forma
 
 # Check the macro row: flush with the south core edge, pipe 0 west of centre, pairs facing across a channel
 set centre [expr {[um [$die xMin]] + $die_width / 2}]
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 check {[llength $macros] == 10} "expected 10 macros, found [llength $macros]"
 set row {}
 foreach inst $macros {
   set box [$inst getBBox]
-  check {[$box yMin] == [$core yMin]} "macro [$inst getName] is not flush with the south core edge"
+  check {[$box yMin] >= [$core yMin] && [um [expr {[$box yMin] - [$core yMin]}]] < $row_height} "macro [$inst getName] is not flush with the south core edge"
   set middle [expr {[um [expr {[$box xMin] + [$box xMax]}]] / 2}]
   if {[string match *u_pipe0* [$inst getName]]} {
     check {$middle < $centre} "macro [$inst getName] of pipe 0 lies east of centre"

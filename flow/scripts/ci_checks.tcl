@@ -26,7 +26,6 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   }]
 }
 puts "Checks: reading $::env(CHECK_SDC)"
-set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 foreach query $unmatched {
   fail "constraint query matches nothing: $query"

@@ -31,7 +31,7 @@ proc place_edge_pins {names edge from to layer_name} {
       west {set location [list 0 $position]}
       east {set location [list $die_right $position]}
     }
-    place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size -force_to_die_boundary -placed_status
+    place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size -force_to_die_boundary
     incr index
   }
 }
@@ -70,6 +70,8 @@ proc compare_bits {left right} {
   return [expr {$left_bit - $right_bit}]
 }
 
+# Pins are fixed, so that the flow's own pin placer keeps them. Its notes on snapping each pin inside the die are not needed.
+suppress_message PPL 70
 set die [[ord::get_db_block] getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
@@ -92,6 +94,8 @@ set west [concat \
   [ports_matching {clk rst_n}] [bit_order [ports_matching {ft_*}]] \
   [ports_matching {scan_en scan_mode}] [bit_order [ports_matching {scan_in*}]] [bit_order [ports_matching {scan_out*}]]]
 place_edge_pins [lreverse $west] west 1.0 [expr {$die_height - 1.0}] M4
+
+unsuppress_message PPL 70
 
 # Check that every signal port is placed and that the east edge is empty
 set placed [concat $axi_request $axi_return $pixel0 $pixel1 $west]

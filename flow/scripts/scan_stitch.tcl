@@ -79,25 +79,36 @@ proc serpentine {insts band_height} {
   return $ordered
 }
 
-# Find the flop that a synchronizer first stage feeds, through buffers and inverters
+# Find the flop that a synchronizer first stage feeds, through the reset gating in front of its D pin
 proc second_stage_of {inst} {
-  set net [[$inst findITerm QN] getNet]
-  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
-    set next NULL
-    foreach load [$net getITerms] {
-      if {[$load isOutputSignal]} {
+  set prefix [string range [$inst getName] 0 [string last / [$inst getName]]]
+  set nets [list [[$inst findITerm QN] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
         continue
       }
-      set cell [$load getInst]
-      set master [[$cell getMaster] getName]
-      if {[string match SDFH* $master] && [[$load getMTerm] getName] eq "D"} {
-        return $cell
-      }
-      if {[regexp {^(BUF|INV|HB)} $master]} {
-        set next [[$cell findITerm Y] getNet]
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+          continue
+        }
+        set cell [$load getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match SDFH* $master]} {
+          if {[[$load getMTerm] getName] eq "D" && [string first $prefix [$cell getName]] == 0 && $cell ne $inst} {
+            return $cell
+          }
+          continue
+        }
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend next [$output getNet]
+          }
+        }
       }
     }
-    set net $next
+    set nets $next
   }
   return NULL
 }

@@ -1,5 +1,7 @@
 # Bit-slice placement of the pixel pipes
 
+# The registers are fixed and kept from resizing, so that they stay on their sites through the tree and every repair.
+
 # Units of each pipe from the matrix through re-encoding, and the unit that feeds them
 set slice_units {u_csc u_pq_eotf_* u_curve_lookup u_gain u_pq_oetf_*}
 set slice_source {u_chroma_up}
@@ -283,14 +285,19 @@ foreach pipe $pipes {
       $inst setLocation [ord::microns_to_dbu $site_x] [ord::microns_to_dbu $row_bottom]
       $inst setOrient $row_orient
       $inst setPlacementStatus FIRM
+      $inst setDoNotTouch 1
       puts $record [format "%s %.3f %.3f %s %d" [$inst getName] $site_x $row_bottom $pipe $level]
       incr placed
       incr index
     }
   }
   incr placed_total $placed
-  puts [format "Slices: %s, %d stages over %.1f um, %d registers placed, %d left to the placer" \
-    $pipe $last_stage $span $placed [expr {[llength $unit_registers] + [llength $pipe_registers] - $placed}]]
+  set members_total 0
+  foreach level [array names members] {
+    incr members_total [llength $members($level)]
+  }
+  puts [format "Slices: %s, %d stages over %.1f um, %d of %d slice registers placed (%d in the units)" \
+    $pipe $last_stage $span $placed $members_total [llength $unit_registers]]
 }
 close $record
 puts "Slices: $placed_total registers fixed at their sites, recorded in slice_sites.txt"
