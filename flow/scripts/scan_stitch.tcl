@@ -3,7 +3,6 @@
 # Chains 0 to 14 hold core-clock flops and chain 15 the fabric-clock flops
 set core_chains 15
 set fabric_chain 15
-set band_height 2.7
 
 # Synchronizer first stages, which must feed only their own second stage and so never end a chain
 set synchronizer_first_stages {*sync?stage1*}
@@ -63,17 +62,20 @@ proc centre_of {inst} {
                [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Order flops in bands of rows, alternating direction, so that each link is short
-proc serpentine {insts band_height} {
-  set keyed {}
+# Order a band of flops east along its lower half and back west along its upper half, so that both ends lie at the west edge with the scan pins
+proc out_and_back {insts} {
+  set by_y {}
   foreach inst $insts {
     lassign [centre_of $inst] x y
-    set band [expr {int($y / $band_height)}]
-    set key [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $key $inst]
+    lappend by_y [list $y $x $inst]
   }
+  set by_y [lsort -real -index 0 $by_y]
+  set half [expr {[llength $by_y] / 2}]
   set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+  foreach entry [lsort -real -index 1 [lrange $by_y 0 [expr {$half - 1}]]] {
+    lappend ordered [lindex $entry 2]
+  }
+  foreach entry [lsort -real -decreasing -index 1 [lrange $by_y $half end]] {
     lappend ordered [lindex $entry 2]
   }
   return $ordered
@@ -148,24 +150,24 @@ proc keep_synchronizers_together {chain patterns} {
   return $ordered
 }
 
-# Split the core flops into vertical strips, west to east, one chain each
-set by_x {}
+# Split the core flops into horizontal bands of equal count, south to north, one chain each
+set by_y {}
 foreach inst $core_flops {
-  lappend by_x [list [lindex [centre_of $inst] 0] $inst]
+  lappend by_y [list [lindex [centre_of $inst] 1] $inst]
 }
-set by_x [lsort -real -index 0 $by_x]
-set total [llength $by_x]
+set by_y [lsort -real -index 0 $by_y]
+set total [llength $by_y]
 set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {($chain * $total) / $core_chains}]
   set last [expr {(($chain + 1) * $total) / $core_chains - 1}]
-  set strip {}
-  foreach entry [lrange $by_x $first $last] {
-    lappend strip [lindex $entry 1]
+  set band {}
+  foreach entry [lrange $by_y $first $last] {
+    lappend band [lindex $entry 1]
   }
-  lappend chains [serpentine $strip $band_height]
+  lappend chains [out_and_back $band]
 }
-lappend chains [serpentine $fabric_flops $band_height]
+lappend chains [out_and_back $fabric_flops]
 
 # Stitch each chain from its scan_in port to its scan_out port
 proc net_of_port {block name} {
