@@ -1,12 +1,13 @@
 # Bit-slice placement of the pixel pipes
 
-# The registers are fixed and kept from resizing, so that they stay on their sites through the tree and every repair.
+# The registers are fixed, so that they stay on their sites through the tree and every repair. Each site keeps room for the largest scan flop, because repair may still upsize a fixed register in place.
 
 # Units of each pipe from the matrix through re-encoding, and the unit that feeds them
 set slice_units {u_csc u_pq_eotf_* u_curve_lookup u_gain u_pq_oetf_*}
 set slice_source {u_chroma_up}
 set pipes {u_pipe0 u_pipe1}
 set target_density 0.55
+set largest_register [ord::dbu_to_microns [[[ord::get_db] findMaster SDFHx4_ASAP7_75t_L] getWidth]]
 
 set block [ord::get_db_block]
 
@@ -264,7 +265,7 @@ foreach pipe $pipes {
       set subcolumn [expr {$index / $per_column}]
       set row_index [expr {int(($index % $per_column) * double($usable) / $per_column)}]
       set row_bottom [lindex $row_bottoms $row_index]
-      set column_x [expr {$x + $direction * $subcolumn * 1.62}]
+      set column_x [expr {$x + $direction * $subcolumn * ($largest_register + 0.108)}]
       set segment ""
       foreach candidate_segment $segments($row_bottom) {
         lassign $candidate_segment row_left row_right
@@ -277,7 +278,7 @@ foreach pipe $pipes {
         continue
       }
       lassign $segment row_left row_right row_orient
-      set site_x [free_site $row_index $column_x $width occupied]
+      set site_x [free_site $row_index $column_x $largest_register occupied]
       if {$site_x eq "" || $site_x < $row_left || $site_x + $width > $row_right} {
         incr index
         continue
@@ -285,7 +286,6 @@ foreach pipe $pipes {
       $inst setLocation [ord::microns_to_dbu $site_x] [ord::microns_to_dbu $row_bottom]
       $inst setOrient $row_orient
       $inst setPlacementStatus FIRM
-      $inst setDoNotTouch 1
       puts $record [format "%s %.3f %.3f %s %d" [$inst getName] $site_x $row_bottom $pipe $level]
       incr placed
       incr index
