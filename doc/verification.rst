@@ -97,7 +97,7 @@ Runs
      - Two frames with 2,600 cycles of vertical blanking, then 120 cycles twice in a row (`CURVE_LATE` set, the old curve kept), then 2,600 again. A search then finds, to within 4 cycles, the shortest blanking in which the generator finishes and checks it against the specification's 300 + 120 x SEGMENTS cycles. Five more runs are cut off 2 to 22 cycles before they would finish, while the shadow is written. Every frame is checked against the curve given by the number of swaps so far, so a partly written shadow that is swapped in matches no allowed frame.
      - review 17
    * - `test=underrun`
-     - One SLVERR beat in frame 0 and a burst with RLAST on its first beat in frame 2 (`FABRIC_ERROR` each time, pixels still correct). A 900-cycle stall of pipe 0's chroma stream in mid-line 4 of frame 1, and a 1,700-cycle stall of pipe 1's luma stream in mid-line 2 of frame 2: some invalid pixels on the stalled pipe and none on the other, every valid pixel correct, only the stalled pipe's underrun flag set. Frame 3 is fully valid and correct, with no flag.
+     - One SLVERR beat in frame 0 and a burst with RLAST on its first beat in frame 2 (`FABRIC_ERROR` each time, pixels still correct). In mid-line 3 of each of frames 1 to 4, one stream stalls (900 cycles for chroma, 1,700 for luma, in the order pipe 0 chroma, pipe 1 luma, pipe 0 luma, pipe 1 chroma): some invalid pixels on the stalled pipe and none on the other, every valid pixel correct, only the stalled pipe's underrun flag set. Frame 5 is fully valid and correct, with no flag.
      - review 14
    * - `test=commit_timing`
      - A change between windows 64 and 32 pixels wide committed in the last line of frame 0, in the blanking after frame 2 and 60 cycles before frame 5. A write to `WINDOW0` during the first transfer must not reach the core. Each frame shows one set whole.
@@ -114,7 +114,7 @@ The same-edge W1C check first measures, from `irq`, the edge at which a `FRAME_S
 Results
 -------
 
-All eleven runs passed in the bench check of `signoff run signoff/earwig_vpf.toml --only design,bench` on a clean checkout of commit 00cd1dc, with these figures and processor times.
+All eleven runs passed in the bench check of `signoff run signoff/earwig_vpf.toml --only design,bench` on a clean checkout of commit e312814, with these figures and processor times.
 
 .. list-table::
    :header-rows: 1
@@ -127,15 +127,15 @@ All eleven runs passed in the bench check of `signoff run signoff/earwig_vpf.tom
    * - `test=workload`
      - pass
      - 1.0000 pixels per cycle, 27 cycles
-     - 1.34
+     - 0.50
    * - `test=histogram`
      - pass
      - 27 cycles
-     - 0.37
+     - 0.44
    * - `test=reset_core`
      - pass
      - 27 cycles
-     - 0.69
+     - 0.45
    * - `test=reset_fabric`
      - pass
      - 27 cycles
@@ -143,31 +143,31 @@ All eleven runs passed in the bench check of `signoff run signoff/earwig_vpf.tom
    * - `test=split`
      - pass
      - 27 cycles
-     - 0.47
+     - 0.28
    * - `test=scene_cut`
      - pass
      - 27 cycles
-     - 0.48
+     - 0.36
    * - `test=late_curve`
      - pass
      - 27 cycles
-     - 1.02
+     - 0.76
    * - `test=underrun`
      - pass
      - 27 cycles
-     - 0.60
+     - 0.43
    * - `test=commit_timing`
      - pass
      - 27 cycles
-     - 0.73
+     - 0.54
    * - `test=enable_midframe`
      - pass
      - 27 cycles
-     - 0.91
+     - 0.89
    * - `test=registers`
      - pass
      -
-     - 0.19
+     - 0.13
 
 The cycle figure is `pixel_latency_cycles`, against the specification's limit of 34. In that run `test=late_curve` found that the generator finishes in 1,605 cycles of vertical blanking (counted from the end of the last line period) and not in 1,601. `test=reset_core` saw 64 and 128 beats outstanding on the luma and chroma streams when the reset came, and the first request 2,052 cycles after the last drained beat.
 

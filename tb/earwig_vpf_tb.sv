@@ -834,14 +834,18 @@ module earwig_vpf_tb;
 
     // Underrun, fabric errors and the recovery of the read-return buffers
 
+    localparam int STALLED_STREAM [4] = '{1, 2, 0, 3};
+
     task automatic test_underrun();
         logic [31:0] flags;
+        int stream;
+        int pipe;
         u_axi_checker.check_addresses = 1'b1;
         for (int slot = 0; slot < MAX_SLOTS; slot++)
             commit_plan[slot] = -1;
         start_frames(0, -1);
         fork
-            run_frames(4, 40, 2600);
+            run_frames(6, 40, 2600);
             begin
                 // send one beat with SLVERR in frame 0
                 wait (frames_started == 1);
@@ -850,50 +854,47 @@ module earwig_vpf_tb;
                 wait (frames_started == 2);
                 read_flags(flags);
                 check(flags[FABRIC_ERROR], "FABRIC_ERROR not set by an SLVERR beat");
-                check(!flags[UNDERRUN0] && !flags[UNDERRUN1], $sformatf("underrun before the stall, IRQ_STATUS %h", flags));
+                check(!flags[UNDERRUN0] && !flags[UNDERRUN1], $sformatf("underrun before the stalls, IRQ_STATUS %h", flags));
                 clear_flags(32'h7F);
 
-                // stall the chroma stream of pipe 0 in mid-line 4 of frame 1
-                wait (lines_started == 16 + 5);
-                clk_cycles(PIXEL_DELAY + 64);
-                u_fabric.stall_stream = 1;
-                u_fabric.stall_until = u_fabric.cycle + 900;
-                note("chroma stream of pipe 0 stalled for 900 cycles");
-                wait (frames_started == 3);
-                read_flags(flags);
-                check(flags[UNDERRUN0], "UNDERRUN0 not set by the stall");
-                check(!flags[UNDERRUN1], "UNDERRUN1 set although pipe 1 was not stalled");
-                check(!flags[FABRIC_ERROR], "FABRIC_ERROR set without an error beat");
-                clear_flags(32'h7F);
+                // Stall one stream in mid-line 3 of each of frames 1 to 4, long enough to empty its
+                // buffer. Frame 2 also ends one burst with RLAST on its first beat.
+                for (int frame = 1; frame <= 4; frame++) begin
+                    stream = STALLED_STREAM[frame - 1];
+                    pipe = stream >> 1;
+                    if (frame == 2) begin
+                        clk_cycles(300);
+                        u_fabric.last_error_burst = 1'b1;
+                    end
+                    wait (lines_started == frame * 16 + 4);
+                    clk_cycles(PIXEL_DELAY + 64);
+                    u_fabric.stall_stream = stream;
+                    u_fabric.stall_until = u_fabric.cycle + ((stream & 1) ? 900 : 1700);
+                    note($sformatf("stream %0d stalled for %0d cycles", stream, (stream & 1) ? 900 : 1700));
+                    wait (frames_started == frame + 2);
+                    read_flags(flags);
+                    check(flags[UNDERRUN0 + pipe], $sformatf("no underrun flag for pipe %0d after frame %0d", pipe, frame));
+                    check(!flags[UNDERRUN0 + 1 - pipe], $sformatf("underrun flag for pipe %0d, which was not stalled", 1 - pipe));
+                    check(flags[FABRIC_ERROR] == (frame == 2), $sformatf("FABRIC_ERROR %0d after frame %0d", flags[FABRIC_ERROR], frame));
+                    clear_flags(32'h7F);
+                end
 
-                // end one burst with RLAST on its first beat and stall the luma stream of pipe 1 in frame 2
-                clk_cycles(300);
-                u_fabric.last_error_burst = 1'b1;
-                wait (lines_started == 2 * 16 + 3);
-                clk_cycles(PIXEL_DELAY + 64);
-                u_fabric.stall_stream = 2;
-                u_fabric.stall_until = u_fabric.cycle + 1700;
-                note("luma stream of pipe 1 stalled for 1700 cycles");
-                wait (frames_started == 4);
-                read_flags(flags);
-                check(flags[FABRIC_ERROR], "FABRIC_ERROR not set by a burst with RLAST on its first beat");
-                check(flags[UNDERRUN1], "UNDERRUN1 not set by the stall");
-                check(!flags[UNDERRUN0], "UNDERRUN0 set although pipe 0 was not stalled");
-                clear_flags(32'h7F);
-
-                // frame 3 must show no underrun
-                wait (lines_started == 4 * 16);
+                // frame 5 must show no underrun
+                wait (lines_started == 6 * 16);
                 clk_cycles(PIXEL_DELAY + 128);
                 read_flags(flags);
-                check(flags == 32'h0 || flags == 32'h1 << FRAME_START, $sformatf("flags after frame 3, IRQ_STATUS %h", flags));
+                check(flags == 32'h0 || flags == 32'h1 << FRAME_START, $sformatf("flags after frame 5, IRQ_STATUS %h", flags));
             end
         join
         check(u_axi_checker.error_beats == 1, $sformatf("%0d error beats seen, 1 sent", u_axi_checker.error_beats));
         check(u_axi_checker.bad_last_beats == 2, $sformatf("%0d beats with a wrong RLAST seen, 2 sent", u_axi_checker.bad_last_beats));
-        check(slot_chosen[1] >= 0 && slot_missing[1][0][0] > 0, "the chroma stall caused no underrun pixel in frame 1");
-        check(slot_chosen[1] >= 0 && slot_missing[1][0][1] == 0, "pipe 1 lost pixels in frame 1");
-        check(slot_chosen[2] >= 0 && slot_missing[2][0][1] > 0, "the luma stall caused no underrun pixel in frame 2");
-        check(slot_chosen[2] >= 0 && slot_missing[2][0][0] == 0, "pipe 0 lost pixels in frame 2");
+        for (int frame = 1; frame <= 4; frame++) begin
+            pipe = STALLED_STREAM[frame - 1] >> 1;
+            check(slot_chosen[frame] >= 0 && slot_missing[frame][0][pipe] > 0,
+                  $sformatf("the stall caused no underrun pixel in frame %0d", frame));
+            check(slot_chosen[frame] >= 0 && slot_missing[frame][0][1 - pipe] == 0,
+                  $sformatf("pipe %0d lost pixels in frame %0d", 1 - pipe, frame));
+        end
     endtask
 
     // Core reset alone in mid-line, with the drain and a frame start in the first cycle after it

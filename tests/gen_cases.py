@@ -518,9 +518,10 @@ def case_underrun():
     pixels, histograms = run_pipes(cfg, case.memory, model.Curve.identity(SEGMENTS))
     require_flat(case, histograms)
     require_unity(case, next_curve(histograms, cfg, model.Curve.identity(SEGMENTS)))
-    for allow_invalid in (0, 1, 2, 0):
+    # frames 1 to 4 each stall one stream: pipe 0 chroma, pipe 1 luma, pipe 0 luma, pipe 1 chroma
+    for allow_invalid in (0, 1, 2, 1, 2, 0):
         case.add_slot([Alternative(0, pixels, allow_invalid=allow_invalid)])
-    case.expect_fetch([0] * 6)
+    case.expect_fetch([0] * 8)
     return case
 
 
