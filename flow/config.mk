@@ -51,7 +51,7 @@ export IO_PLACER_V = M5
 
 # Placement
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/slices.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/channels.tcl
 export PLACE_DENSITY = 0.62
 
