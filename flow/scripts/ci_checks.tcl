@@ -76,7 +76,7 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 }
 puts "Checks: [llength $macros] macros"
 
-# Hold every supply pin on its net, and each net to a connected grid
+# Hold every supply pin on its net, and each net to a connected grid. Cells that are not yet legalized sit off the rails, so the grid check covers the grid and the fixed instances.
 set floating 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -94,7 +94,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
     fail "power grid of $net: $message"
   }
 }

@@ -283,8 +283,8 @@ foreach pipe $pipes {
         incr index
         continue
       }
-      $inst setLocation [ord::microns_to_dbu $site_x] [ord::microns_to_dbu $row_bottom]
       $inst setOrient $row_orient
+      $inst setLocation [ord::microns_to_dbu $site_x] [ord::microns_to_dbu $row_bottom]
       $inst setPlacementStatus FIRM
       puts $record [format "%s %.3f %.3f %s %d" [$inst getName] $site_x $row_bottom $pipe $level]
       incr placed
