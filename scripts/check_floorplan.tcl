@@ -23,6 +23,8 @@ set aspect_tolerance 0.05
 set signal_layers {M2 M3 M4 M5 M6 M7}
 set supply_pin_layers {M8 M9}
 set chain_count 16
+set slice_tolerance 1.5
+set slice_share 98.0
 set fabric_chain 15
 
 # Read the flow's settings
@@ -281,6 +283,34 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "Floorplan check: chain $chain, $length flops, $domains"
 }
 check {[array size on_chain] == $scan_flops} "[expr {$scan_flops - [array size on_chain]}] scan flops are on no chain"
+
+# Hold the slice registers to their recorded sites
+set sites_file [file join [file dirname $odb_file] slice_sites.txt]
+check {[file exists $sites_file]} "no slice site record beside the design ($sites_file)"
+if {[file exists $sites_file]} {
+  set stream [open $sites_file]
+  set recorded 0
+  set kept 0
+  foreach line [split [read $stream] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign [split $line " "] name site_x site_y
+    incr recorded
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {hypot([um $x] - $site_x, [um $y] - $site_y) <= $slice_tolerance} {
+      incr kept
+    }
+  }
+  close $stream
+  set kept_share [expr {$recorded ? 100.0 * $kept / $recorded : 0.0}]
+  puts [format "Floorplan check: %d of %d slice registers within %.1f um of their sites (%.1f%%)" $kept $recorded $slice_tolerance $kept_share]
+  check {$recorded > 0 && $kept_share >= $slice_share} [format "only %.1f%% of the slice registers stay on their sites" $kept_share]
+}
 
 puts "Floorplan check: $checked checks, $failures failed"
 if {$failures} {
