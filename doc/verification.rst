@@ -114,7 +114,7 @@ The same-edge W1C check first measures, from `irq`, the edge at which a `FRAME_S
 Results
 -------
 
-All eleven runs passed in the bench check of `signoff run signoff/earwig_vpf.toml --only design,bench` on a clean checkout of commit e312814, with these figures and processor times.
+All eleven runs passed in the bench check of `signoff run signoff/earwig_vpf.toml --only design,bench` on a clean checkout of commit 8771de5, with these figures and processor times.
 
 .. list-table::
    :header-rows: 1
@@ -127,49 +127,51 @@ All eleven runs passed in the bench check of `signoff run signoff/earwig_vpf.tom
    * - `test=workload`
      - pass
      - 1.0000 pixels per cycle, 27 cycles
-     - 0.50
+     - 0.74
    * - `test=histogram`
      - pass
      - 27 cycles
-     - 0.44
+     - 0.34
    * - `test=reset_core`
      - pass
      - 27 cycles
-     - 0.45
+     - 0.46
    * - `test=reset_fabric`
      - pass
      - 27 cycles
-     - 0.65
+     - 0.43
    * - `test=split`
      - pass
      - 27 cycles
-     - 0.28
+     - 0.37
    * - `test=scene_cut`
      - pass
      - 27 cycles
-     - 0.36
+     - 0.29
    * - `test=late_curve`
      - pass
      - 27 cycles
-     - 0.76
+     - 1.19
    * - `test=underrun`
      - pass
      - 27 cycles
-     - 0.43
+     - 0.82
    * - `test=commit_timing`
      - pass
      - 27 cycles
-     - 0.54
+     - 0.64
    * - `test=enable_midframe`
      - pass
      - 27 cycles
-     - 0.89
+     - 1.12
    * - `test=registers`
      - pass
      -
-     - 0.13
+     - 0.15
 
 The cycle figure is `pixel_latency_cycles`, against the specification's limit of 34. In that run `test=late_curve` found that the generator finishes in 1,605 cycles of vertical blanking (counted from the end of the last line period) and not in 1,601. `test=reset_core` saw 64 and 128 beats outstanding on the luma and chroma streams when the reset came, and the first request 2,052 cycles after the last drained beat.
+
+The `mutants` check of the same checkout caught 28 of the 30 mutants drawn over all modules and 15 of the 20 drawn in control logic, against bars of 26 and 14. Two of the survivors change the macros' enables only in scan mode or while the buffer is idle. The others sit in the detile read issue at the last chroma tile, in the fetch's lower chroma row at the last tile column, in the `busy` terms of a pipe and of the curve generator, and in the generator's `level_previous`. No run has shown these at the ports.
 
 Limits of the bench
 -------------------
