@@ -124,7 +124,7 @@ The staging registers (types RW) hold what the next commit will transfer. The co
      - `COMMIT`
      - WO
      - 0
-     - [0] write 1 to commit the staging registers
+     - [0] write 1 to commit the staging registers, reads as zero
    * - 0x00C
      - `STATUS`
      - RO
