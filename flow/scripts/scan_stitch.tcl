@@ -115,39 +115,47 @@ proc second_stage_of {inst} {
   return NULL
 }
 
-# Move each synchronizer first stage just ahead of its second stage
-proc keep_synchronizers_together {chain patterns} {
+# Move each synchronizer first stage just ahead of its second stage, in whichever chain holds that
+proc keep_synchronizers_together {chains patterns} {
   set first_stages {}
-  set rest {}
-  foreach inst $chain {
-    set matched 0
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        set matched 1
+  set stripped {}
+  foreach chain $chains {
+    set rest {}
+    foreach inst $chain {
+      set matched 0
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          set matched 1
+        }
+      }
+      if {$matched} {
+        set partner [second_stage_of $inst]
+        if {$partner eq "NULL"} {
+          utl::error FLW 31 "Scan: synchronizer stage [$inst getName] feeds no second stage."
+        }
+        dict set first_stages [$partner getName] $inst
+      } else {
+        lappend rest $inst
       }
     }
-    if {$matched} {
-      set partner [second_stage_of $inst]
-      if {$partner eq "NULL"} {
-        utl::error FLW 31 "Scan: synchronizer stage [$inst getName] feeds no second stage."
-      }
-      dict set first_stages [$partner getName] $inst
-    } else {
-      lappend rest $inst
-    }
+    lappend stripped $rest
   }
-  set ordered {}
-  foreach inst $rest {
-    if {[dict exists $first_stages [$inst getName]]} {
-      lappend ordered [dict get $first_stages [$inst getName]]
-      dict unset first_stages [$inst getName]
+  set result {}
+  foreach chain $stripped {
+    set ordered {}
+    foreach inst $chain {
+      if {[dict exists $first_stages [$inst getName]]} {
+        lappend ordered [dict get $first_stages [$inst getName]]
+        dict unset first_stages [$inst getName]
+      }
+      lappend ordered $inst
     }
-    lappend ordered $inst
+    lappend result $ordered
   }
   if {[dict size $first_stages]} {
-    utl::error FLW 32 "Scan: second stages of [dict values $first_stages] lie in another domain."
+    utl::error FLW 32 "Scan: [dict size $first_stages] synchronizer second stages are on no chain."
   }
-  return $ordered
+  return $result
 }
 
 # Split the core flops into horizontal bands of equal count, south to north, one chain each
@@ -168,6 +176,7 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   lappend chains [out_and_back $band]
 }
 lappend chains [out_and_back $fabric_flops]
+set chains [keep_synchronizers_together $chains $synchronizer_first_stages]
 
 # Stitch each chain from its scan_in port to its scan_out port
 proc net_of_port {block name} {
@@ -182,7 +191,7 @@ proc net_of_port {block name} {
 
 set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-  set flops [keep_synchronizers_together [lindex $chains $chain] $synchronizer_first_stages]
+  set flops [lindex $chains $chain]
   set previous [net_of_port $block "scan_in\[$chain\]"]
   foreach inst $flops {
     [$inst findITerm SI] connect $previous
