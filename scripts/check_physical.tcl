@@ -139,6 +139,13 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 if {$stage eq "final"} {
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      incr routed
+    }
+  }
+  judge [expr {$routed > 0}] routing "$routed nets with routed wires to extract"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
 } else {
