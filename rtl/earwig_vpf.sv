@@ -1,7 +1,7 @@
 // Earwig-VPF top level
 
 module earwig_vpf #(
-    parameter int SEGMENTS = 16
+    parameter int SEGMENTS = 12
 ) (
     // core clock and reset
     input  logic         clk,

@@ -4,7 +4,6 @@
 
 module earwig_vpf_tb;
 
-    localparam int SEGMENTS = 16;
     localparam int MAX_ALTERNATIVES = 16;
     localparam int MAX_SLOTS = 48;
     localparam int CONFIG_ENTRIES = 64;
@@ -210,6 +209,8 @@ module earwig_vpf_tb;
     logic [31:0] frame_words [0:MAX_SLOTS*MAX_ALTERNATIVES*16-1];
     logic [31:0] pixel_words [0:MAX_PIXELS-1];
     logic [79:0] register_words [0:127];
+    logic [31:0] parameter_words [0:0];
+    int          segments = 0;
 
     // results
     int     errors = 0;
@@ -293,6 +294,10 @@ module earwig_vpf_tb;
         return 32'd0;
     endfunction
 
+    function automatic int generator_cycles();
+        return 300 + 120 * segments;
+    endfunction
+
     task automatic load_case();
         string folder;
         folder = {"tests/cases/", test, "/"};
@@ -306,6 +311,11 @@ module earwig_vpf_tb;
         $readmemh({folder, "frames.hex"}, frame_words);
         $readmemh({folder, "pixels.hex"}, pixel_words);
         $readmemh({folder, "registers.hex"}, register_words);
+        parameter_words[0] = 32'd0;
+        $readmemh({folder, "parameters.hex"}, parameter_words);
+        segments = int'(parameter_words[0]);
+        check(segments >= 12 && segments <= 32, $sformatf("case gives %0d segments", segments));
+        check(generator_cycles() + 30 <= 2600, $sformatf("vertical blanking of 2600 cycles is short of the generator at %0d segments", segments));
 
         for (int slot = 0; slot < MAX_SLOTS; slot++) begin
             slot_mask[slot] = 0;
@@ -1013,7 +1023,7 @@ module earwig_vpf_tb;
                         expect_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h55, "write in the first cycle after the fabric reset");
                     end else begin
                         ahb_read(REG_ID, value, 1'b1);
-                        check(value == 32'h5646_0100 + SEGMENTS, $sformatf("ID %h in the first cycle after the fabric reset", value));
+                        check(value == 32'h5646_0100 + 32'(segments), $sformatf("ID %h in the first cycle after the fabric reset", value));
                         expect_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "after the fabric reset");
                     end
                     ahb_write(REG_IRQ_ENABLE, 32'h0);
@@ -1088,7 +1098,7 @@ module earwig_vpf_tb;
         // Find the shortest blanking in which the generator finishes to within 4 cycles, one probe a
         // frame, then end runs in their last 24 cycles, where the shadow is written.
         longest_late = 120;
-        shortest_on_time = 2300;
+        shortest_on_time = generator_cycles() + 80;
         phase = 0;
         blank_before = 0;
         edge_blank = 0;
@@ -1104,7 +1114,8 @@ module earwig_vpf_tb;
             end
             if (phase == 0 && shortest_on_time - longest_late <= 4) begin
                 note($sformatf("the generator finishes in %0d cycles of vertical blanking, not in %0d", shortest_on_time, longest_late));
-                check(shortest_on_time <= 2260, "the generator needs more than 300 + 120 x SEGMENTS cycles");
+                check(shortest_on_time <= generator_cycles() + 30,
+                      $sformatf("the generator needs more than 300 + 120 x %0d cycles", segments));
                 phase = 1;
                 edge_blank = longest_late + 2;
             end

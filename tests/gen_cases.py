@@ -4,6 +4,7 @@
 import argparse
 import os
 import random
+import re
 import sys
 from dataclasses import dataclass
 from itertools import accumulate
@@ -13,7 +14,16 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import vpf_model as model
 
-SEGMENTS = 16
+
+def rtl_segments():
+    with open(os.path.join(ROOT, "rtl", "earwig_vpf.sv")) as handle:
+        found = re.search(r"parameter\s+int\s+SEGMENTS\s*=\s*(\d+)", handle.read())
+    if found is None:
+        raise ValueError("rtl/earwig_vpf.sv declares no SEGMENTS parameter")
+    return int(found.group(1))
+
+
+SEGMENTS = rtl_segments()
 FABRIC_BASE = 0xA5_1230_0000
 FABRIC_BYTES = 1 << 20
 MAX_ALTERNATIVES = 16
@@ -679,6 +689,9 @@ def write_case(case, folder):
             lines += [f"{attribute << 40 | address:013x}" for attribute, address in requests]
             lines.append("f" * 13)
     write_lines(os.path.join(folder, "fetch.hex"), lines)
+
+    # write the design parameters that the bench cannot read from the block
+    write_lines(os.path.join(folder, "parameters.hex"), [f"{SEGMENTS:08x}"])
 
     # write the register map
     lines = [f"{kind:x}{offset:03x}{reset:08x}{mask:08x}" for offset, reset, mask, kind in case.registers or []]
