@@ -222,7 +222,7 @@ It then computes, for i = 0 to SEGMENTS:
 - The gain G_i = L(Y_i) / L(min(X_i, 1023)) with 12 fractional bits, computed as (2 * 4096 * L(Y_i) + den) / (2 * den) with den = L(min(X_i, 1023)) and clamped to 65535. If den is 0 the gain is 4096, because codes below about 24 are black in 18-bit linear light and a gain there would only amplify the next knot's error. G_0 is then set equal to G_1, because the gain at black has no meaning.
 - The slope S_i = floor((2 * 1024 * (G_(i+1) - G_i) + W_i) / (2 * W_i)) for W_i = X_(i+1) - X_i > 0, and 0 for W_i = 0, for i = 0 to SEGMENTS - 1. The division is a floor division, also for negative values.
 
-It sends the SEGMENTS knots (X_i, G_i, S_i) over a registered bus to the shadow bank of both pipes, then a finished word. The whole run must end before the next `ft_frame_start`. It takes at most 300 + 120 * SEGMENTS cycles (1,740 cycles at 12 segments, and 1,304 were measured), which sets the minimum vertical blanking with the last line's 30-cycle drain.
+It sends the SEGMENTS knots (X_i, G_i, S_i) over a registered bus to the shadow bank of both pipes, then a finished word. The whole run must end before the next `ft_frame_start`. It takes at most 300 + 120 * SEGMENTS cycles (1,740 cycles at 12 segments), which sets the minimum vertical blanking with the last line's 30-cycle drain.
 
 After reset the active curve, the shadow and the generator's levels hold the identity: X_i = 4 * floor((256 i + SEGMENTS/2) / SEGMENTS), G_i = 4096 and S_i = 0 for i = 0 to SEGMENTS - 1, and P_i = min(X_i, 1023) for i = 0 to SEGMENTS (with X_SEGMENTS = 1024).
 
