@@ -60,4 +60,14 @@ register paths that fail are the fetch credit comparison
 Global placement took 14.2 min in this run and 11.9 and 9.8 min in the two
 before it, so the whole CI flow takes 24 to 27 minutes on 8 threads.
 
-Not checked: repair, detailed placement, clock tree, routing.
+Repair and detailed placement
+-----------------------------
+
+The same database was then taken through the flow's repair and detailed
+placement steps in a separate work folder. Legalization now passes
+(``Placement violations .``, 8,838 cells mirrored, HPWL -0.1%), and the
+floorplan check holds on the result, with 3,054 of 3,054 slice registers on
+their sites. The flow's own report after detailed placement reads
+-202.5 ps WNS and -366.9 ns TNS at SS, still set by the reset.
+
+Not checked: timing repair, clock tree, routing.

@@ -239,40 +239,64 @@ foreach inst [$block getInsts] {
     check 0 "register [$inst getName] is not a scan flop"
   }
 }
+# Find the scan inputs and scan outputs that a net reaches, through the buffers and inverters of repair
+proc chain_loads {net} {
+  set inputs {}
+  set ports {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach current $nets {
+      foreach bterm [$current getBTerms] {
+        lappend ports [$bterm getName]
+      }
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend inputs $inst
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [list $inputs $ports]
+}
+
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
   set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
   set length 0
   set last ""
   set domains {}
+  set ends_at_port 0
   while {$net ne "NULL" && $length <= $scan_flops} {
-    set next NULL
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set inst [$iterm getInst]
-        if {[info exists on_chain([$inst getId])]} {
-          check 0 "[$inst getName] lies on two chains"
-          continue
-        }
-        set on_chain([$inst getId]) $chain
-        dict incr domains [clock_port_of [$inst findITerm CLK]]
-        set last $inst
-        incr length
-        set next [[$inst findITerm QN] getNet]
-      }
+    lassign [chain_loads $net] inputs ports
+    if {"scan_out\[$chain\]" in $ports} {
+      set ends_at_port 1
     }
-    if {$next eq "NULL"} {
+    if {[llength $inputs] != 1} {
+      check {[llength $inputs] == 0} "chain $chain branches to [llength $inputs] scan inputs after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
       break
     }
-    set net $next
-  }
-  set ends_at_port 0
-  if {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "scan_out\[$chain\]"} {
-        set ends_at_port 1
-      }
+    set inst [lindex $inputs 0]
+    if {[info exists on_chain([$inst getId])]} {
+      check 0 "[$inst getName] lies on two chains"
+      break
     }
+    set on_chain([$inst getId]) $chain
+    dict incr domains [clock_port_of [$inst findITerm CLK]]
+    set last $inst
+    incr length
+    set net [[$inst findITerm QN] getNet]
   }
   check {$length > 0 && $ends_at_port} "chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\]"
   set expected [expr {$chain == $fabric_chain ? "hclk" : "clk"}]
