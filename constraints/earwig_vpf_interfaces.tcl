@@ -34,8 +34,8 @@ set_output_delay {*}$core_outside -min 0 $pixel_outputs
 set_input_delay {*}$core_outside -max 400 [get_ports ft_*]
 set_input_delay {*}$core_outside -min 0 [get_ports ft_*]
 
-# Core reset, a registered output of the reset controller, which leaves half the period to the reset tree
-set_input_delay {*}$core_outside -max 444 [get_ports rst_n]
+# Core reset, a registered output of the reset controller placed at the west edge, which leaves most of the period to the reset tree of about 3,500 flops across the die
+set_input_delay {*}$core_outside -max 250 [get_ports rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
 
 # AHB-Lite slave and interrupt, fabric clock

@@ -11,7 +11,7 @@ The macro sits between the memory fabric, which abuts its north edge, and the co
 Clocks and resets
 -----------------
 
-You must provide `clk` at 1.125 GHz and `hclk` at up to 400 MHz. They may be asynchronous. Both resets must arrive already synchronized to their own clocks, because the block adds no reset synchronizer (an access in the first cycle after a reset is taken). At power-up, hold both resets asserted together for at least 4 cycles of each clock, so that the configuration transfer starts idle.
+You must provide `clk` at 1.125 GHz and `hclk` at up to 400 MHz. They may be asynchronous. Both resets must arrive already synchronized to their own clocks, because the block adds no reset synchronizer (an access in the first cycle after a reset is taken). At power-up, hold both resets asserted together for at least 4 cycles of each clock, so that the configuration transfer starts idle. `rst_n` must arrive within 250 ps of the `clk` edge, from a register of the reset controller placed at the west edge, because it fans out to about 3,500 flops across the whole macro. `hresetn` has the AHB-Lite budget of 1.25 ns.
 
 Fabric
 ------
