@@ -3,3 +3,4 @@ place_01_first_placement,0d035c3,global placement,-0.397,-89.8,-0.005,0.95%,,174
 place_02_global_placement,4b55419,global placement,-0.182,-409.2,-0.009,0.79%,,17697
 place_03_global_placement,ebc8fbb,global placement,-0.200,-370.7,-0.009,0.74%,,17700
 place_03_detailed_placement,ebc8fbb,detailed placement,-0.203,-366.9,,,,17700
+place_04_segments_12,f00074a,detailed placement,-0.067,-0.29,-0.009,,,16841
