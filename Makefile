@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place ci-flow ci-checks ci-early check-floorplan model test clean-flow
+.PHONY: synth floorplan place cts route final gds views signoff ci-flow ci-checks ci-early check-floorplan model test clean-flow
 
 synth:
 	mkdir -p $(WORK)
@@ -29,6 +29,54 @@ floorplan:
 place:
 	mkdir -p $(WORK)
 	$(ORFS) place
+
+cts:
+	mkdir -p $(WORK)
+	$(ORFS) cts
+
+route:
+	mkdir -p $(WORK)
+	$(ORFS) route
+
+final:
+	mkdir -p $(WORK)
+	$(ORFS) $(abspath $(LOGS))/6_report.log
+
+gds:
+	mkdir -p $(WORK)
+	$(ORFS) gds
+
+# Views: abstract and timing models one corner to a session, because a session with both corners loaded writes the slow clock-to-output into the fast model
+VIEWS = build/views
+
+views: final
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  echo "views: timing model at the $$corner corner"; \
+	  $(ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
+	  cp $(RESULTS)/earwig_vpf_$$corner.lib $(VIEWS)/earwig_vpf_$$corner.lib || exit 1; \
+	done
+	cp $(RESULTS)/earwig_vpf.lef $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(VIEWS)/
+	@echo "views: written to $(VIEWS)"; ls -l $(VIEWS)
+
+# Sign-off: every stage to GDS, then the sign-off run and the own checks. Every check runs, and the target fails if any one failed.
+signoff: gds
+	@status=0; \
+	echo "signoff: sign-off run"; \
+	signoff run signoff/earwig_vpf.toml --out build/signoff/earwig_vpf || status=1; \
+	echo "signoff: reset check"; \
+	scripts/check_reset_x.sh || status=1; \
+	echo "signoff: scan shift check"; \
+	scripts/check_scan_shift.sh $(RESULTS)/6_final.odb || status=1; \
+	for stage in cts final; do \
+	  odb=$(RESULTS)/4_cts.odb; [ $$stage = final ] && odb=$(RESULTS)/6_final.odb; \
+	  echo "signoff: physical check at $$stage"; \
+	  PHYSICAL_ODB=$$odb PHYSICAL_STAGE=$$stage openroad -exit -no_init -no_splash -threads 2 scripts/check_physical.tcl || status=1; \
+	done; \
+	echo "signoff: check self-test"; \
+	scripts/selftest_checks.sh $(RESULTS)/6_final.odb final || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: PASS"; fi; \
+	exit $$status
 
 # CI flow: synthesis through global placement, then the placement, sign-off and floorplan checks
 PLACED = $(RESULTS)/3_3_place_gp.odb

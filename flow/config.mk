@@ -58,3 +58,17 @@ export PLACE_DENSITY = 0.62
 # Repair
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+
+# Clock tree
+# The register-file clocks come off the tree before it is built and go back on a register leaf after it. Repair runs in the post hook, once the constraints have been read again against the built tree.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Routing
+# Repair at global route ends in DRT-9419 at detailed route on this platform, so timing is closed after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_corners.tcl

@@ -1,0 +1,97 @@
+# After the clock tree
+
+# Collect the buffered nets below a clock net, stopping at clock gates
+proc clock_tree_nets {root} {
+  set nets [list $root]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {![string match "BUF*" [$master getName]] && ![string match "CKINV*" [$master getName]] && ![string match "INV*" [$master getName]]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Find the leaf nets that drive register clock pins, each with its driver's location
+proc register_leaves {root} {
+  set leaves {}
+  foreach net [clock_tree_nets $root] {
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match "*DF*" [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$registers == 0} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend leaves [list $net $x $y]
+      }
+    }
+  }
+  return $leaves
+}
+
+# Hang each register-file clock pin on the nearest leaf of the register tree
+set block [ord::get_db_block]
+set hung 0
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf [register_leaves [$block findNet $net_name]] {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 40 "Clock tree: no register leaf of $net_name for $inst_name/$pin_name."
+  }
+  $iterm connect $best
+  incr hung
+  puts [format "Clock tree: %s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+if {$hung != [llength $::macro_clock_pins]} {
+  utl::error FLW 41 "Clock tree: $hung of [llength $::macro_clock_pins] register-file clock pins hung on the tree."
+}
+
+# Re-read the constraints with the tree built, which moves the port budgets onto the mean register arrival
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_DIR)/earwig_vpf_flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+
+# Repair setup and hold at both corners, then legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
