@@ -88,6 +88,9 @@ report_clock_skew -hold
 
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper
+
+# Repair hold once more. The first pass stops with about a hundred scan shift paths short by up to 44 ps in the late west end of pipe 0, and a second pass closes them with some 560 buffers.
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 global_connect
