@@ -21,8 +21,10 @@ foreach corner {slow fast} {
 close $report
 
 # Keep the worst paths of each corner beside the figures
+sta::redirect_file_append_begin $rpt
 foreach corner {slow fast} {
-  report_checks -path_delay max -scenes $corner -format full_clock_expanded -group_path_count 5 >> $rpt
-  report_checks -path_delay min -scenes $corner -format full_clock_expanded -group_path_count 5 >> $rpt
-  report_clock_skew -setup -scenes $corner >> $rpt
+  report_checks -path_delay max -scenes $corner -format full_clock_expanded -group_path_count 5
+  report_checks -path_delay min -scenes $corner -format full_clock_expanded -group_path_count 5
+  report_clock_skew -setup -scenes $corner
 }
+sta::redirect_file_end
