@@ -11,6 +11,7 @@ module earwig_vpf_tb;
     localparam int MAX_PIXELS = 65536;
     localparam int MAX_LINES = 2048;
     localparam int PIXEL_DELAY = 30;
+    localparam int DRAIN_CYCLES = 2048;
     localparam int ANY = 8'hFF;
     localparam real HCLK_PERIOD_NS = 2.5;
     localparam real WATCHDOG_NS = 400000.0;
@@ -22,6 +23,9 @@ module earwig_vpf_tb;
     localparam logic [11:0] REG_STATUS = 12'h00C;
     localparam logic [11:0] REG_IRQ_STATUS = 12'h010;
     localparam logic [11:0] REG_IRQ_ENABLE = 12'h014;
+    localparam logic [11:0] REG_STRIDE = 12'h024;
+    localparam logic [11:0] REG_LUMA_BASE_LO = 12'h028;
+    localparam logic [11:0] REG_LUMA_BASE_HI = 12'h02C;
     localparam logic [11:0] REG_WINDOW0 = 12'h040;
 
     // IRQ_STATUS bits
@@ -819,11 +823,31 @@ module earwig_vpf_tb;
     endtask
 
     task automatic test_histogram();
+        longint start;
+        longint flush_edge;
         u_axi_checker.check_addresses = 1'b1;
         for (int slot = 0; slot < MAX_SLOTS; slot++)
             commit_plan[slot] = slot < 4 ? slot + 1 : -1;
         start_frames(0, 1);
         run_frames(4, 40, 2600);
+
+        // flush frame 4 with a frame start as pixel 48 of line 4 leaves, while the last pixels of the line are counted
+        frame_pulse(start);
+        for (int y = 0; y < 5; y++)
+            line_pulse(start + 40 + y * 168, 4, y);
+        u_axi_checker.check_addresses = 1'b0;
+        wait_before(last_line_edge + PIXEL_DELAY + 48);
+        frame_pulse(flush_edge);
+        note("frame start in line 4");
+
+        // the frame after the flush starts its lines late enough to have no underrun, then the generator runs
+        for (int y = 0; y < 16; y++)
+            line_pulse(flush_edge + 1200 + y * 168, 5, y);
+        wait_before(flush_edge + 1200 + 16 * 168);
+        clk_cycles(2600);
+        finish_slot(4);
+        finish_slot(5);
+        play_slot(6, 40, 2600);
     endtask
 
     task automatic test_split();
@@ -845,17 +869,72 @@ module earwig_vpf_tb;
     // Underrun, fabric errors and the recovery of the read-return buffers
 
     localparam int STALLED_STREAM [4] = '{1, 2, 0, 3};
+    localparam int FLUSHED_FRAME = 6;
+    localparam int BOUNDARY_FRAME = 8;
+    localparam int BOUNDARY_WORD [2] = '{4, 10};
+
+    // Return the ID and address of the luma burst that holds window word 'word' of line y of a set.
+    function automatic logic [41:0] luma_burst(int config_index, int pipe, int y, int word);
+        logic [39:0] base;
+        logic [12:0] x0;
+        base = {config_value(config_index, REG_LUMA_BASE_HI)[7:0], config_value(config_index, REG_LUMA_BASE_LO)};
+        x0 = config_value(config_index, pipe == 0 ? REG_WINDOW0 : REG_WINDOW0 + 12'h4)[12:0];
+        return {2'(2 * pipe), base + 40'((y >> 2) * config_value(config_index, REG_STRIDE))
+                + 40'((x0 / 16 + word / 2) * 128) + 40'((y & 3) * 32)};
+    endfunction
+
+    // Return one luma burst of each pipe a line, the first beat from 10 cycles before to 5 cycles after the
+    // edge of its first scheduled read, and record whether the pixel of that read leaves valid.
+    task automatic sweep_arrival(int config_index, output bit valid [2][16]);
+        longint line_at;
+        longint read_at;
+        int first_line;
+        wait (frames_started == BOUNDARY_FRAME + 1);
+        first_line = lines_started;
+        for (int y = 0; y < 16; y++) begin
+            wait (lines_started == first_line + y + 1);
+            line_at = last_line_edge;
+
+            // present the first beat from 10 cycles before to 5 cycles after edge n + 6 + 8w, the first read of word w
+            for (int pipe = 0; pipe < 2; pipe++) begin
+                read_at = line_at + 6 + 8 * BOUNDARY_WORD[pipe];
+                u_fabric.hold_release[luma_burst(config_index, pipe, y, BOUNDARY_WORD[pipe])] = read_at - 3 + (y - 8);
+            end
+            for (int pipe = 0; pipe < 2; pipe++) begin
+                while (clk_edge < line_at + PIXEL_DELAY + 8 * BOUNDARY_WORD[pipe])
+                    @(negedge clk);
+                valid[pipe][y] = pipe == 0 ? pix0_valid : pix1_valid;
+            end
+        end
+    endtask
+
+    // request handshakes near a flush
+    bit     record_handshakes = 1'b0;
+    longint handshake_edges [$];
+
+    always @(posedge clk)
+        if (record_handshakes && m_axi_arvalid && m_axi_arready)
+            handshake_edges.push_back(clk_edge + 1);
 
     task automatic test_underrun();
+        longint start;
+        longint flush_edge;
+        string edges;
         logic [31:0] flags;
         int stream;
         int pipe;
+        int switches;
+        string pattern;
+        bit valid [2][16];
         u_axi_checker.check_addresses = 1'b1;
         for (int slot = 0; slot < MAX_SLOTS; slot++)
             commit_plan[slot] = -1;
+        for (int y = 0; y < 16; y++)
+            for (pipe = 0; pipe < 2; pipe++)
+                u_fabric.hold_release[luma_burst(1, pipe, y, BOUNDARY_WORD[pipe])] = -1;
         start_frames(0, -1);
         fork
-            run_frames(6, 40, 2600);
+            run_frames(FLUSHED_FRAME, 40, 2600);
             begin
                 // send one beat with SLVERR in frame 0
                 wait (frames_started == 1);
@@ -896,8 +975,71 @@ module earwig_vpf_tb;
                 check(flags == 32'h0 || flags == 32'h1 << FRAME_START, $sformatf("flags after frame 5, IRQ_STATUS %h", flags));
             end
         join
+
+        // Flush frame 6 six cycles after the last read of line 4. ARREADY is held low from line 2 and released 20
+        // cycles before the frame start, so that every stream has requests built up and one is granted on each edge
+        // around it.
+        frame_pulse(start);
+        for (int y = 0; y < 5; y++) begin
+            line_pulse(start + 40 + y * 168, FLUSHED_FRAME, y);
+            if (y == 2)
+                u_fabric.block_requests = 1'b1;
+        end
+        wait_before(last_line_edge + 140 - 20);
+        u_fabric.arready_percent = 100;
+        u_fabric.block_requests = 1'b0;
+        u_axi_checker.check_addresses = 1'b0;
+        record_handshakes = 1'b1;
+        wait_before(last_line_edge + 140);
+        frame_pulse(flush_edge);
+        clk_cycles(8);
+        record_handshakes = 1'b0;
+        u_fabric.arready_percent = 75;
+        edges = "";
+        foreach (handshake_edges[index])
+            if (handshake_edges[index] >= flush_edge - 4 && handshake_edges[index] <= flush_edge + 4)
+                edges = {edges, $sformatf(" %0d", handshake_edges[index] - flush_edge)};
+        note($sformatf("frame start after line 4, requests handed over at its edge +%s", edges));
+        check(edges != "", "no request handed over near the flushing frame start");
+
+        // frame 7 starts late enough to have no underrun, and the windows swap for frame 8
+        fork
+            begin
+                for (int y = 0; y < 16; y++)
+                    line_pulse(flush_edge + 1200 + y * 168, FLUSHED_FRAME + 1, y);
+                wait_before(flush_edge + 1200 + 16 * 168);
+                clk_cycles(2600);
+            end
+            begin
+                program_config(1);
+                commit();
+            end
+        join
+        finish_slot(FLUSHED_FRAME);
+        finish_slot(FLUSHED_FRAME + 1);
+        fork
+            play_slot(BOUNDARY_FRAME, 40, 2600);
+            sweep_arrival(1, valid);
+        join
         check(u_axi_checker.error_beats == 1, $sformatf("%0d error beats seen, 1 sent", u_axi_checker.error_beats));
         check(u_axi_checker.bad_last_beats == 2, $sformatf("%0d beats with a wrong RLAST seen, 2 sent", u_axi_checker.bad_last_beats));
+
+        // a beat written at the edge of its first read underruns that read, so validity switches once in the sweep
+        for (pipe = 0; pipe < 2; pipe++) begin
+            pattern = "";
+            switches = 0;
+            for (int y = 0; y < 16; y++) begin
+                pattern = {pattern, valid[pipe][y] ? "1" : "0"};
+                if (y > 0 && valid[pipe][y] != valid[pipe][y - 1])
+                    switches++;
+                if (y > 0 && valid[pipe][y - 1] && !valid[pipe][y])
+                    note($sformatf("pipe %0d: the first beat to underrun its first read is presented %0d cycles before it",
+                                   pipe, 2 - (y - 8)));
+            end
+            check(valid[pipe][0] && !valid[pipe][15] && switches == 1,
+                  $sformatf("pipe %0d: pixel %0d valid %s for beats presented 10 cycles before to 5 after its read",
+                            pipe, 8 * BOUNDARY_WORD[pipe], pattern));
+        end
         for (int frame = 1; frame <= 4; frame++) begin
             pipe = STALLED_STREAM[frame - 1] >> 1;
             check(slot_chosen[frame] >= 0 && slot_missing[frame][0][pipe] > 0,
@@ -915,6 +1057,7 @@ module earwig_vpf_tb;
         bit reached;
         bit pending;
         int least;
+        logic [41:0] held;
 
         start_frames(0, -1);
         play_slot(0, 40, 2600);
@@ -985,6 +1128,47 @@ module earwig_vpf_tb;
         clk_cycles(1500);
         play_slot(2, 40, 2600);
         play_slot(3, 40, 2600);
+
+        // Assert rst_n again on the edge of a request handshake. The fabric returns that burst in the last cycles
+        // that its bound allows, counted from the last edge that samples rst_n low.
+        frame_pulse(start);
+        for (int y = 0; y < 3; y++)
+            line_pulse(start + 40 + y * 168, 4, y);
+        u_fabric.block_requests = 1'b1;
+        wait_before(last_line_edge + PIXEL_DELAY + 64);
+        check(m_axi_arvalid, "no request pending before the second core reset");
+        u_fabric.arready_percent = 100;
+        u_fabric.block_requests = 1'b0;
+        @(negedge clk);
+        check(m_axi_arvalid && m_axi_arready, "no request handshake on the edge of the second core reset");
+        held = {m_axi_arid, m_axi_araddr};
+        u_fabric.hold_release[held] = -1;
+        u_fabric.block_requests = 1'b1;
+        rst_n = 1'b0;
+        cut_lines(clk_edge + 1);
+        note($sformatf("core reset on the edge that hands over a request of stream %0d", m_axi_arid));
+        clk_cycles(40);
+        finish_slot(4);
+        rst_n = 1'b1;
+        @(negedge clk);
+
+        // Release the held burst so that its second beat is handed over 2,047 cycles after the last edge in reset,
+        // the last cycle within the fabric bound of the integration notes.
+        u_fabric.hold_release[held] = clk_edge + DRAIN_CYCLES - 5;
+        u_fabric.arready_percent = 75;
+        u_fabric.block_requests = 1'b0;
+
+        // recommit, and check that the late beats were drained and the next frame is whole from line 0
+        program_config(1);
+        commit();
+        wait (u_axi_checker.first_request_after_reset >= 0);
+        note($sformatf("the held burst ended %0d cycles after the last edge in reset, the first request came %0d cycles later",
+                       u_axi_checker.last_beat_edge - u_axi_checker.reset_end_edge + 1,
+                       u_axi_checker.first_request_after_reset - u_axi_checker.last_beat_edge));
+        check(u_axi_checker.last_beat_edge - u_axi_checker.reset_end_edge + 1 == DRAIN_CYCLES - 1,
+              "the held burst did not end in the last cycle of the fabric bound");
+        clk_cycles(1500);
+        play_slot(5, 40, 2600);
     endtask
 
     // Fabric reset one to four hclk cycles after a commit request
@@ -1198,6 +1382,7 @@ module earwig_vpf_tb;
                 play_slot(2, 40, 2600);
                 play_slot(3, 40, 2600);
                 play_slot(4, 40, 2600);
+                play_slot(5, 40, 2600);
             end
             begin
                 program_config(0);
@@ -1218,19 +1403,27 @@ module earwig_vpf_tb;
                 commit();
                 note("enabled in mid-frame with pipe 1 left out");
 
-                // a frame with neither pipe, whose empty histogram must leave the curve as it is
+                // pipe 0 left out, then a frame with neither pipe, whose empty histogram must leave the curve as it is
                 program_config(3);
                 wait (frames_started == 7);
                 clk_cycles(20);
                 commit();
-                note("committed a set with neither pipe");
+                note("committed a set with pipe 0 left out");
                 program_config(4);
-                wait (lines_started == 16 * 7 + 3);
+                wait (frames_started == 8);
+                clk_cycles(20);
+                commit();
+                note("committed a set with neither pipe");
+                program_config(5);
+                wait (lines_started == 16 * 8 + 3);
                 clk_cycles(1000);
                 commit();
                 note("committed both pipes again in the blanking");
             end
         join
+
+        // Neither a frame start without a curve run nor a read past the last fetched word may raise a flag.
+        expect_flags_clear(32'h1 << FABRIC_ERROR | 32'h1 << UNDERRUN0 | 32'h1 << UNDERRUN1 | 32'h1 << CURVE_LATE, "enable_midframe");
     endtask
 
     // Registers

@@ -132,8 +132,9 @@ module vpf_tb_axi_checker #(
             if (draining && edge_count + 1 - reset_end_edge < DRAIN_CYCLES)
                 fail($sformatf("request %0d cycles after reset", edge_count + 1 - reset_end_edge));
         end
-        if (arvalid && arready && rst_n && seen_reset) begin
-            if (draining) begin
+        // a handshake on the edge that samples rst_n low still hands the request over
+        if (arvalid && arready && seen_reset && !reset_seen_q) begin
+            if (draining && rst_n) begin
                 draining = 1'b0;
                 first_request_after_reset = edge_count + 1;
                 owed_at_first_request = outstanding[0] + outstanding[1] + outstanding[2] + outstanding[3];

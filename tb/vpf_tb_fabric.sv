@@ -24,6 +24,7 @@ module vpf_tb_fabric #(
         longint      due;
         logic        second;
         logic        bad_last;
+        logic        held;
     } burst_t;
 
     // settings, changed by the test while it runs
@@ -39,6 +40,10 @@ module vpf_tb_fabric #(
     longint stall_until = 0;
     int     error_beats = 0;
     bit     last_error_burst = 1'b0;
+
+    // A burst whose ID and address are listed here waits, with the later bursts of its ID, until the
+    // fabric cycle given (-1 holds it), and then returns its beats on consecutive cycles ahead of every other.
+    longint hold_release [logic [41:0]];
 
     // statistics
     longint cycle = 0;
@@ -120,6 +125,7 @@ module vpf_tb_fabric #(
                 head.due = last_due[arid];
             head.second = 1'b0;
             head.bad_last = 1'b0;
+            head.held = hold_release.exists({arid, araddr});
             last_due[arid] = head.due;
             queue[arid].push_back(head);
         end
@@ -129,15 +135,22 @@ module vpf_tb_fabric #(
         if (!rvalid || rready) begin
             rvalid <= 1'b0;
             count = 0;
+            pick = -1;
             for (int stream = 0; stream < 4; stream++) begin
-                if (queue[stream].size() != 0 && queue[stream][0].due <= cycle && !hold_returns
-                    && !(stream == stall_stream && cycle < stall_until)) begin
+                if (queue[stream].size() == 0 || hold_returns || (stream == stall_stream && cycle < stall_until))
+                    continue;
+                head = queue[stream][0];
+                if (head.held) begin
+                    if (hold_release[{2'(stream), head.address}] >= 0 && hold_release[{2'(stream), head.address}] <= cycle && pick < 0)
+                        pick = stream;
+                end else if (head.due <= cycle) begin
                     candidates[count] = stream;
                     count++;
                 end
             end
-            if (count != 0) begin
+            if (pick < 0 && count != 0)
                 pick = candidates[next_random() % count];
+            if (pick >= 0) begin
                 head = queue[pick][0];
                 for (int stream = 0; stream < 4; stream++)
                     if (stream != pick && queue[stream].size() != 0 && queue[stream][0].second)

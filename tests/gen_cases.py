@@ -246,36 +246,45 @@ def case_workload():
     return case
 
 
+def pattern_bins(op, width, rng):
+    """Return the bins of one line pattern, with a code in place of a bin for the code ramps."""
+    kind = op[0]
+    if kind == "halves":
+        return pattern_bins(op[1], width // 2, rng) + pattern_bins(op[2], width // 2, rng)
+    bins = []
+    for p in range(width):
+        if kind == "pair":
+            bins.append(op[1] + (p & 1))
+        elif kind == "pair_reversed":
+            bins.append(op[1] + 1 - (p & 1))
+        elif kind == "ramp":
+            bins.append(op[1] + p % op[2])
+        elif kind == "ramp_down":
+            bins.append(op[1] + op[2] - 1 - p % op[2])
+        elif kind == "skip":
+            bins.append((op[1] if p % 2 == 0 else op[2]) + (p >> 1 & 1))
+        elif kind == "same":
+            bins.append(op[1])
+        elif kind == "triple":
+            bins.append(op[1] + [0, 1, 0][p % 3] if p % 6 < 3 else op[2])
+        elif kind == "cycle":
+            bins.append(op[1][p % len(op[1])])
+        elif kind == "random":
+            bins.append(rng.randrange(op[1], op[2]))
+        elif kind == "codes":
+            bins.append(("code", (op[1] + p) % 1024))
+    return bins
+
+
 def histogram_lines(seed, ops, width):
     """Luma lines of bin patterns, each value a random code inside its bin."""
     rng = random.Random(seed)
     lines = []
     for op in ops:
-        kind = op[0]
-        bins = []
-        for p in range(width):
-            if kind == "pair":
-                bins.append(op[1] + (p & 1))
-            elif kind == "pair_reversed":
-                bins.append(op[1] + 1 - (p & 1))
-            elif kind == "ramp":
-                bins.append(op[1] + p % op[2])
-            elif kind == "ramp_down":
-                bins.append(op[1] + op[2] - 1 - p % op[2])
-            elif kind == "skip":
-                bins.append((op[1] if p % 2 == 0 else op[2]) + (p >> 1 & 1))
-            elif kind == "same":
-                bins.append(op[1])
-            elif kind == "triple":
-                bins.append(op[1] + [0, 1, 0][p % 3] if p % 6 < 3 else op[2])
-            elif kind == "random":
-                bins.append(rng.randrange(op[1], op[2]))
-            elif kind == "codes":
-                bins.append(None)
         line = []
-        for p, bin_index in enumerate(bins):
-            if bin_index is None:
-                line.append((op[1] + p) % 1024)
+        for bin_index in pattern_bins(op, width, rng):
+            if isinstance(bin_index, tuple):
+                line.append(bin_index[1])
             else:
                 line.append(4 * bin_index + rng.randrange(4))
         lines.append(line)
@@ -309,6 +318,19 @@ def sensitive_quantiles(merged, probes):
     return sorted(quantiles)
 
 
+def quantile_list(quantiles):
+    """Return QUANTILE_0 to QUANTILE_(SEGMENTS - 1), the designed quantiles first and the rest above them."""
+    values = [0] + list(quantiles)
+    while len(values) < SEGMENTS:
+        values.append(min(65535, values[-1] + 3000))
+    return values[:SEGMENTS]
+
+
+def spread(values, count):
+    """Return count of the sorted values, spread evenly from the first to the last."""
+    return [values[round(index * (len(values) - 1) / (count - 1))] for index in range(count)]
+
+
 def case_histogram():
     case = Case("histogram")
     width = 128
@@ -322,11 +344,19 @@ def case_histogram():
         ("triple", 160, 170), ("ramp_down", 60, 40), ("random", 40, 220),
     ]
     codes = [("codes", 128 * k) for k in range(8)]
+
+    # Frame 4 is flushed in line 4, which holds only bin 0. The frame shown after the flush starts with
+    # bins 0 and 1, and 0, 2, 0, as the first pixels of each pipe and again once word 0 is written.
+    pattern_flush = [
+        ("halves", ("pair", 0), ("cycle", (0, 2))), ("halves", ("cycle", (0, 2)), ("pair", 0)),
+        ("skip", 0, 2), ("ramp", 0, 8), ("same", 0),
+    ] + codes + [("random", 20, 200), ("ramp", 30, 40), ("random", 150, 230)]
     luma_frames = [
         histogram_lines(1, pattern_a, width),
         histogram_lines(2, pattern_b + codes, width),
         histogram_lines(3, codes + [("same", 100)] * 8, width),
         histogram_lines(4, codes + [("codes", 128 * k + 64) for k in range(8)], width),
+        histogram_lines(5, pattern_flush, width),
     ]
 
     # display through an identity matrix, so that a pixel's bin is its luma code over 4
@@ -338,26 +368,29 @@ def case_histogram():
         case.place(cfg, (luma, grey_chroma(cfg, 10 + frame), grey_chroma(cfg, 20 + frame)))
         planes.append(cfg)
     identity = model.Curve.identity(SEGMENTS)
-    counted = [run_pipes(cfg, case.memory, identity)[1] for cfg in planes[:2]]
+    counted = [run_pipes(planes[frame], case.memory, identity)[1] for frame in (0, 1, 4)]
 
-    # design each generator run's quantiles from the frame that it counts
-    probe_sets = [[34, 45, 62, 95, 125, 152, 181], [25, 50, 82, 110, 131, 165, 200]]
+    # design the quantiles of the checked generator runs from the frames that they count
+    probes_per_run = (SEGMENTS - 2) // 2
+    probe_sets = [
+        spread([34, 45, 62, 95, 125, 152, 181], probes_per_run),
+        spread([25, 50, 82, 110, 131, 165, 200], probes_per_run),
+        spread([0, 2, 40, 90, 140, 190, 220], probes_per_run),
+    ]
     quantile_sets = []
-    for run in range(2):
+    for run in range(3):
         merged = [counted[run][0][b] + counted[run][1][b] for b in range(model.BINS)]
-        quantiles = sensitive_quantiles(merged, probe_sets[run])
-        quantile_sets.append([0] + quantiles + [min(65535, quantiles[-1] + 3000)])
+        quantile_sets.append(quantile_list(sensitive_quantiles(merged, probe_sets[run])))
 
-    # The set of frame k + 1 is committed at the start of frame k, so it also
-    # carries the quantiles of the generator run after frame k. The third run
-    # keeps the reset quantiles, so that half of its breakpoints fall in bin 100.
+    # The set of frame k + 1 is committed at the start of frame k, so it also carries the quantiles of the
+    # generator run after frame k. The third run keeps the reset quantiles, so that half of its breakpoints
+    # fall in bin 100. The last set stays through the flushed frame and the two after it.
     uniform = list(display.quantile)
-    for frame, quantiles in enumerate([quantile_sets[0], quantile_sets[0], quantile_sets[1], uniform, uniform]):
-        case.add_config(copy_config(planes[min(frame, 3)], quantile=list(quantiles)))
+    for frame, quantiles in enumerate([quantile_sets[0], quantile_sets[0], quantile_sets[1], uniform, quantile_sets[2]]):
+        case.add_config(copy_config(planes[frame], quantile=list(quantiles)))
 
-    # require every single miscount up to the top probe to show in the next frame
-    for run in range(2):
-        cfg = case.configs[run + 1]
+    # require every single miscount up to the top probe to show in the frame after the run
+    for run, (cfg, shown) in enumerate([(case.configs[1], 1), (case.configs[2], 2), (case.configs[4], 6)]):
         reference = grey_table(next_curve(counted[run], cfg, identity))
         hidden = []
         for bin_index in range(max(probe_sets[run]) + 1):
@@ -370,7 +403,7 @@ def case_histogram():
                 if grey_table(next_curve(changed, cfg, identity)) == reference:
                     hidden.append((bin_index, delta))
         if hidden:
-            raise ValueError(f"histogram: miscounts {hidden[:8]} ({len(hidden)}) do not change frame {run + 1}")
+            raise ValueError(f"histogram: miscounts {hidden[:8]} ({len(hidden)}) do not change frame {shown}")
 
     active = identity
     for frame in range(4):
@@ -379,6 +412,14 @@ def case_histogram():
         active = next_curve(histograms, case.configs[frame + 1], active)
         if frame == 2 and len(set(active.x)) > SEGMENTS - 4:
             raise ValueError("histogram: frame 2 leaves too few coinciding breakpoints")
+
+    # The flushed frame starts no generator run, so the frame after the flush keeps its curve. No pixel of
+    # the flushed frame counts in the frame after it.
+    flushed, histograms = run_pipes(case.configs[4], case.memory, active)
+    case.add_slot([Alternative(4, flushed, allow_invalid=3)])
+    case.add_slot([Alternative(4, flushed)])
+    pixels, _ = run_pipes(case.configs[4], case.memory, next_curve(histograms, case.configs[4], active))
+    case.add_slot([Alternative(4, pixels)])
     case.expect_fetch([0, 1, 2, 3, 4])
     return case
 
@@ -397,7 +438,8 @@ def case_reset_core():
     pixels1, _ = run_pipes(before, case.memory, curve1)
     pixels2, counted2 = run_pipes(after, case.memory, identity)
     curve3 = next_curve(counted2, after, identity)
-    pixels3, _ = run_pipes(after, case.memory, curve3)
+    pixels3, counted3 = run_pipes(after, case.memory, curve3)
+    pixels4, _ = run_pipes(after, case.memory, next_curve(counted3, after, curve3))
 
     # counts left in the macros by the interrupted frame must show if they leak
     stale = [[counted2[pipe][b] + counted0[pipe][b] // 4 for b in range(model.BINS)] for pipe in range(2)]
@@ -409,6 +451,10 @@ def case_reset_core():
     case.add_slot([Alternative(0, pixels1, allow_invalid=3)])
     case.add_slot([Alternative(1, pixels2)])
     case.add_slot([Alternative(1, pixels3)])
+
+    # a second reset in the cycle of a request handshake, then the identity curve again
+    case.add_slot([Alternative(1, pixels4, allow_invalid=3)])
+    case.add_slot([Alternative(1, pixels2)])
     return case
 
 
@@ -531,7 +577,19 @@ def case_underrun():
     # frames 1 to 4 each stall one stream: pipe 0 chroma, pipe 1 luma, pipe 0 luma, pipe 1 chroma
     for allow_invalid in (0, 1, 2, 1, 2, 0):
         case.add_slot([Alternative(0, pixels, allow_invalid=allow_invalid)])
-    case.expect_fetch([0] * 8)
+
+    # frame 6 is flushed in line 4, and frame 7 starts with the new snapshot
+    case.add_slot([Alternative(0, pixels, allow_invalid=3)])
+    case.add_slot([Alternative(0, pixels)])
+
+    # Frame 8 swaps the windows, so that pipe 1 starts at the left plane edge and reads the first chroma beat
+    # of every line, and returns one luma burst of each pipe a line near its first scheduled read.
+    swapped = copy_config(cfg, window_x=[128, 0])
+    case.add_config(swapped)
+    swapped_pixels, histograms = run_pipes(swapped, case.memory, model.Curve.identity(SEGMENTS))
+    require_flat(case, histograms)
+    case.add_slot([Alternative(1, swapped_pixels, allow_invalid=3)])
+    case.expect_fetch([0] * 7)
     return case
 
 
@@ -552,6 +610,30 @@ def case_commit_timing():
     return case
 
 
+def line_histogram(cfg, memory, pipe, y):
+    """Return the bins that one output line of a pipe counts."""
+    last_site = cfg.plane_width // 2 - 1
+    line_a, line_b = model.chroma_lines(cfg, y)
+    near, far = (line_b, line_a) if y % 2 == 0 else (line_a, line_b)
+
+    def vertical(site, component):
+        column = 2 * model.clamp(site, 0, last_site) + component
+        return model.chroma_vertical(memory.read_sample(model.container_address(cfg.chroma_base, cfg.stride, near, column)),
+                                     memory.read_sample(model.container_address(cfg.chroma_base, cfg.stride, far, column)))
+
+    histogram = [0] * model.BINS
+    for x in range(cfg.window_x[pipe], cfg.window_x[pipe] + cfg.window_width[pipe]):
+        site = x >> 1
+        if x % 2 == 0:
+            cb, cr = vertical(site, 0), vertical(site, 1)
+        else:
+            cb, cr = (model.chroma_horizontal([vertical(site + offset, component) for offset in (-1, 0, 1, 2)])
+                      for component in (0, 1))
+        luma = memory.read_sample(model.container_address(cfg.luma_base, cfg.stride, y, x))
+        histogram[max(model.csc(luma, cb, cr, cfg)) >> 2] += 1
+    return histogram
+
+
 def case_enable_midframe():
     case = Case("enable_midframe")
     first = wide_config(blend=128, brighten_step=20, darken_step=20)
@@ -559,20 +641,40 @@ def case_enable_midframe():
     case.add_config(copy_config(first, enable=0))
     second = copy_config(first, pipe_enable=[1, 0], axi_cache=7, axi_qos=2)
     case.add_config(second, scene_planes(second, 102, 150, 900, 60))
+    case.add_config(copy_config(second, pipe_enable=[0, 1]))
     case.add_config(copy_config(second, pipe_enable=[0, 0]))
     case.add_config(copy_config(second, pipe_enable=[1, 1]))
 
     # The frame with no pipe counts nothing, so the generator leaves the curve in place.
     identity = model.Curve.identity(SEGMENTS)
     active = identity
-    shown = [(0, 0), (0, 1), (2, 3), (3, 4), (4, 4)]
+    shown = [(0, 0), (0, 1), (2, 3), (3, 4), (4, 5), (5, 5)]
+    curves = []
+    histograms = []
     for display, generator in shown:
         pixels, counted = run_pipes(case.configs[display], case.memory, active)
         case.add_slot([Alternative(display, pixels)])
         active = next_curve(counted, case.configs[generator], active)
-    if model.generate_curve([0] * model.BINS, [0] * model.BINS, case.configs[4], active) is not None:
+        curves.append(active)
+        histograms.append(counted)
+    if model.generate_curve([0] * model.BINS, [0] * model.BINS, case.configs[5], active) is not None:
         raise ValueError("enable_midframe: an empty histogram gives a curve")
-    case.expect_fetch([0, 0, 2, 3, 4, 4])
+
+    # With one pipe left out, the generator must wait for the last line of the other, or frames 3 and 5 change.
+    for slot, pipe, shown_slot in ((2, 0, 3), (3, 1, 5)):
+        display = case.configs[shown[slot][0]]
+        lines = [line_histogram(display, case.memory, pipe, y) for y in range(display.plane_height)]
+        if [sum(counts) for counts in zip(*lines)] != histograms[slot][pipe]:
+            raise ValueError("enable_midframe: line histograms do not add up to the frame")
+        last_line = lines[-1]
+        early = [list(histograms[slot][0]), list(histograms[slot][1])]
+        early[pipe] = [count - last for count, last in zip(early[pipe], last_line)]
+        before = curves[slot - 1]
+        early_curve = next_curve(early, case.configs[shown[slot][1]], before)
+        shown_cfg = case.configs[shown[shown_slot][0]]
+        if run_pipes(shown_cfg, case.memory, early_curve)[0] == run_pipes(shown_cfg, case.memory, curves[slot])[0]:
+            raise ValueError(f"enable_midframe: the last line of frame {slot} does not change frame {shown_slot}")
+    case.expect_fetch([0, 0, 2, 3, 4, 5, 5])
     return case
 
 
