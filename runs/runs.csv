@@ -5,3 +5,4 @@ place_03_global_placement,ebc8fbb,global placement,-0.200,-370.7,-0.009,0.74%,,1
 place_03_detailed_placement,ebc8fbb,detailed placement,-0.203,-366.9,,,,17700
 place_04_segments_12,f00074a,detailed placement,-0.067,-0.29,-0.009,,,16841
 cts_01_register_tree,d6413bf,clock tree,-0.044,-0.13,-0.044,,,18234
+cts_02_second_hold_pass,0841b40,clock tree,-0.044,-0.13,0.013,,,18275
