@@ -23,6 +23,7 @@ module earwig_vpf_tb;
     localparam logic [11:0] REG_STATUS = 12'h00C;
     localparam logic [11:0] REG_IRQ_STATUS = 12'h010;
     localparam logic [11:0] REG_IRQ_ENABLE = 12'h014;
+    localparam logic [11:0] REG_PLANE_SIZE = 12'h020;
     localparam logic [11:0] REG_STRIDE = 12'h024;
     localparam logic [11:0] REG_LUMA_BASE_LO = 12'h028;
     localparam logic [11:0] REG_LUMA_BASE_HI = 12'h02C;
@@ -869,9 +870,22 @@ module earwig_vpf_tb;
     // Underrun, fabric errors and the recovery of the read-return buffers
 
     localparam int STALLED_STREAM [4] = '{1, 2, 0, 3};
+    localparam int STALL_CYCLES [4] = '{900, 1700, 1700, 2000};
     localparam int FLUSHED_FRAME = 6;
     localparam int BOUNDARY_FRAME = 8;
     localparam int BOUNDARY_WORD [2] = '{4, 10};
+
+    // Return the beats that a stream fetches for one line of a set.
+    function automatic int line_beats(int config_index, int stream);
+        logic [31:0] window;
+        int plane_width;
+        window = config_value(config_index, (stream >> 1) == 0 ? REG_WINDOW0 : REG_WINDOW0 + 12'h4);
+        plane_width = int'(config_value(config_index, REG_PLANE_SIZE) & 32'h1FFF);
+        if ((stream & 1) == 0)
+            return int'(window[28:16]) / 8;
+        return 4 * (int'(window[28:16]) / 16 + (window[12:0] != 0 ? 1 : 0)
+                    + (int'(window[12:0]) + int'(window[28:16]) < plane_width ? 1 : 0));
+    endfunction
 
     // Return the ID and address of the luma burst that holds window word 'word' of line y of a set.
     function automatic logic [41:0] luma_burst(int config_index, int pipe, int y, int word);
@@ -924,6 +938,7 @@ module earwig_vpf_tb;
         int stream;
         int pipe;
         int switches;
+        int behind;
         string pattern;
         bit valid [2][16];
         u_axi_checker.check_addresses = 1'b1;
@@ -946,8 +961,10 @@ module earwig_vpf_tb;
                 check(!flags[UNDERRUN0] && !flags[UNDERRUN1], $sformatf("underrun before the stalls, IRQ_STATUS %h", flags));
                 clear_flags(32'h7F);
 
-                // Stall one stream in mid-line 3 of each of frames 1 to 4, long enough to empty its
-                // buffer. Frame 2 also ends one burst with RLAST on its first beat.
+                // Stall one stream in mid-line 3 of each of frames 1 to 4, long enough to empty its buffer. The last
+                // stall leaves the schedule more than 256 beats past the arrived count, so that a narrow sequence
+                // counter would take the late beats for new ones. Frame 2 also ends one burst with RLAST on its
+                // first beat.
                 for (int frame = 1; frame <= 4; frame++) begin
                     stream = STALLED_STREAM[frame - 1];
                     pipe = stream >> 1;
@@ -958,8 +975,14 @@ module earwig_vpf_tb;
                     wait (lines_started == frame * 16 + 4);
                     clk_cycles(PIXEL_DELAY + 64);
                     u_fabric.stall_stream = stream;
-                    u_fabric.stall_until = u_fabric.cycle + ((stream & 1) ? 900 : 1700);
-                    note($sformatf("stream %0d stalled for %0d cycles", stream, (stream & 1) ? 900 : 1700));
+                    u_fabric.stall_until = u_fabric.cycle + STALL_CYCLES[frame - 1];
+                    wait (u_fabric.cycle >= u_fabric.stall_until);
+                    behind = (lines_started - 1) * line_beats(0, stream)
+                           - (2 * u_axi_checker.requests[stream] - u_axi_checker.outstanding[stream]);
+                    note($sformatf("stream %0d stalled for %0d cycles, its schedule at least %0d beats past the arrived count",
+                                   stream, STALL_CYCLES[frame - 1], behind));
+                    if (frame == 4)
+                        check(behind > 256, "the last stall leaves the schedule less than 256 beats ahead");
                     wait (frames_started == frame + 2);
                     read_flags(flags);
                     check(flags[UNDERRUN0 + pipe], $sformatf("no underrun flag for pipe %0d after frame %0d", pipe, frame));

@@ -346,11 +346,12 @@ def case_histogram():
     codes = [("codes", 128 * k) for k in range(8)]
 
     # Frame 4 is flushed in line 4, which holds only bin 0. The frame shown after the flush starts with
-    # bins 0 and 1, and 0, 2, 0, as the first pixels of each pipe and again once word 0 is written.
+    # bins 0 and 1, and 0, 2, 0, as the first pixels of each pipe and again once word 0 is written. Its
+    # last pixel in each pipe is in word 0, which the generator reads first.
     pattern_flush = [
         ("halves", ("pair", 0), ("cycle", (0, 2))), ("halves", ("cycle", (0, 2)), ("pair", 0)),
         ("skip", 0, 2), ("ramp", 0, 8), ("same", 0),
-    ] + codes + [("random", 20, 200), ("ramp", 30, 40), ("random", 150, 230)]
+    ] + codes + [("random", 20, 200), ("random", 150, 230), ("ramp_down", 0, 64)]
     luma_frames = [
         histogram_lines(1, pattern_a, width),
         histogram_lines(2, pattern_b + codes, width),
