@@ -31,6 +31,7 @@ module vpf_fetch #(
 
     localparam int RRB_BEATS = vpf_pkg::RRB_DEPTH;
     localparam int SEQ_WIDTH = vpf_pkg::SEQ_WIDTH;
+    localparam int OCCUPIED_WIDTH = $clog2(RRB_BEATS) + 1;
 
     // Addresses are kept in 32-byte units, because every burst reads one aligned tile row.
     logic [12:0]  window_x;
@@ -49,7 +50,9 @@ module vpf_fetch #(
     logic [8:0]   luma_column;
     logic         luma_last_column;
     logic [34:0]  luma_line_address;
+    logic [34:0]  luma_address;
     logic [34:0]  luma_sum;
+    logic [OCCUPIED_WIDTH-1:0] luma_occupied;
     logic         luma_credit;
 
     logic         chroma_active;
@@ -60,8 +63,11 @@ module vpf_fetch #(
     logic         chroma_last_column;
     logic [34:0]  upper_line_address;
     logic [34:0]  lower_line_address;
+    logic [34:0]  upper_address;
+    logic [34:0]  lower_address;
     logic [34:0]  lower_sum;
     logic         lower_advance;
+    logic [OCCUPIED_WIDTH-1:0] chroma_occupied;
     logic         chroma_credit;
 
     // window and extension columns
@@ -71,16 +77,21 @@ module vpf_fetch #(
     assign extend_right = 14'(window_x) + 14'(window_width) < 14'(fetch_config.plane_width);
     assign luma_offset = {window_x[12:4], 2'd0};
     assign chroma_offset = luma_offset - (extend_left ? 11'd4 : 11'd0);
-    assign luma_columns = window_width[12:4] - 9'd1;
-    assign chroma_columns = luma_columns + 9'(extend_left) + 9'(extend_right);
 
     // frame constants
     always_ff @(posedge clk) begin
         if (frame_begin) begin
             row_step <= fetch_config.stride[19:5] - 15'd3;
             last_line <= fetch_config.plane_height - 13'd1;
+            luma_columns <= window_width[12:4] - 9'd1;
+            chroma_columns <= window_width[12:4] - 9'd1 + 9'(extend_left) + 9'(extend_right);
         end
     end
+
+    // Count the occupied slots on the low counter bits only. This is exact because reserved less released always
+    // lies within 0 to RRB_BEATS, and it keeps the full-width subtraction off the credit path.
+    assign luma_occupied = OCCUPIED_WIDTH'(luma_reserved) - OCCUPIED_WIDTH'(luma_released);
+    assign chroma_occupied = OCCUPIED_WIDTH'(chroma_reserved) - OCCUPIED_WIDTH'(chroma_released);
 
     // Register the credit check for the next cycle. A grant of this cycle already counts as reserved, and the
     // released count is one cycle old, so the check is never more generous than the rule.
@@ -90,14 +101,14 @@ module vpf_fetch #(
             chroma_credit <= 1'b0;
         end else begin
             if (luma_grant) begin
-                luma_credit <= SEQ_WIDTH'(luma_reserved + SEQ_WIDTH'(4) - luma_released) <= SEQ_WIDTH'(RRB_BEATS);
+                luma_credit <= luma_occupied <= OCCUPIED_WIDTH'(RRB_BEATS - 4);
             end else begin
-                luma_credit <= SEQ_WIDTH'(luma_reserved + SEQ_WIDTH'(2) - luma_released) <= SEQ_WIDTH'(RRB_BEATS);
+                luma_credit <= luma_occupied <= OCCUPIED_WIDTH'(RRB_BEATS - 2);
             end
             if (chroma_grant) begin
-                chroma_credit <= SEQ_WIDTH'(chroma_reserved + SEQ_WIDTH'(4) - chroma_released) <= SEQ_WIDTH'(RRB_BEATS);
+                chroma_credit <= chroma_occupied <= OCCUPIED_WIDTH'(RRB_BEATS - 4);
             end else begin
-                chroma_credit <= SEQ_WIDTH'(chroma_reserved + SEQ_WIDTH'(2) - chroma_released) <= SEQ_WIDTH'(RRB_BEATS);
+                chroma_credit <= chroma_occupied <= OCCUPIED_WIDTH'(RRB_BEATS - 2);
             end
         end
     end
@@ -148,23 +159,27 @@ module vpf_fetch #(
 
     assign luma_last_column = luma_column == luma_columns;
 
+    // Keep the request address in its own register, so that the arbiter sees no adder behind the address.
     always_ff @(posedge clk) begin
         if (frame_begin) begin
             luma_line <= '0;
             luma_column <= '0;
             luma_line_address <= luma_sum;
+            luma_address <= luma_sum;
         end else if (luma_grant) begin
             if (luma_last_column) begin
                 luma_line <= luma_line + 13'd1;
                 luma_column <= '0;
                 luma_line_address <= luma_sum;
+                luma_address <= luma_sum;
             end else begin
                 luma_column <= luma_column + 9'd1;
+                luma_address <= luma_address + 35'd4;
             end
         end
     end
 
-    assign luma_request_address = {luma_line_address + 35'({luma_column, 2'd0}), 5'd0};
+    assign luma_request_address = {luma_address, 5'd0};
 
     // first chroma line, or the next lower line
     always_comb begin
@@ -195,6 +210,7 @@ module vpf_fetch #(
 
     assign chroma_last_column = chroma_column == chroma_columns;
 
+    // Keep the addresses of the current tile column of both lines in their own registers.
     always_ff @(posedge clk) begin
         if (frame_begin) begin
             chroma_line <= '0;
@@ -203,6 +219,8 @@ module vpf_fetch #(
             lower_row <= '0;
             upper_line_address <= lower_sum;
             lower_line_address <= lower_sum;
+            upper_address <= lower_sum;
+            lower_address <= lower_sum;
         end else if (chroma_grant) begin
             chroma_lower <= !chroma_lower;
             if (chroma_lower && chroma_last_column) begin
@@ -210,17 +228,35 @@ module vpf_fetch #(
                 chroma_column <= '0;
                 if (!chroma_line[0]) begin
                     upper_line_address <= lower_line_address;
+                    upper_address <= lower_line_address;
+                end else begin
+                    upper_address <= upper_line_address;
                 end
                 if (lower_advance) begin
                     lower_row <= lower_row + 2'd1;
                     lower_line_address <= lower_sum;
+                    lower_address <= lower_sum;
+                end else begin
+                    lower_address <= lower_line_address;
                 end
             end else if (chroma_lower) begin
                 chroma_column <= chroma_column + 9'd1;
+                upper_address <= upper_address + 35'd4;
+                lower_address <= lower_address + 35'd4;
             end
         end
     end
 
-    assign chroma_request_address = {(chroma_lower ? lower_line_address : upper_line_address) + 35'({chroma_column, 2'd0}), 5'd0};
+    assign chroma_request_address = {chroma_lower ? lower_address : upper_address, 5'd0};
+
+    // check the occupancy that the narrow credit check relies on
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (SEQ_WIDTH'(luma_reserved - luma_released) <= SEQ_WIDTH'(RRB_BEATS))
+                else $error("vpf_fetch: luma reserved leads released by more than the buffer");
+            assert (SEQ_WIDTH'(chroma_reserved - chroma_released) <= SEQ_WIDTH'(RRB_BEATS))
+                else $error("vpf_fetch: chroma reserved leads released by more than the buffer");
+        end
+    end
 
 endmodule
