@@ -460,10 +460,20 @@ module vpf_curve_gen #(
         end
     end
 
-    // knot start and the level it is limited against
-    logic [10:0] x_candidate;
+    // Select the next knot's breakpoint a cycle ahead, so that the knot step starts from a register and not from
+    // the breakpoint multiplexer, whose select fans out from the knot counter.
+    logic [KNOT_WIDTH-1:0] next_knot;
+    logic [8:0]            next_start;
+    logic [10:0]           x_candidate;
 
-    assign x_candidate = {1'b0, breakpoint[knot], 2'b00} + 11'd4;
+    assign next_knot = knot + 1'b1;
+
+    always_ff @(posedge run_clk) begin
+        next_start <= 9'(breakpoint[next_knot]) + 9'd1;
+    end
+
+    // knot start and the level it is limited against
+    assign x_candidate = {next_start, 2'b00};
 
     always_ff @(posedge run_clk) begin
         if (state == KNOT) begin
