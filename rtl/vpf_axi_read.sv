@@ -59,6 +59,13 @@ module vpf_axi_read (
     logic         select_found;
     logic [1:0]   candidate;
     logic         address_load;
+    logic         port_free;
+    logic         hold_valid;
+    logic [1:0]   hold_id;
+    logic [39:0]  hold_address;
+    logic [3:0]   hold_cache;
+    logic [2:0]   hold_prot;
+    logic [3:0]   hold_qos;
 
     // fixed burst shape
     assign m_axi_arlen = 8'd1;
@@ -78,33 +85,60 @@ module vpf_axi_read (
         end
     end
 
-    assign address_load = drained && select_found && (!m_axi_arvalid || m_axi_arready);
+    // Grant only while the hold register is empty, so that ARREADY reaches the port and hold registers alone and
+    // never the grant, which drives the counters and adders of the fetch units across the die.
+    assign address_load = drained && select_found && !hold_valid;
+    assign port_free = !m_axi_arvalid || m_axi_arready;
 
     always_comb begin
         request_grant = '0;
         request_grant[select_stream] = address_load;
     end
 
-    // address port registers
+    // arbitration state, port valid and hold valid
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             m_axi_arvalid <= 1'b0;
+            hold_valid <= 1'b0;
             last_stream <= 2'd3;
-        end else if (address_load) begin
-            m_axi_arvalid <= 1'b1;
-            last_stream <= select_stream;
-        end else if (m_axi_arready) begin
-            m_axi_arvalid <= 1'b0;
+        end else begin
+            if (address_load) begin
+                last_stream <= select_stream;
+            end
+            if (port_free) begin
+                m_axi_arvalid <= hold_valid || address_load;
+                hold_valid <= 1'b0;
+            end else if (address_load) begin
+                hold_valid <= 1'b1;
+            end
         end
     end
 
+    // address port registers, from the hold register first
     always_ff @(posedge clk) begin
-        if (address_load) begin
+        if (port_free && hold_valid) begin
+            m_axi_arid <= hold_id;
+            m_axi_araddr <= hold_address;
+            m_axi_arcache <= hold_cache;
+            m_axi_arprot <= hold_prot;
+            m_axi_arqos <= hold_qos;
+        end else if (port_free && address_load) begin
             m_axi_arid <= select_stream;
             m_axi_araddr <= request_address[select_stream];
             m_axi_arcache <= axi_cache;
             m_axi_arprot <= axi_prot;
             m_axi_arqos <= axi_qos;
+        end
+    end
+
+    // take a request granted while the port waits for ARREADY
+    always_ff @(posedge clk) begin
+        if (!port_free && address_load) begin
+            hold_id <= select_stream;
+            hold_address <= request_address[select_stream];
+            hold_cache <= axi_cache;
+            hold_prot <= axi_prot;
+            hold_qos <= axi_qos;
         end
     end
 
