@@ -44,4 +44,8 @@ shadow gain registers of the pipes and 7 are AXI read addresses. The
 register arrival range widened from 92 to 119 ps at SS, with the same
 early and late groups as at the tree stage.
 
+Of the 15 hold misses at FF, 8 are register-file inputs of
+``u_pipe0/u_rrb_chroma`` (addresses and write enable, which need 50 ps of
+hold), led by -9.5 ps, and the rest are scan shift paths.
+
 Detailed routing was not started, because timing is not nearly met.
