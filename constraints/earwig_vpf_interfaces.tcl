@@ -54,6 +54,9 @@ set_input_delay {*}$fabric_outside -min 0 [get_ports hresetn]
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 
+# Bound the core reset into its fabric-domain synchronizer by one fabric period, because after the tree the rst_n input delay counts from a register's clock arrival, which -ignore_clock_latency does not remove, and the synchronizer only needs the reset within an hclk cycle.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks hclk]
+
 # Drop hold on the same crossings, because the synchronizers and the held-data handshake tolerate any early arrival.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
