@@ -8,3 +8,4 @@ cts_01_register_tree,d6413bf,clock tree,-0.044,-0.13,-0.044,,,18234
 cts_02_second_hold_pass,0841b40,clock tree,-0.044,-0.13,0.013,,,18275
 grt_01_global_route,4cd4003,global route,-0.068,-3.66,-0.010,0,,18275
 place_05_timing_fixes,1b079b8,detailed placement,-0.003,-0.003,-0.009,,,16843
+ci_01_time_split,1b079b8,global placement,,,,,,
