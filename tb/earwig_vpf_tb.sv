@@ -1153,7 +1153,7 @@ module earwig_vpf_tb;
         play_slot(3, 40, 2600);
 
         // Assert rst_n again on the edge of a request handshake. The fabric returns that burst in the last cycles
-        // that its bound allows, counted from the last edge that samples rst_n low.
+        // that its bound allows.
         frame_pulse(start);
         for (int y = 0; y < 3; y++)
             line_pulse(start + 40 + y * 168, 4, y);
@@ -1175,9 +1175,9 @@ module earwig_vpf_tb;
         rst_n = 1'b1;
         @(negedge clk);
 
-        // Release the held burst so that its second beat is handed over 2,047 cycles after the last edge in reset,
-        // the last cycle within the fabric bound of the integration notes.
-        u_fabric.hold_release[held] = clk_edge + DRAIN_CYCLES - 5;
+        // Release the held burst so that its second beat is handed over 2,047 cycles after the first edge that
+        // samples rst_n high, the last cycle within the fabric bound of the integration notes.
+        u_fabric.hold_release[held] = clk_edge + DRAIN_CYCLES - 4;
         u_fabric.arready_percent = 75;
         u_fabric.block_requests = 1'b0;
 
@@ -1185,10 +1185,10 @@ module earwig_vpf_tb;
         program_config(1);
         commit();
         wait (u_axi_checker.first_request_after_reset >= 0);
-        note($sformatf("the held burst ended %0d cycles after the last edge in reset, the first request came %0d cycles later",
-                       u_axi_checker.last_beat_edge - u_axi_checker.reset_end_edge + 1,
+        note($sformatf("the held burst ended %0d cycles after the reset, the first request came %0d cycles later",
+                       u_axi_checker.last_beat_edge - u_axi_checker.reset_end_edge,
                        u_axi_checker.first_request_after_reset - u_axi_checker.last_beat_edge));
-        check(u_axi_checker.last_beat_edge - u_axi_checker.reset_end_edge + 1 == DRAIN_CYCLES - 1,
+        check(u_axi_checker.last_beat_edge - u_axi_checker.reset_end_edge == DRAIN_CYCLES - 1,
               "the held burst did not end in the last cycle of the fabric bound");
         clk_cycles(1500);
         play_slot(5, 40, 2600);
