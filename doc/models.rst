@@ -192,7 +192,7 @@ With the rules below, both models find no error. The hazard runs show what each 
 Open points for the specification
 ---------------------------------
 
-- The specification gives the RRB counters 9 bits. Within a frame the schedule can lead arrived by up to one frame's beats of the stream plus 128, so 9 bits fail once the lead reaches 256. The counters need a range above twice the largest lead, which for a 3840 x 4320 window with both chroma extension columns is 23 bits (2 x (968 x 4320 + 128) = 8,363,776, below 2^23), unless the fetch bounds the lead in another way. The register widths allow larger planes, so the specification must also give the largest frame.
+- The specification first gave the RRB counters 9 bits. Within a frame the schedule can lead arrived by up to one frame's beats of the stream plus 128, so 9 bits fail once the lead reaches 256. The counters need a range above twice the largest lead, which for a 3840 x 4320 window with both chroma extension columns is 23 bits (2 x (968 x 4320 + 128) = 8,363,776, below 2^23). The specification now gives 24-bit counters, which also cover the largest window the registers allow (7,680 pixels, 1,928 chroma beats a line).
 - The RTL clears only the record at a frame start and lets the pixels in flight complete. Such pixels take the old frame's count from a forwarded word or from a read made before the frame start and carry it into the new frame. Either a frame start drops the two updates behind the one that writes on its edge, as in the model, or the specification forbids a frame start within three cycles after a valid pixel enters the loop. A flush of an incomplete frame can come in mid-line, so the first is the safer rule.
 - The interface specification lists an RRB read and write of one slot in one cycle as impossible. They can meet when a beat arrives on the edge of its first scheduled read. The outcome is still correct, because that read is an underrun, and the entry should say so.
 - The fabric bound of the integration notes should be counted from the cycle in which `rst_n` rises, not from the AR handshake, and must be shorter than the drain.
