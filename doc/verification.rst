@@ -21,7 +21,7 @@ The inputs are generated from the reference model, and you regenerate them after
    python3 tests/gen_cases.py            # every case
    python3 tests/gen_cases.py histogram  # one case
 
-Each case folder holds the register sets that the run programs (configs.hex), the plane memory as fabric beats (memory.hex), the expected pixels (pixels.hex), a table of the displayed frames (frames.hex), the read requests that each AXI stream must issue (fetch.hex) and, for the register run, the register map (registers.hex). The generator also checks that each case can find the fault that it is written for, and stops with an error where it cannot. For example, it requires that one count more or less in any histogram bin up to the top probe bin changes the pixels of the next frame.
+The generator takes the segment count from the `SEGMENTS` parameter of rtl/earwig_vpf.sv, so you regenerate the cases after you change it. Each case folder holds the register sets that the run programs (configs.hex), the plane memory as fabric beats (memory.hex), the expected pixels (pixels.hex), a table of the displayed frames (frames.hex), the read requests that each AXI stream must issue (fetch.hex), the segment count (parameters.hex) and, for the register run, the register map (registers.hex). The bench reads the segment count from the case, because it cannot read a parameter of the block. The generator also checks that each case can find the fault that it is written for, and stops with an error where it cannot. For example, it requires that one count more or less in any histogram bin up to the top probe bin changes the pixels of the next frame.
 
 Bench components
 ----------------
@@ -35,7 +35,7 @@ Bench components
    * - tb/earwig_vpf_tb.sv
      - Clocks (`clk` from `+period_ns`, `hclk` at 2.5 ns), the AHB-Lite master, the frame-timing driver, the pixel monitor, the figures and the runs
    * - tb/vpf_tb_fabric.sv
-     - AXI4 read slave over the plane memory. Per-burst latency with occasional long bursts, random ARREADY, beats of different IDs interleaved at random and returned in order per ID. The runs can hold all returns, stall one ID, return an SLVERR beat or misplace RLAST.
+     - AXI4 read slave over the plane memory. Per-burst latency with occasional long bursts, random ARREADY, beats of different IDs interleaved at random and returned in order per ID. The runs can hold all returns, stall one ID, return an SLVERR beat or misplace RLAST. They can also hold a burst of a given ID and address until a given cycle, and the fabric then returns its two beats on consecutive cycles ahead of every other beat.
    * - tb/vpf_tb_axi_checker.sv
      - AXI4 protocol checker on the port for the whole run, described below
    * - tests/gen_cases.py
@@ -46,7 +46,7 @@ The fabric model draws its random numbers from its own generator with a fixed se
 The AXI checker requires:
 
 - ARVALID and RREADY low in every cycle after an edge that sampled `rst_n` low, and RREADY high in every other cycle after the first reset,
-- a pending request held stable until ARREADY, unless a core reset withdrew it,
+- a pending request held stable until ARREADY, unless a core reset withdrew it (a handshake on the edge that samples `rst_n` low still hands the request over, and its beats are owed),
 - 2-beat INCR bursts of 16-byte beats at 32-byte aligned addresses, at most 128 beats outstanding per ID,
 - after each core reset, no request until 2,048 cycles have passed without a beat and after the reset,
 - in the runs that list them, every request address and ARCACHE, ARPROT and ARQOS in the order of the specification's fetch, per stream.
@@ -79,11 +79,11 @@ Runs
      - Both pipes at full rate on a 256 x 16 plane split between the pipes, five displayed frames with a new base address, new anchors and new AXI attributes each frame, `ft_frame_start` one horizontal blanking (40 cycles) before line 0. Fabric latency of 40 to 160 cycles with 3% of bursts at 400 to 460 cycles, ARREADY high 70% of the time, interleaved beats. Every pixel, the address order of all four streams, no underrun or late curve. Prints both figures and gives the activity for power.
      - review 2, 7, requirement 2
    * - `test=histogram`
-     - Lines that alternate two bins of one word, ramps over neighbouring bins, pixels whose word matches the pixel two ahead but not the one ahead, runs of one bin. The matrix is the identity, so each pixel's bin is known. The quantiles are designed from the model so that a single miscount in any bin up to the top probe bin moves a breakpoint, and the next frame holds every code, so every miscount changes a pixel. Two generator runs are checked through frames 1 and 2. A third run counts a frame with half of its pixels in bin 100, so that several breakpoints coincide and segments have no width, and is checked through frame 3.
-     - review 1
+     - Lines that alternate two bins of one word, ramps over neighbouring bins, pixels whose word matches the pixel two ahead but not the one ahead, runs of one bin. The matrix is the identity, so each pixel's bin is known. The quantiles are designed from the model so that a single miscount in any bin up to the top probe bin moves a breakpoint, and the next frame holds every code, so every miscount changes a pixel. Two generator runs are checked through frames 1 and 2. A third run counts a frame with half of its pixels in bin 100, so that several breakpoints coincide and segments have no width, and is checked through frame 3. Frame 4 is flushed by a frame start as pixel 48 of line 4 leaves, while the last pixels of that line, all in bin 0, are counted. Frame 5 follows from that frame start and begins with bins 0 and 1, and with 0, 2, 0, as the first pixels of each pipe, then again once word 0 is written. Its last pixel in each pipe is in word 0, which the generator reads first. Its generator run is checked through frame 6 with every miscount up to bin 220 visible.
+     - review 1, protocol models
    * - `test=reset_core`
-     - `rst_n` alone in mid-line of frame 1, with fabric returns held until every stream has 50 beats or more outstanding and ARREADY held low so that a request is pending. ARVALID and RREADY low in reset, `CORE_IN_RESET` during it, `ft_frame_start` in the first cycle after it (`FRAME_START` set), `CORE_RESET` set, the drain of the held beats, no old beat owed when the fetch restarts. Line starts before a set is loaded and before its first frame start are ignored. After the recommit, frame 2 is checked with the identity curve and frame 3 with the curve from frame 2, which the counts left in the histograms by frame 1 would change.
-     - review 3, 4, 6, 16
+     - `rst_n` alone in mid-line of frame 1, with fabric returns held until every stream has 50 beats or more outstanding and ARREADY held low so that a request is pending. ARVALID and RREADY low in reset, `CORE_IN_RESET` during it, `ft_frame_start` in the first cycle after it (`FRAME_START` set), `CORE_RESET` set, the drain of the held beats, no old beat owed when the fetch restarts. Line starts before a set is loaded and before its first frame start are ignored. After the recommit, frame 2 is checked with the identity curve and frame 3 with the curve from frame 2, which the counts left in the histograms by frame 1 would change. In frame 4 `rst_n` is asserted on the edge of a request handshake, and the fabric returns that burst with its second beat 2,047 cycles after the first edge that samples `rst_n` high, the last cycle within the fabric bound of the integration notes. Frame 5 must be whole and correct from line 0.
+     - review 3, 4, 6, 16, protocol models
    * - `test=reset_fabric`
      - `hresetn` one, two, three and four hclk cycles after a `COMMIT` write, one per frame. HREADYOUT high, OKAY and `irq` low during the reset. An AHB write and read (or a read of `ID` and a write) in the first cycle after it. The next frame shows the new set if `COMMIT_COUNT` rose and the previous set if it did not, never a mix or the reset values.
      - review 5, 6
@@ -94,16 +94,16 @@ Runs
      - New anchors committed in frame 0 and again in frame 1, on a 128 x 12 plane whose last chroma tile row is half filled. The generator requires that the old anchors would give other pixels, and the bench checks frames 1 and 2.
      - review 8
    * - `test=late_curve`
-     - Two frames with 2,600 cycles of vertical blanking, then 120 cycles twice in a row (`CURVE_LATE` set, the old curve kept), then 2,600 again. A search then finds, to within 4 cycles, the shortest blanking in which the generator finishes and checks it against the specification's 300 + 120 x SEGMENTS cycles. Five more runs are cut off 2 to 22 cycles before they would finish, while the shadow is written. Every frame is checked against the curve given by the number of swaps so far, so a partly written shadow that is swapped in matches no allowed frame.
+     - Two frames with 2,600 cycles of vertical blanking, then 120 cycles twice in a row (`CURVE_LATE` set, the old curve kept), then 2,600 again. A search then finds, to within 4 cycles, the shortest blanking in which the generator finishes and checks it against the specification's 300 + 120 x SEGMENTS cycles plus the 30-cycle drain (1,770 cycles at 12 segments). Five more runs are cut off 2 to 22 cycles before they would finish, while the shadow is written. Every frame is checked against the curve given by the number of swaps so far, so a partly written shadow that is swapped in matches no allowed frame.
      - review 17
    * - `test=underrun`
-     - One SLVERR beat in frame 0 and a burst with RLAST on its first beat in frame 2 (`FABRIC_ERROR` each time, pixels still correct). In mid-line 3 of each of frames 1 to 4, one stream stalls (900 cycles for chroma, 1,700 for luma, in the order pipe 0 chroma, pipe 1 luma, pipe 0 luma, pipe 1 chroma): some invalid pixels on the stalled pipe and none on the other, every valid pixel correct, only the stalled pipe's underrun flag set. Frame 5 is fully valid and correct, with no flag.
-     - review 14
+     - One SLVERR beat in frame 0 and a burst with RLAST on its first beat in frame 2 (`FABRIC_ERROR` each time, pixels still correct). In mid-line 3 of each of frames 1 to 4, one stream stalls (pipe 0 chroma 900 cycles, pipe 1 luma and pipe 0 luma 1,700, pipe 1 chroma 2,000): some invalid pixels on the stalled pipe and none on the other, every valid pixel correct, only the stalled pipe's underrun flag set. The last stall leaves the schedule more than 256 beats past the arrived count, so every late beat must be discarded. Frame 5 is fully valid and correct, with no flag. Frame 6 is flushed six cycles after the last read of its line 4, with ARREADY held back beforehand so that requests are handed over on the edges around the frame start, and frame 7 must show no data of frame 6. Frame 8 swaps the windows, so that pipe 1 starts at the left plane edge and reads the first chroma beat of every line. In each line one luma burst of each pipe is presented from 10 cycles before to 5 cycles after the first scheduled read of its first beat. The pixel of that read must be valid for the early beats and invalid from one offset on, with valid pixels correct.
+     - review 14, protocol models
    * - `test=commit_timing`
      - A change between windows 64 and 32 pixels wide committed in the last line of frame 0, in the blanking after frame 2 and 60 cycles before frame 5. A write to `WINDOW0` during the first transfer must not reach the core. Each frame shows one set whole.
      - review 13
    * - `test=enable_midframe`
-     - Enable committed in mid-frame while the frame timing runs: the rest of that frame is not displayed. Three line starts after the last line are ignored. Disable committed in frame 1: the next frame is not displayed and no stream fetches it. A set with pipe 1 left out, enabled in mid-frame, shows pipe 0 only, with no request on streams 2 and 3. A frame with neither pipe follows, whose empty histogram must leave the curve in place for the next frame with both pipes.
+     - Enable committed in mid-frame while the frame timing runs: the rest of that frame is not displayed. Three line starts after the last line are ignored. Disable committed in frame 1: the next frame is not displayed and no stream fetches it. A set with pipe 1 left out, enabled in mid-frame, shows pipe 0 only, with no request on streams 2 and 3, and a set with pipe 0 left out follows. The generator case requires that each of these frames' last lines changes the curve shown next, so a generator that starts before the enabled pipe's last line has left shows. A frame with neither pipe follows, whose empty histogram must leave the curve in place for the next frame with both pipes. No `FABRIC_ERROR`, `UNDERRUN0`, `UNDERRUN1` or `CURVE_LATE` flag may be set in the whole run, which holds frame starts with no curve run after a finished one, and last lines after which nothing is fetched.
      - review 16
    * - `test=registers`
      - Reset value of every register and of unmapped addresses, every field written with ones, zeros and a pattern, read-only and W1C registers unchanged by writes. A two-cycle ERROR for every HSIZE other than 2, with no effect. IDLE and unselected transfers ignored. `irq` against `IRQ_ENABLE`. A W1C clear at the same edge as a `FRAME_START` event leaves the flag set, a clear one edge later clears it. Two back-to-back commits (`COMMIT_HELD`, both counted, `COMMIT_DONE`), `CORE_ENABLED`. `rst_n` alone (`CORE_IN_RESET`, `CORE_RESET`, staging kept). `hresetn` alone with a write during it (staging and flags back to reset values, `COMMIT_COUNT` kept).
@@ -111,10 +111,47 @@ Runs
 
 The same-edge W1C check first measures, from `irq`, the edge at which a `FRAME_START` event sets the flag and the edge at which a W1C write clears it. Both clocks are then returned to the same phase, so the synchronizer latency repeats, and the clear is placed one edge before, on and after the set.
 
+Protocol model counterexamples
+------------------------------
+
+Each counterexample of the protocol models (doc/models.rst) is a directed test in one of the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Rule
+     - Directed test
+     - Run
+   * - The sequence counters span more than twice the schedule's lead over arrived.
+     - Pipe 1 chroma stalled until its schedule is more than 256 beats past the arrived count, then every late beat discarded and the next frame whole.
+     - `test=underrun`, frames 4 and 5
+   * - The drain after `rst_n` outlasts the fabric bound.
+     - `rst_n` asserted on the edge of a request handshake, that burst returned in the last cycle of the bound, line 0 of the next frame checked.
+     - `test=reset_core`, frames 4 and 5
+   * - A flush counts a read granted on its own edge in the abandoned frame.
+     - Frame start of an incomplete frame with requests handed over on the edges around it, and no data of the old frame in the new one.
+     - `test=underrun`, frames 6 and 7
+   * - Forwarding compares word addresses.
+     - Bins 0 and 1 alternating from the first pixel of a frame, before and after word 0 is written, and pairs of other words in frames 0 and 1.
+     - `test=histogram`, frames 0, 1 and 5
+   * - Forwarding reaches two pixels back.
+     - Bins 0, 2, 0 as the first pixels of a frame and again after word 0 is written, and the skip patterns of frames 0 and 1.
+     - `test=histogram`, frames 0, 1 and 5
+   * - A forwarded word takes priority over the record bit.
+     - Four pixels of one bin as the first of each pipe in a frame.
+     - `test=histogram`, frames 2 and 3
+   * - A frame start drops the updates in flight.
+     - Frame start while the last pixels of a line of bin 0 are counted, followed by pixels of word 0, with the new frame's histogram checked through the next frame.
+     - `test=histogram`, frames 4 to 6
+   * - The generator reads no word before the last update has completed.
+     - The last pixel of each pipe in word 0, which the generator reads first.
+     - `test=histogram`, frames 5 and 6
+
 Results
 -------
 
-All eleven runs passed in the bench check of `signoff run signoff/earwig_vpf.toml --only design,bench` on a clean checkout of commit 8771de5, with these figures and processor times.
+All eleven runs passed in the bench check of `signoff run signoff/earwig_vpf.toml --only design,bench` on a clean checkout of commit ed06b98, with `SEGMENTS` at 12, with these figures and processor times.
 
 .. list-table::
    :header-rows: 1
@@ -127,56 +164,77 @@ All eleven runs passed in the bench check of `signoff run signoff/earwig_vpf.tom
    * - `test=workload`
      - pass
      - 1.0000 pixels per cycle, 27 cycles
-     - 0.74
+     - 0.84
    * - `test=histogram`
      - pass
      - 27 cycles
-     - 0.34
+     - 0.89
    * - `test=reset_core`
      - pass
      - 27 cycles
-     - 0.46
+     - 0.86
    * - `test=reset_fabric`
      - pass
      - 27 cycles
-     - 0.43
+     - 0.69
    * - `test=split`
      - pass
      - 27 cycles
-     - 0.37
+     - 0.47
    * - `test=scene_cut`
      - pass
      - 27 cycles
-     - 0.29
+     - 0.32
    * - `test=late_curve`
      - pass
      - 27 cycles
-     - 1.19
+     - 0.68
    * - `test=underrun`
      - pass
      - 27 cycles
-     - 0.82
+     - 0.97
    * - `test=commit_timing`
      - pass
      - 27 cycles
-     - 0.64
+     - 0.72
    * - `test=enable_midframe`
      - pass
      - 27 cycles
-     - 1.12
+     - 1.27
    * - `test=registers`
      - pass
      -
-     - 0.15
+     - 0.12
 
-The cycle figure is `pixel_latency_cycles`, against the specification's limit of 34. In that run `test=late_curve` found that the generator finishes in 1,605 cycles of vertical blanking (counted from the end of the last line period) and not in 1,601. `test=reset_core` saw 64 and 128 beats outstanding on the luma and chroma streams when the reset came, and the first request 2,052 cycles after the last drained beat.
+The runs took 7.8 s of processor time together. The cycle figure is `pixel_latency_cycles`, against the specification's limit of 34. In that run `test=late_curve` found that the generator finishes in 1,301 and not in 1,297 cycles of vertical blanking (counted from the end of the last line period), against the specification's 1,770. `test=reset_core` saw 64, 128, 64 and 128 beats outstanding on the four streams when the first reset came, and the first request 2,051 cycles after the last drained beat. After the second reset the held burst ended 2,047 cycles after the reset, and the first request came 2,052 cycles after it. In `test=underrun` the last stall left the schedule at least 305 beats past the arrived count, and in frame 8 the first beat to underrun its first read was presented 2 cycles before that read in both pipes. Around the flushing frame start of frame 6 requests were handed over at every edge from 4 before to 2 after it and at 4 after it.
 
-The `mutants` check of the same checkout caught 28 of the 30 mutants drawn over all modules and 15 of the 20 drawn in control logic, against bars of 26 and 14. Two of the survivors change the macros' enables only in scan mode or while the buffer is idle. The others sit in the detile read issue at the last chroma tile, in the fetch's lower chroma row at the last tile column, in the `busy` terms of a pipe and of the curve generator, and in the generator's `level_previous`. No run has shown these at the ports.
+Mutants
+-------
+
+The `mutants` check (`signoff run signoff/earwig_vpf.toml --only mutants`) of the same checkout caught 30 of the 30 mutants drawn over all modules and 16 of the 20 drawn in control logic, against bars of 26 and 14. One more mutant, on the test enable of a clock gate, was proved equivalent by the check and replaced. The four survivors change nothing at the ports under any legal input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Mutant
+     - Why no port shows it
+   * - rtl/vpf_fetch.sv, `lower_row` of pipe 0, bit 1 of its next value inverted at every chroma line end
+     - `lower_row` is read only at the end of an even line, where it chooses between the next row and the next tile row of the lower chroma line. Between two such reads come exactly two line ends, so the two inversions cancel, and every frame start clears `lower_row`. The addresses do not change.
+   * - rtl/vpf_histogram.sv, the histogram write enable of pipe 1 no longer held low by `scan_mode`
+     - `scan_mode` is high only in scan test, and the read enable stays held low, so no captured value changes. Functional operation starts with a reset, which clears the record of written words, and a word that is not marked is taken as zero, so nothing written during scan test ever counts.
+   * - rtl/vpf_curve_gen.sv, the total pass's end-of-run test for an empty histogram applied in every state
+     - It clears `busy` only when the pass has ended and the count is zero. Outside the total pass the count holds the total or the cumulative count of the quantile pass, and a run leaves the total pass only with a total above zero. The quantile pass ends only once its cumulative count has reached that total, so the condition never holds while `busy` is set.
+   * - rtl/vpf_curve_gen.sv, `level_previous` loaded in every state except `KNOT` in place of only in `KNOT`
+     - `level_previous` is used only in the `LEVEL` step that writes the new level, four cycles after `KNOT`. It then holds the active level of the current knot in both forms, because the knot index changes only at `SEND` and at the end of `LEVEL`, and the active levels change only at a curve swap, which never falls inside a run (a frame start during a run aborts it).
+
+The earlier survivors were answered by checks in `test=underrun` (a beat that arrives on the edge of its first read, a full chroma buffer of pipe 1 at the left plane edge) and in `test=enable_midframe` (frames with one pipe left out, and no flag set in the whole run).
 
 Limits of the bench
 -------------------
 
 - In the RTL simulation the macro model's storage starts at zero, so the histogram's first frame does not show random power-up contents. Gate-level simulation by `signoff` runs every run from three random starts and from all ones, which covers that case. A core reset in mid-frame leaves real counts in the histogram macros, and `test=reset_core` checks that they do not leak.
 - A count of 16,588,800 pixels into one bin is too long for a simulation. The 24-bit bin and 25-bit merged width rest on the derivation in the specification.
-- A pipe left out by `PIPE1_ENABLE` is checked for no valid pixel and no fetch. Whether it raises `UNDERRUN1` is not stated in the specification and is not checked.
 - The shortest vertical blanking found by `test=late_curve` applies to the histogram of that run.
+- No run flushes a frame while a line is being read. In that case the RTL outputs the last pixel read before the flush with `pixN_valid` high and the colour of the pixel before it, because the pipe's clock gate closes one cycle early. The runs flush only after a line's last read until that is fixed.
+- The specification does not say when a pixel enters the histogram loop, nor in which frame a pixel of a flushed line counts if it enters the loop after the frame start. `test=histogram` flushes as pixel 48 of a 64-pixel line leaves and expects none of that line's pixels in the next frame's histogram, which holds for the RTL, where a pixel enters the loop 12 cycles before it leaves. An implementation with a later loop could count some of them.
