@@ -57,6 +57,8 @@ The requirements estimate about 52,000 cells. The first synthesis gave 108,168 c
 - Clock tree, routing, GDS, views and the full `signoff run` in both modes. The tree and global route were reached once on the RTL before the timing fixes (runs cts_02_second_hold_pass and grt_01_global_route): no overflow, but -67.5 ps at SS, and register clock skew of 90.7 ps against the project's bound of 44.4 ps.
 - Coverage is not yet in CI, and RTL freeze is not declared.
 - Four mutants in control logic survive the bench (doc/verification.rst lists them and why).
+- A known defect, found by a directed bench check and not yet fixed: when a frame start flushes a frame while a line is still being read, the last pixel read before the flush leaves with valid high and the previous pixel's colour, because the pipe's pixel clock gate closes one cycle early (rtl/vpf_pipe.sv). The bench runs flush only after a line's last read until it is fixed.
+- Pixels of a flushed line that reach the histogram after the frame start are counted in the new frame (about 11 per pipe when the flush comes mid-line). The specification does not yet say whether they should be dropped.
 - The CI time is over the 20-minute aim: 28 minutes in run ci_01_time_split, of which timing-driven global placement takes 13.
 - Signal routing uses M2 to M7. M1 carries the cells' own pins and rails, as on every ASAP7 block.
 
