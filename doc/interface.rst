@@ -251,7 +251,7 @@ Where two requests meet on one address or resource, the outcome is:
    * - RRB read and write of one slot in one cycle
      - Can meet when a beat arrives at the edge of its first scheduled read. The read counts as an underrun (the beat had not arrived before that edge), and the write completes. A slot is written only while it is reserved and not consumed.
    * - Frame start while the displayed frame is incomplete
-     - Both pipes flush, a new snapshot is taken and displayed from this frame start.
+     - Both pipes flush and drop the pixels of the flushed line still in flight, so none of them leaves or is counted. A new snapshot is taken and displayed from this frame start.
    * - Set event and W1C clear of one flag
      - The flag stays set.
    * - Beats of different IDs in one burst's time

@@ -266,9 +266,10 @@ module vpf_detile (
             read_chroma_load <= 1'b0;
             data_present <= 1'b0;
         end else begin
-            read_present <= luma_read_enable;
+            // a flush drops the reads in flight, so no pixel of the flushed line is unpacked
+            read_present <= luma_read_enable && !flush;
             read_chroma_load <= chroma_read_enable;
-            data_present <= read_present;
+            data_present <= read_present && !flush;
         end
     end
 
@@ -342,7 +343,7 @@ module vpf_detile (
         if (!rst_n) begin
             pixel_valid <= 1'b0;
         end else begin
-            pixel_valid <= data_present && !pixel_underrun;
+            pixel_valid <= data_present && !pixel_underrun && !flush;
         end
     end
 

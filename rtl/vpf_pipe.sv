@@ -316,9 +316,9 @@ module vpf_pipe #(
         .code   (output_b)
     );
 
-    // carry the valid bit beside the pixel
+    // carry the valid bit beside the pixel; a flush drops every pixel of the flushed line still in the stages
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n || flush) begin
             valid_stage <= '0;
         end else begin
             valid_stage <= {valid_stage[PIXEL_STAGES-1:1], pixel_valid};
@@ -330,7 +330,7 @@ module vpf_pipe #(
         if (!rst_n) begin
             pix_valid <= 1'b0;
         end else begin
-            pix_valid <= valid_stage[PIXEL_STAGES];
+            pix_valid <= valid_stage[PIXEL_STAGES] && !flush;
         end
     end
 
@@ -346,7 +346,7 @@ module vpf_pipe #(
         .rst_n        (rst_n),
         .scan_mode    (scan_mode),
         .frame_start  (frame_start),
-        .bin_valid    (valid_stage[BIN_STAGE]),
+        .bin_valid    (valid_stage[BIN_STAGE] && !flush),
         .bin          (bin),
         .read_enable  (hist_read_enable),
         .read_address (hist_read_address),
