@@ -6,7 +6,7 @@ mkdir -p build/ci
 log=build/ci
 
 # Pick the function checks
-function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
+function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
 
 # Start the function checks and the flow side by side
 echo "ci: function checks ($function_checks) and flow to global placement, in parallel"
