@@ -57,3 +57,32 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# Clock-domain crossings, all inside vpf_cfg_cdc
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.request", "u_cfg_cdc.acknowledge"]
+reason = "request and acknowledge of the configuration transfer, each through a two-flop vpf_sync into the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.event_request", "u_cfg_cdc.event_acknowledge"]
+reason = "one request and acknowledge pair for each status event, each through a two-flop vpf_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.committed_config[520]"]
+reason = "the committed ENABLE bit, a level read back on hclk through a two-flop vpf_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_cfg_cdc.u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "the core reset is seen on hclk through a two-flop vpf_sync, which sets CORE_RESET and clears the transfer request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.held_config", "u_cfg_cdc.held_quantile"]
+to = ["u_cfg_cdc.committed_config", "u_cfg_cdc.committed_quantile"]
+reason = "held data, unchanged while the request is up; the committed registers load only through u_committed_gate, which the synchronized request opens"
