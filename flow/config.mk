@@ -65,6 +65,8 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Buffer tree branches every 40 um. Unbuffered branches of up to 100 um gave the far leaves a slow edge, and the late registers cost hold buffers.
+export CTS_BUF_DISTANCE = 40
 
 # Routing
 # Repair at global route ends in DRT-9419 at detailed route on this platform, so timing is closed after the tree.
