@@ -9,3 +9,4 @@ cts_02_second_hold_pass,0841b40,clock tree,-0.044,-0.13,0.013,,,18275
 grt_01_global_route,4cd4003,global route,-0.068,-3.66,-0.010,0,,18275
 place_05_timing_fixes,1b079b8,detailed placement,-0.003,-0.003,-0.009,,,16843
 ci_01_time_split,1b079b8,global placement,,,,,,
+cts_03_branch_buffers,0639b9b,clock tree,-0.030,-0.09,0.013,,,18192
