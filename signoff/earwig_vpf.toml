@@ -51,6 +51,12 @@ what = "constant_output"
 names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst"]
 reason = "every request is a 2-beat INCR burst of 16-byte beats, so ARLEN, ARSIZE and ARBURST never change"
 
+# AHB-Lite inputs that a word register slave does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "only 32-bit accesses at word-aligned addresses are supported, and NONSEQ and SEQ transfers are served alike, so the byte address and the SEQ bit are not used"
+
 # Scan is swapped and stitched by the flow
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
