@@ -34,6 +34,12 @@ def random_planes(cfg, seed):
     return luma, cb, cr
 
 
+def model_memory(cfg, planes):
+    memory = model.Memory()
+    memory.write_planes(cfg, *planes)
+    return memory
+
+
 def test_tables_monotonic_with_endpoints():
     eotf = gen_pq_tables.eotf_table()
     knots = gen_pq_tables.oetf_knots()
@@ -229,6 +235,34 @@ def test_curve_swap_and_late_curve():
     assert results[3].active_curve == results[2].generated_curve
     assert results[0].generated_curve != results[0].active_curve
     assert results[1].pixels[0] != results[0].pixels[0]
+
+
+def test_flush_drops_pixels_from_the_second_edge():
+    # line starts at edges 40, 144 and 216, frame start sampled at schedule cycle 36 of the last line
+    flush_edge = 216 + 2 + 36
+    assert model.pixels_before_flush(216, 64, flush_edge) == 10
+    assert model.pixels_before_flush(216 + 9, 64, flush_edge) == 1
+    assert model.pixels_before_flush(216 + 10, 64, flush_edge) == 0
+    assert model.pixels_before_flush(144, 64, 216 + 2) == 46
+    assert model.pixels_before_flush(40, 64, flush_edge) == 64
+
+    cfg = small_config(width=64, height=8)
+    cfg.window_width = [64, 32]
+    planes = random_planes(cfg, 5)
+    frames = [model.Frame(cfg, planes=planes), model.Frame(cfg, planes=planes, flush=([40, 144, 216], flush_edge)),
+              model.Frame(cfg, planes=planes)]
+    results = model.run_frames(frames, 16)
+    flushed = results[1]
+    assert [len(line) for line in flushed.pixels[0]] == [64, 64, 10, 0, 0, 0, 0, 0]
+    assert [len(line) for line in flushed.pixels[1]] == [32, 32, 10, 0, 0, 0, 0, 0]
+    assert sum(flushed.histograms[0]) == 138 and sum(flushed.histograms[1]) == 74
+    whole, _ = model.process_frame(cfg, model_memory(cfg, planes), results[0].generated_curve, 0)
+    assert flushed.pixels[0][2] == whole[2][:10]
+
+    # the flushed frame starts no generator run, so the frame after it keeps the curve
+    assert flushed.generated_curve is None
+    assert results[2].active_curve == flushed.active_curve == results[0].generated_curve
+    assert sum(results[2].histograms[0]) == 64 * 8
 
 
 def test_disabled_pipe_counts_nothing():

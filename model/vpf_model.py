@@ -472,10 +472,13 @@ def stream_requests(cfg, stream):
 
 # Frame processing
 
-def process_frame(cfg, memory, curve, pipe):
+def process_frame(cfg, memory, curve, pipe, kept=None):
     """Return (pixels, histogram) of one pipe for one displayed frame with every pixel valid.
 
     pixels[y][p] is the (R', G', B') of pixel p of the window on line y.
+    kept[y], when given, is the number of leading pixels of line y that
+    leave before a flush. The other pixels are dropped: they are left out
+    of the lines and of the histogram.
     """
     width = cfg.plane_width
     last_site = width // 2 - 1
@@ -522,10 +525,25 @@ def process_frame(cfg, memory, curve, pipe):
             m = max(r, g, b)
             gain = gains[m]
             line.append(tuple(oetf(apply_gain(linear[channel], gain)) for channel in (r, g, b)))
-            histogram[m >> 2] += 1
-        pixels.append(line)
+            if kept is None or x - x0 < kept[y]:
+                histogram[m >> 2] += 1
+        pixels.append(line if kept is None else line[:kept[y]])
 
     return pixels, histogram
+
+
+# Flush
+
+# Pixel p of a line whose ft_line_start is sampled at edge n leaves at edge
+# n + PIXEL_DELAY + p. A flush holds pixN_valid low from FLUSH_DELAY edges
+# after the edge that samples its ft_frame_start.
+PIXEL_DELAY = 30
+FLUSH_DELAY = 2
+
+
+def pixels_before_flush(line_edge, width, flush_edge):
+    """Return how many leading pixels of a line leave before a flush, the others being dropped."""
+    return clamp(flush_edge + FLUSH_DELAY - line_edge - PIXEL_DELAY, 0, width)
 
 
 # Frame sequence
@@ -538,13 +556,18 @@ class Frame:
     come from memory, or from planes = (luma, cb, cr) when memory is None.
     generator_cfg is the latest committed set when the generator starts
     after this frame (cfg when None). curve_late marks a generator run that
-    does not finish before the next frame start.
+    does not finish before the next frame start. flush = (line_edges,
+    flush_edge) marks a frame that a frame start flushes: line_edges are the
+    edges of the line starts it got and flush_edge the edge of the frame
+    start, all counted from one origin. Its dropped pixels are not counted
+    and no generator run follows it.
     """
     cfg: Config
     memory: Memory = None
     planes: tuple = None
     generator_cfg: Config = None
     curve_late: bool = False
+    flush: tuple = None
 
 
 @dataclass
@@ -560,7 +583,9 @@ def run_frames(frames, segments):
 
     pixels[pipe] is None for a pipe that is disabled in the frame's set, and
     its histogram is then all zero. The curve generated after frame k is
-    active in frame k + 1 unless that run is late.
+    active in frame k + 1 unless that run is late. A flushed frame holds
+    only the pixels that leave before the flush, and its generated curve is
+    None, so the next frame keeps the active curve.
     """
     active = Curve.identity(segments)
     results = []
@@ -575,16 +600,23 @@ def run_frames(frames, segments):
         pixels = []
         histograms = []
         for pipe in range(2):
+            kept = None
+            if frame.flush is not None:
+                line_edges, flush_edge = frame.flush
+                kept = [pixels_before_flush(edge, cfg.window_width[pipe], flush_edge) for edge in line_edges]
+                kept += [0] * (cfg.plane_height - len(kept))
             if cfg.enable and cfg.pipe_enable[pipe]:
-                lines, histogram = process_frame(cfg, memory, active, pipe)
+                lines, histogram = process_frame(cfg, memory, active, pipe, kept)
             else:
                 lines, histogram = None, [0] * BINS
             pixels.append(lines)
             histograms.append(histogram)
 
-        # run the generator in vertical blanking
-        generator_cfg = frame.generator_cfg if frame.generator_cfg is not None else cfg
-        generated = generate_curve(histograms[0], histograms[1], generator_cfg, active)
+        # run the generator in vertical blanking, unless a flush ended the frame
+        generated = None
+        if frame.flush is None:
+            generator_cfg = frame.generator_cfg if frame.generator_cfg is not None else cfg
+            generated = generate_curve(histograms[0], histograms[1], generator_cfg, active)
         results.append(FrameResult(pixels, histograms, active, generated))
 
         # swap the curve at the next frame start

@@ -11,6 +11,7 @@ module earwig_vpf_tb;
     localparam int MAX_PIXELS = 65536;
     localparam int MAX_LINES = 2048;
     localparam int PIXEL_DELAY = 30;
+    localparam int FLUSH_DELAY = 2;
     localparam int DRAIN_CYCLES = 2048;
     localparam int ANY = 8'hFF;
     localparam real HCLK_PERIOD_NS = 2.5;
@@ -56,6 +57,8 @@ module earwig_vpf_tb;
     localparam int F_ALLOW_INVALID = 11;
     localparam int F_TAG = 12;
     localparam int F_PARENT = 13;
+    localparam int F_FLUSH_LINE = 14;
+    localparam int F_FLUSH_TIMING = 15;
 
     // clocks
     real    clk_period_ns = 0.8888;
@@ -413,7 +416,7 @@ module earwig_vpf_tb;
         line_count++;
     endfunction
 
-    // Stop expecting pixels of every line from the given at_edge on, as a core reset clears the pipes.
+    // Stop expecting pixels of every line from the given at_edge on, as a core reset or a flush clears the pipes.
     function automatic void cut_lines(longint at_edge);
         for (int index = 0; index < line_count; index++)
             if (line_cut[index] > at_edge)
@@ -823,32 +826,59 @@ module earwig_vpf_tb;
                      ? real'(correct_pixels[0]) / real'(requested_pixels[0]) : real'(correct_pixels[1]) / real'(requested_pixels[1]));
     endtask
 
-    task automatic test_histogram();
+    // Play a frame that a frame start flushes in one of its lines, at the schedule cycle that the case gives, and
+    // then the whole frame that this frame start displays.
+    task automatic play_flushed_pair(int slot, int hblank, int vblank);
         longint start;
         longint flush_edge;
+        int flushed_line;
+        int cycle;
+        int spacing;
+        flushed_line = field(slot, 0, F_FLUSH_LINE) - 1;
+        cycle = field(slot, 0, F_FLUSH_TIMING) & 16'hFFFF;
+        spacing = field(slot, 0, F_FLUSH_TIMING) >> 16;
+
+        // play the lines up to the flushed one, which follows the line before it by the given spacing
+        frame_pulse(start);
+        for (int y = 0; y < flushed_line; y++)
+            line_pulse(start + hblank + y * line_period(slot, hblank), slot, y);
+        line_pulse(flushed_line == 0 ? start + hblank : last_line_edge + spacing, slot, flushed_line);
+
+        // Sample the frame start at schedule cycle c, edge n + 2 + c. From the second edge after it no pixel may
+        // be valid until the next frame's lines.
+        wait_before(last_line_edge + 2 + cycle);
+        frame_pulse(flush_edge);
+        cut_lines(flush_edge + FLUSH_DELAY);
+        note($sformatf("frame start at schedule cycle %0d of line %0d, %0d cycles after the line before", cycle,
+                       flushed_line, spacing));
+
+        // the frame after the flush starts its lines late enough to have no underrun, then the generator runs
+        for (int y = 0; y < field(slot + 1, 0, F_HEIGHT); y++)
+            line_pulse(flush_edge + 1200 + y * 168, slot + 1, y);
+        wait_before(flush_edge + 1200 + field(slot + 1, 0, F_HEIGHT) * 168);
+        clk_cycles(vblank);
+        finish_slot(slot);
+        finish_slot(slot + 1);
+    endtask
+
+    task automatic test_histogram();
+        int slot;
         u_axi_checker.check_addresses = 1'b1;
-        for (int slot = 0; slot < MAX_SLOTS; slot++)
+        for (slot = 0; slot < MAX_SLOTS; slot++)
             commit_plan[slot] = slot < 4 ? slot + 1 : -1;
         start_frames(0, 1);
         run_frames(4, 40, 2600);
 
-        // flush frame 4 with a frame start as pixel 48 of line 4 leaves, while the last pixels of the line are counted
-        frame_pulse(start);
-        for (int y = 0; y < 5; y++)
-            line_pulse(start + 40 + y * 168, 4, y);
+        // From frame 4 on, every other frame is flushed while a line is read, and the request order of the
+        // abandoned frames is not checked.
         u_axi_checker.check_addresses = 1'b0;
-        wait_before(last_line_edge + PIXEL_DELAY + 48);
-        frame_pulse(flush_edge);
-        note("frame start in line 4");
-
-        // the frame after the flush starts its lines late enough to have no underrun, then the generator runs
-        for (int y = 0; y < 16; y++)
-            line_pulse(flush_edge + 1200 + y * 168, 5, y);
-        wait_before(flush_edge + 1200 + 16 * 168);
-        clk_cycles(2600);
-        finish_slot(4);
-        finish_slot(5);
-        play_slot(6, 40, 2600);
+        slot = 4;
+        while (field(slot, 0, F_FLUSH_LINE) != 0) begin
+            play_flushed_pair(slot, 40, 2600);
+            slot += 2;
+        end
+        check(slot > 4, "the case flushes no frame");
+        play_slot(slot, 40, 2600);
     endtask
 
     task automatic test_split();
@@ -1015,6 +1045,7 @@ module earwig_vpf_tb;
         record_handshakes = 1'b1;
         wait_before(last_line_edge + 140);
         frame_pulse(flush_edge);
+        cut_lines(flush_edge + FLUSH_DELAY);
         clk_cycles(8);
         record_handshakes = 1'b0;
         u_fabric.arready_percent = 75;
