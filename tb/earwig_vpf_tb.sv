@@ -861,6 +861,53 @@ module earwig_vpf_tb;
         finish_slot(slot + 1);
     endtask
 
+    // Play a frame that a frame start flushes after a set with ENABLE clear has been committed. The display goes
+    // idle, so no pixel may be valid from the second edge after the frame start, later line starts are ignored
+    // and the fetch stops.
+    task automatic play_disabling_flush(int slot, int disabled_config, int hblank);
+        longint start;
+        longint flush_edge;
+        int flushed_line;
+        int cycle;
+        int requests;
+        flushed_line = field(slot, 0, F_FLUSH_LINE) - 1;
+        cycle = field(slot, 0, F_FLUSH_TIMING) & 16'hFFFF;
+
+        // commit the disabled set in the first lines
+        program_config(disabled_config);
+        frame_pulse(start);
+        fork
+            begin
+                for (int y = 0; y <= flushed_line; y++)
+                    line_pulse(start + hblank + y * line_period(slot, hblank), slot, y);
+            end
+            begin
+                commit();
+                note($sformatf("committed set %0d with ENABLE clear in frame %0d", disabled_config, slot));
+            end
+        join
+
+        // flush, then count the requests once a request pending at the flush has been handed over
+        wait_before(last_line_edge + 2 + cycle);
+        frame_pulse(flush_edge);
+        cut_lines(flush_edge + FLUSH_DELAY);
+        note($sformatf("frame start at schedule cycle %0d of line %0d with the display disabled", cycle, flushed_line));
+        clk_cycles(50);
+        check(!m_axi_arvalid, "request pending 50 cycles after a flush to a disabled set");
+        requests = 0;
+        for (int stream = 0; stream < 4; stream++)
+            requests += u_axi_checker.requests[stream];
+
+        // further line starts show nothing and fetch nothing
+        for (int y = 0; y < 4; y++)
+            line_pulse(flush_edge + 200 + y * line_period(slot, hblank), -1, y);
+        clk_cycles(2000);
+        for (int stream = 0; stream < 4; stream++)
+            requests -= u_axi_checker.requests[stream];
+        check(requests == 0, $sformatf("%0d requests after a flush to a disabled set", -requests));
+        finish_slot(slot);
+    endtask
+
     task automatic test_histogram();
         int slot;
         u_axi_checker.check_addresses = 1'b1;
@@ -879,6 +926,7 @@ module earwig_vpf_tb;
         end
         check(slot > 4, "the case flushes no frame");
         play_slot(slot, 40, 2600);
+        play_disabling_flush(slot + 1, 5, 40);
     endtask
 
     task automatic test_split();

@@ -42,6 +42,7 @@ IDENTITY_MATRIX = [[4096, 0, 0], [4096, 0, 0], [4096, 0, 0]]
 HISTOGRAM_HBLANK = 40
 HISTOGRAM_PERIOD = 104
 HISTOGRAM_FLUSHES = [(4, 76, 104), (14, 0, 72), (14, 4, 72), (13, 36, 104), (14, 67, 104), (13, 68, 104), (14, 69, 104)]
+HISTOGRAM_DISABLING_FLUSH = (8, 36, 104)
 
 # Bins above this leave a breakpoint past code 892, where the anchor line
 # is not the identity, so a frame below it cannot change a blend-0 curve.
@@ -432,6 +433,7 @@ def case_histogram():
     uniform = list(display.quantile)
     for frame, quantiles in enumerate([quantile_sets[0], quantile_sets[0], quantile_sets[1], uniform, quantile_sets[2]]):
         case.add_config(copy_config(planes[frame], quantile=list(quantiles)))
+    case.add_config(copy_config(case.configs[4], enable=0))
 
     # require every single miscount up to the top probe to show in the frame after the run
     for run, (cfg, shown) in enumerate([(case.configs[1], 1), (case.configs[2], 2), (case.configs[4], 6)]):
@@ -459,16 +461,23 @@ def case_histogram():
         frames.append(model.Frame(case.configs[4], case.memory, flush=(edges, edges[-1] + 2 + cycle)))
         frames.append(model.Frame(case.configs[4], case.memory))
     frames.append(model.Frame(case.configs[4], case.memory))
+
+    # The last frame is flushed after the disabled set 5 is committed, so nothing is displayed after it.
+    line, cycle, spacing = HISTOGRAM_DISABLING_FLUSH
+    edges = [HISTOGRAM_HBLANK + y * HISTOGRAM_PERIOD for y in range(line)]
+    edges.append(edges[-1] + spacing)
+    frames.append(model.Frame(case.configs[4], case.memory, flush=(edges, edges[-1] + 2 + cycle)))
     results = model.run_frames(frames, SEGMENTS)
     if len(set(results[3].active_curve.x)) > SEGMENTS - 4:
         raise ValueError("histogram: frame 2 leaves too few coinciding breakpoints")
+    flushes = iter(HISTOGRAM_FLUSHES + [HISTOGRAM_DISABLING_FLUSH])
     for frame, result in enumerate(results):
         pixels, _ = run_pipes(frames[frame].cfg, case.memory, result.active_curve)
-        flush = HISTOGRAM_FLUSHES[(frame - 4) // 2] if frames[frame].flush is not None else None
+        flush = next(flushes) if frames[frame].flush is not None else None
         case.add_slot([Alternative(min(frame, 4), pixels, flush=flush)])
 
     # require that any dropped pixel, if counted, shows in the frame after the next generator run
-    for frame in range(4, len(frames) - 1, 2):
+    for frame in range(4, 4 + 2 * len(HISTOGRAM_FLUSHES), 2):
         require_flush_visible(case, frames[frame:frame + 3], results[frame + 1])
     case.expect_fetch([0, 1, 2, 3, 4])
     return case
