@@ -21,7 +21,7 @@ The inputs are generated from the reference model, and you regenerate them after
    python3 tests/gen_cases.py            # every case
    python3 tests/gen_cases.py histogram  # one case
 
-The generator takes the segment count from the `SEGMENTS` parameter of rtl/earwig_vpf.sv, so you regenerate the cases after you change it. Each case folder holds the register sets that the run programs (configs.hex), the plane memory as fabric beats (memory.hex), the expected pixels (pixels.hex), a table of the displayed frames (frames.hex), the read requests that each AXI stream must issue (fetch.hex), the segment count (parameters.hex) and, for the register run, the register map (registers.hex). The bench reads the segment count from the case, because it cannot read a parameter of the block. The generator also checks that each case can find the fault that it is written for, and stops with an error where it cannot. For example, it requires that one count more or less in any histogram bin up to the top probe bin changes the pixels of the next frame.
+The generator takes the segment count from the `SEGMENTS` parameter of rtl/earwig_vpf.sv, so you regenerate the cases after you change it. Each case folder holds the register sets that the run programs (configs.hex), the plane memory as fabric beats (memory.hex), the expected pixels (pixels.hex), a table of the displayed frames with the point at which each flushed frame is flushed (frames.hex), the read requests that each AXI stream must issue (fetch.hex), the segment count (parameters.hex) and, for the register run, the register map (registers.hex). The bench reads the segment count from the case, because it cannot read a parameter of the block. The generator also checks that each case can find the fault that it is written for, and stops with an error where it cannot. For example, it requires that one count more or less in any histogram bin up to the top probe bin changes the pixels of the next frame, and that every pixel that a flush drops would change the pixels of the frame after the next generator run if it were counted.
 
 Bench components
 ----------------
@@ -56,6 +56,8 @@ Pixel checks
 
 The frame-timing driver records the edge n at which each `ft_line_start` is sampled for a line that the block must display. Pixel p of the pipe's window must then leave at edge n + 30 + p with `pixN_valid` high and the model's value. A valid pixel in any other cycle is an error, and so is a missing pixel unless the run allows underrun in that frame and pipe.
 
+A frame start that flushes an incomplete frame ends every line of that frame. The bench stops expecting pixels at the second edge after the edge that samples `ft_frame_start`, so from that edge on a valid pixel is an error until the next frame's lines start, and every pixel that leaves before it must be valid and the model's. For a line whose `ft_line_start` is sampled at edge n and a frame start sampled at schedule cycle c of that line (edge n + 2 + c), pixels 0 to c - 27 leave and the others are dropped. A line that started earlier loses its pixels from the same edge on.
+
 Where the specification allows more than one outcome, the case lists every allowed frame, and the frame must match one of them in every pixel. This covers a commit that may reach the fetch before or after a snapshot, and a curve run that may or may not finish. The status then decides which frame is allowed: `CURVE_LATE` at the frame start, or the rise of `COMMIT_COUNT` after a fabric reset. A frame that mixes two sets or two curves matches none of them.
 
 Figures
@@ -79,8 +81,8 @@ Runs
      - Both pipes at full rate on a 256 x 16 plane split between the pipes, five displayed frames with a new base address, new anchors and new AXI attributes each frame, `ft_frame_start` one horizontal blanking (40 cycles) before line 0. Fabric latency of 40 to 160 cycles with 3% of bursts at 400 to 460 cycles, ARREADY high 70% of the time, interleaved beats. Every pixel, the address order of all four streams, no underrun or late curve. Prints both figures and gives the activity for power.
      - review 2, 7, requirement 2
    * - `test=histogram`
-     - Lines that alternate two bins of one word, ramps over neighbouring bins, pixels whose word matches the pixel two ahead but not the one ahead, runs of one bin. The matrix is the identity, so each pixel's bin is known. The quantiles are designed from the model so that a single miscount in any bin up to the top probe bin moves a breakpoint, and the next frame holds every code, so every miscount changes a pixel. Two generator runs are checked through frames 1 and 2. A third run counts a frame with half of its pixels in bin 100, so that several breakpoints coincide and segments have no width, and is checked through frame 3. Frame 4 is flushed by a frame start as pixel 48 of line 4 leaves, while the last pixels of that line, all in bin 0, are counted. Frame 5 follows from that frame start and begins with bins 0 and 1, and with 0, 2, 0, as the first pixels of each pipe, then again once word 0 is written. Its last pixel in each pipe is in word 0, which the generator reads first. Its generator run is checked through frame 6 with every miscount up to bin 220 visible.
-     - review 1, protocol models
+     - Lines that alternate two bins of one word, ramps over neighbouring bins, pixels whose word matches the pixel two ahead but not the one ahead, runs of one bin. The matrix is the identity, so each pixel's bin is known. The quantiles are designed from the model so that a single miscount in any bin up to the top probe bin moves a breakpoint, and the next frame holds every code, so every miscount changes a pixel. Two generator runs are checked through frames 1 and 2. A third run counts a frame with half of its pixels in bin 100, so that several breakpoints coincide and segments have no width, and is checked through frame 3. Frame 4 is flushed by a frame start as pixel 48 of line 4 leaves, while the last pixels of that line, all in bin 0, are counted. Frame 5 follows from that frame start and begins with bins 0 and 1, and with 0, 2, 0, as the first pixels of each pipe, then again once word 0 is written. Its last pixel in each pipe is in word 0, which the generator reads first. Its generator run is checked through frame 6 with every miscount up to bin 220 visible. Frames 6 to 16 are flushed at six more points of a line's reads (see the flush table below). Each odd frame from 5 to 17 is the whole frame that a flushing frame start displays, and its curve is checked through the frame after it, in which every code leaves before any flush. Frame 19 is flushed in the middle of line 8 after a set with `ENABLE` clear has been committed in its first lines. No pixel may be valid from the second edge after that frame start, four more line starts must show nothing, and no stream may issue a request in the 2,000 cycles after it.
+     - review 1, protocol models, specification (Frame sequencing)
    * - `test=reset_core`
      - `rst_n` alone in mid-line of frame 1, with fabric returns held until every stream has 50 beats or more outstanding and ARREADY held low so that a request is pending. ARVALID and RREADY low in reset, `CORE_IN_RESET` during it, `ft_frame_start` in the first cycle after it (`FRAME_START` set), `CORE_RESET` set, the drain of the held beats, no old beat owed when the fetch restarts. Line starts before a set is loaded and before its first frame start are ignored. After the recommit, frame 2 is checked with the identity curve and frame 3 with the curve from frame 2, which the counts left in the histograms by frame 1 would change. In frame 4 `rst_n` is asserted on the edge of a request handshake, and the fabric returns that burst with its second beat 2,047 cycles after the first edge that samples `rst_n` high, the last cycle within the fabric bound of the integration notes. Frame 5 must be whole and correct from line 0.
      - review 3, 4, 6, 16, protocol models
@@ -97,8 +99,8 @@ Runs
      - Two frames with 2,600 cycles of vertical blanking, then 120 cycles twice in a row (`CURVE_LATE` set, the old curve kept), then 2,600 again. A search then finds, to within 4 cycles, the shortest blanking in which the generator finishes and checks it against the specification's 300 + 120 x SEGMENTS cycles plus the 30-cycle drain (1,770 cycles at 12 segments). Five more runs are cut off 2 to 22 cycles before they would finish, while the shadow is written. Every frame is checked against the curve given by the number of swaps so far, so a partly written shadow that is swapped in matches no allowed frame.
      - review 17
    * - `test=underrun`
-     - One SLVERR beat in frame 0 and a burst with RLAST on its first beat in frame 2 (`FABRIC_ERROR` each time, pixels still correct). In mid-line 3 of each of frames 1 to 4, one stream stalls (pipe 0 chroma 900 cycles, pipe 1 luma and pipe 0 luma 1,700, pipe 1 chroma 2,000): some invalid pixels on the stalled pipe and none on the other, every valid pixel correct, only the stalled pipe's underrun flag set. The last stall leaves the schedule more than 256 beats past the arrived count, so every late beat must be discarded. Frame 5 is fully valid and correct, with no flag. Frame 6 is flushed six cycles after the last read of its line 4, with ARREADY held back beforehand so that requests are handed over on the edges around the frame start, and frame 7 must show no data of frame 6. Frame 8 swaps the windows, so that pipe 1 starts at the left plane edge and reads the first chroma beat of every line. In each line one luma burst of each pipe is presented from 10 cycles before to 5 cycles after the first scheduled read of its first beat. The pixel of that read must be valid for the early beats and invalid from one offset on, with valid pixels correct.
-     - review 14, protocol models
+     - One SLVERR beat in frame 0 and a burst with RLAST on its first beat in frame 2 (`FABRIC_ERROR` each time, pixels still correct). In mid-line 3 of each of frames 1 to 4, one stream stalls (pipe 0 chroma 900 cycles, pipe 1 luma and pipe 0 luma 1,700, pipe 1 chroma 2,000): some invalid pixels on the stalled pipe and none on the other, every valid pixel correct, only the stalled pipe's underrun flag set. The last stall leaves the schedule more than 256 beats past the arrived count, so every late beat must be discarded. Frame 5 is fully valid and correct, with no flag. Frame 6 is flushed at schedule cycle 138 of its line 4, seven cycles after the last read of its 128-pixel windows, with ARREADY held back beforehand so that requests are handed over on the edges around the frame start. Every pixel before the flush must be valid, pixels 112 to 127 of line 4 must not be, and frame 7 must show no data of frame 6. Frame 8 swaps the windows, so that pipe 1 starts at the left plane edge and reads the first chroma beat of every line. In each line one luma burst of each pipe is presented from 10 cycles before to 5 cycles after the first scheduled read of its first beat. The pixel of that read must be valid for the early beats and invalid from one offset on, with valid pixels correct.
+     - review 14, protocol models, specification (Frame sequencing)
    * - `test=commit_timing`
      - A change between windows 64 and 32 pixels wide committed in the last line of frame 0, in the blanking after frame 2 and 60 cycles before frame 5. A write to `WINDOW0` during the first transfer must not reach the core. Each frame shows one set whole.
      - review 13
@@ -108,6 +110,60 @@ Runs
    * - `test=registers`
      - Reset value of every register and of unmapped addresses, every field written with ones, zeros and a pattern, read-only and W1C registers unchanged by writes. A two-cycle ERROR for every HSIZE other than 2, with no effect. IDLE and unselected transfers ignored. `irq` against `IRQ_ENABLE`. A W1C clear at the same edge as a `FRAME_START` event leaves the flag set, a clear one edge later clears it. Two back-to-back commits (`COMMIT_HELD`, both counted, `COMMIT_DONE`), `CORE_ENABLED`. `rst_n` alone (`CORE_IN_RESET`, `CORE_RESET`, staging kept). `hresetn` alone with a write during it (staging and flags back to reset values, `COMMIT_COUNT` kept).
      - interface registers
+
+The flushes of `test=histogram` fall at these points of a 64-pixel line, whose reads are at schedule cycles 0 to 67. The frame start is sampled at edge n + 2 + c. The flushed line starts 104 cycles after the line before it, or 72 cycles (the shortest spacing the specification allows) for the flushes in the first read cycles, so that the last pixels of the line before are still in the pipes and are dropped too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 18 28 30
+
+   * - Frame
+     - Line
+     - Schedule cycle c
+     - Point of the line's reads
+     - Pixels of each pipe that leave
+   * - 4
+     - 4
+     - 76
+     - 9 cycles after the last read
+     - 0 to 49 of line 4
+   * - 6
+     - 14
+     - 0
+     - first chroma read
+     - 0 to 45 of line 13, none of line 14
+   * - 8
+     - 14
+     - 4
+     - first luma read
+     - 0 to 49 of line 13, none of line 14
+   * - 10
+     - 13
+     - 36
+     - middle
+     - 0 to 9
+   * - 12
+     - 14
+     - 67
+     - last read
+     - 0 to 40
+   * - 14
+     - 13
+     - 68
+     - 1 cycle after the last read
+     - 0 to 41
+   * - 16
+     - 14
+     - 69
+     - 2 cycles after the last read
+     - 0 to 42
+   * - 19
+     - 8
+     - 36
+     - middle, display disabled
+     - 0 to 9
+
+For the flushes of frames 4 to 16, the case generator requires that each dropped pixel, the pair of dropped pixels at one position in both pipes, and all dropped pixels together would each change the frame after the next generator run if they were counted in the histogram of the frame that the flush displays.
 
 The same-edge W1C check first measures, from `irq`, the edge at which a `FRAME_START` event sets the flag and the edge at which a W1C write clears it. Both clocks are then returned to the same phase, so the synchronizer latency repeats, and the clear is placed one edge before, on and after the set.
 
@@ -142,8 +198,8 @@ Each counterexample of the protocol models (doc/models.rst) is a directed test i
      - Four pixels of one bin as the first of each pipe in a frame.
      - `test=histogram`, frames 2 and 3
    * - A frame start drops the updates in flight.
-     - Frame start while the last pixels of a line of bin 0 are counted, followed by pixels of word 0, with the new frame's histogram checked through the next frame.
-     - `test=histogram`, frames 4 to 6
+     - Frame start while the last pixels of a line of bin 0 are counted, followed by pixels of word 0, with the new frame's histogram checked through the next frame, then six more flushes during a line's reads.
+     - `test=histogram`, frames 4 to 18
    * - The generator reads no word before the last update has completed.
      - The last pixel of each pipe in word 0, which the generator reads first.
      - `test=histogram`, frames 5 and 6
@@ -151,7 +207,7 @@ Each counterexample of the protocol models (doc/models.rst) is a directed test i
 Results
 -------
 
-All eleven runs passed in the bench check of `signoff run signoff/earwig_vpf.toml --only design,bench` on a clean checkout of commit ed06b98, with `SEGMENTS` at 12, with these figures and processor times.
+All eleven runs passed in the bench check of `signoff run signoff/earwig_vpf.toml --only design,bench` at commit a8275de, with no local change to the files that the check reads and with `SEGMENTS` at 12, with these figures and processor times.
 
 .. list-table::
    :header-rows: 1
@@ -164,35 +220,35 @@ All eleven runs passed in the bench check of `signoff run signoff/earwig_vpf.tom
    * - `test=workload`
      - pass
      - 1.0000 pixels per cycle, 27 cycles
-     - 0.84
+     - 0.94
    * - `test=histogram`
      - pass
      - 27 cycles
-     - 0.89
+     - 2.28
    * - `test=reset_core`
      - pass
      - 27 cycles
-     - 0.86
+     - 1.03
    * - `test=reset_fabric`
      - pass
      - 27 cycles
-     - 0.69
+     - 0.73
    * - `test=split`
      - pass
      - 27 cycles
-     - 0.47
+     - 0.49
    * - `test=scene_cut`
      - pass
      - 27 cycles
-     - 0.32
+     - 0.43
    * - `test=late_curve`
      - pass
      - 27 cycles
-     - 0.68
+     - 1.14
    * - `test=underrun`
      - pass
      - 27 cycles
-     - 0.97
+     - 1.41
    * - `test=commit_timing`
      - pass
      - 27 cycles
@@ -200,18 +256,53 @@ All eleven runs passed in the bench check of `signoff run signoff/earwig_vpf.tom
    * - `test=enable_midframe`
      - pass
      - 27 cycles
-     - 1.27
+     - 1.02
    * - `test=registers`
      - pass
      -
-     - 0.12
+     - 0.14
 
-The runs took 7.8 s of processor time together. The cycle figure is `pixel_latency_cycles`, against the specification's limit of 34. In that run `test=late_curve` found that the generator finishes in 1,301 and not in 1,297 cycles of vertical blanking (counted from the end of the last line period), against the specification's 1,770. `test=reset_core` saw 64, 128, 64 and 128 beats outstanding on the four streams when the first reset came, and the first request 2,051 cycles after the last drained beat. After the second reset the held burst ended 2,047 cycles after the reset, and the first request came 2,052 cycles after it. In `test=underrun` the last stall left the schedule at least 305 beats past the arrived count, and in frame 8 the first beat to underrun its first read was presented 2 cycles before that read in both pipes. Around the flushing frame start of frame 6 requests were handed over at every edge from 4 before to 2 after it and at 4 after it.
+The runs took 10.3 s of processor time together, on a machine shared with other jobs. The cycle figure is `pixel_latency_cycles`, against the specification's limit of 34. In that run `test=late_curve` found that the generator finishes in 1,301 and not in 1,297 cycles of vertical blanking (counted from the end of the last line period), against the specification's 1,770. `test=reset_core` saw 64, 128, 64 and 128 beats outstanding on the four streams when the first reset came, and the first request 2,051 cycles after the last drained beat. After the second reset the held burst ended 2,047 cycles after the reset, and the first request came 2,052 cycles after it. In `test=underrun` the last stall left the schedule at least 305 beats past the arrived count, and in frame 8 the first beat to underrun its first read was presented 2 cycles before that read in both pipes. Around the flushing frame start of frame 6 requests were handed over at every edge from 4 before to 2 after it and at 4 after it, and 624 pixels of each pipe left before the flush (four lines and pixels 0 to 111 of line 4). In `test=histogram` the flushed frames 4 to 16 and 19 showed 306, 878, 882, 842, 937, 874, 939 and 522 pixels in each pipe, the counts that the flush table gives.
+
+The `coverage` check (`signoff run signoff/earwig_vpf.toml --only coverage`) of the same commit reached 100% of the RTL's lines (1,382 of 1,382) and 99.6% of its branches (507 of 509), against bars of 90%. The two branches not taken are a `BLEND` value above 256 reaching the generator and a division overflow in the gain of knot 1. The disabling flush of frame 19 in `test=histogram` is the only run that reaches the fetch's abandon without a new frame.
+
+To show that the flush checks find the faults they are written for, `test=histogram` and `test=underrun` of the bench of commit a260525 were run on local copies of the RTL of commit c499a2a with one change each. The changes were never committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 21 21
+
+   * - Change
+     - `test=histogram`
+     - `test=underrun`
+   * - rtl/vpf_pipe.sv and rtl/vpf_detile.sv as at commit 5e160ef, before the flush dropped the pixels of the flushed line
+     - fail, 291 errors
+     - fail, 32 errors
+   * - `pix_valid` not cleared at a flush
+     - fail, 14 errors
+     - fail, 2 errors
+   * - valid stages of the pipe not cleared at a flush
+     - fail, 261 errors
+     - fail, 30 errors
+   * - reads and unpacked pixel in `vpf_detile` not cleared at a flush
+     - fail, 20 errors
+     - pass
+   * - pipe's histogram input not masked at a flush
+     - pass
+     - pass
+   * - histogram's entry register not masked at a frame start
+     - pass
+     - pass
+   * - both histogram masks removed
+     - fail, 13 errors
+     -
+
+With both histogram masks removed, frames 6 to 18 failed on the pixels of the curve, so a dropped pixel that is counted is found through the next generator run. Either mask alone is enough (see the limits below). The `vpf_detile` change shows only in the flushes at schedule cycles 4, 36 and 67, where reads are in flight.
 
 Mutants
 -------
 
-The `mutants` check (`signoff run signoff/earwig_vpf.toml --only mutants`) of the same checkout caught 30 of the 30 mutants drawn over all modules and 16 of the 20 drawn in control logic, against bars of 26 and 14. One more mutant, on the test enable of a clock gate, was proved equivalent by the check and replaced. The four survivors change nothing at the ports under any legal input:
+The `mutants` check (`signoff run signoff/earwig_vpf.toml --only mutants`) of commit a8275de caught 30 of the 30 mutants drawn over all modules and 16 of the 20 drawn in control logic, against bars of 26 and 14. One more mutant, on the test enable of a clock gate, was proved equivalent by the check and replaced. The four survivors change nothing at the ports under any legal input:
 
 .. list-table::
    :header-rows: 1
@@ -228,6 +319,8 @@ The `mutants` check (`signoff run signoff/earwig_vpf.toml --only mutants`) of th
    * - rtl/vpf_curve_gen.sv, `level_previous` loaded in every state except `KNOT` in place of only in `KNOT`
      - `level_previous` is used only in the `LEVEL` step that writes the new level, four cycles after `KNOT`. It then holds the active level of the current knot in both forms, because the knot index changes only at `SEND` and at the end of `LEVEL`, and the active levels change only at a curve swap, which never falls inside a run (a frame start during a run aborts it).
 
+Two mutants of this draw touch the flush (the restart decision in `vpf_frame_ctrl` and the end of the reads in `vpf_detile`), and both were caught. The checks of the pipes' flush masks were shown to fail by the local changes under Results.
+
 The earlier survivors were answered by checks in `test=underrun` (a beat that arrives on the edge of its first read, a full chroma buffer of pipe 1 at the left plane edge) and in `test=enable_midframe` (frames with one pipe left out, and no flag set in the whole run).
 
 Limits of the bench
@@ -236,5 +329,4 @@ Limits of the bench
 - In the RTL simulation the macro model's storage starts at zero, so the histogram's first frame does not show random power-up contents. Gate-level simulation by `signoff` runs every run from three random starts and from all ones, which covers that case. A core reset in mid-frame leaves real counts in the histogram macros, and `test=reset_core` checks that they do not leak.
 - A count of 16,588,800 pixels into one bin is too long for a simulation. The 24-bit bin and 25-bit merged width rest on the derivation in the specification.
 - The shortest vertical blanking found by `test=late_curve` applies to the histogram of that run.
-- No run flushes a frame while a line is being read. In that case the RTL outputs the last pixel read before the flush with `pixN_valid` high and the colour of the pixel before it, because the pipe's clock gate closes one cycle early. The runs flush only after a line's last read until that is fixed.
-- The specification does not say when a pixel enters the histogram loop, nor in which frame a pixel of a flushed line counts if it enters the loop after the frame start. `test=histogram` flushes as pixel 48 of a 64-pixel line leaves and expects none of that line's pixels in the next frame's histogram, which holds for the RTL, where a pixel enters the loop 12 cycles before it leaves. An implementation with a later loop could count some of them.
+- At a flush the pipe masks the pixel at its histogram input, and the histogram masks its entry register at the frame start that comes with every flush of a displayed frame. Either mask alone keeps the dropped pixel out of the new frame's histogram, so the bench cannot show that one of them is missing, and a mutant of either one would survive. A flush to a disabled set (frame 19 of `test=histogram`) comes without that frame start, and its counts are never read, because every displayed frame starts with a frame start that clears the record of written words.
