@@ -10,3 +10,5 @@ grt_01_global_route,4cd4003,global route,-0.068,-3.66,-0.010,0,,18275
 place_05_timing_fixes,1b079b8,detailed placement,-0.003,-0.003,-0.009,,,16843
 ci_01_time_split,1b079b8,global placement,,,,,,
 cts_03_branch_buffers,0639b9b,clock tree,-0.030,-0.09,0.013,,,18192
+full_01_first_pass,c499a2a,clock tree,0.000,0,0.013,,,18173
+full_01_first_pass,c499a2a,global route,-0.032,-1.23,-0.017,0,,18285
