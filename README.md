@@ -6,18 +6,20 @@ Earwig-VPF is the dual-pipe HDR video plane fetch of a television display SoC. O
 
 ## Status
 
-The design is not signed off. The RTL of every unit, the testbench, the constraints and the flow through detailed placement have landed and run. Clock tree, routing, GDS and the full `signoff run` are open, so no result below comes from a routed database.
+The design is not signed off. The RTL of every unit, the testbench, the constraints and the flow have landed. The first full pass (run full_01_first_pass, RTL of commit c499a2a) has reached global routing with no overflow; detailed routing, GDS and the full `signoff run` are open, so no result below comes from a routed database.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table, integration notes | written (doc/) |
-| Reference model and PQ table generator | written, self-checks pass |
+| Reference model and PQ table generator | written, 19 self-checks pass |
 | RTL, all units at full size, `SEGMENTS` = 12 | written, lint clean |
-| Testbench, 11 runs | all pass (`signoff run --only lock,design,bench,mutants` at commit 1b079b8) |
-| Mutants | 30 of 30 over all modules, 16 of 20 in control logic, 4 survivors listed in doc/verification.rst (same run) |
+| Testbench, 11 runs | all pass at commit a8275de (doc/verification.rst) |
+| Coverage | lines 100%, branches 99.6% at commit a8275de; in CI from commit db8a2f7 |
+| Mutants | 30 of 30 over all modules, 16 of 20 in control logic, 4 survivors listed in doc/verification.rst (commit a8275de) |
 | Murphi models (`make model`) | both pass, see doc/models.rst |
-| Flow through placement | placed WNS -3.15 ps at SS (run place_05_timing_fixes); clock tree and global route reached once on older RTL (runs cts_02, grt_01) |
-| Clock tree, routing, GDS, `make signoff` | open |
+| Crossings | 7 of 7 items pass on a placed database (five entries in signoff/earwig_vpf.toml) |
+| Placement, clock tree, global route | reached in run full_01_first_pass |
+| Detailed route, GDS, `make signoff` | open |
 | RTL freeze | not declared |
 
 
@@ -25,15 +27,17 @@ The design is not signed off. The RTL of every unit, the testbench, the constrai
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.125 GHz (888.8 ps) | placed WNS -3.15 ps, TNS -0.003 ns, ideal clocks | runs/place_05_timing_fixes.rst |
-| Fabric clock | 400 MHz | met at placement | runs/place_05_timing_fixes.rst |
-| Pixels per cycle per pipe | 1.0 sustained | 1.0 | bench `test=workload`, commit 1b079b8 |
-| Latency from earliest RRB read | at most 34 cycles | 27 cycles | every bench run, commit 1b079b8 |
-| Cells | about 52,000 (estimate) | 103,019 after synthesis (CI flow at commit 1b079b8), 99,659 placed, with 12 segments | runs/place_05_timing_fixes.rst |
-| Outline | 5:1, 53% starting utilization | 406.35 x 81.27 um (5.0:1), 53.0% starting | runs/place_05_timing_fixes.rst |
-| SLVT share | at most 35% | 17.7% | runs/place_05_timing_fixes.rst |
-| Slice flops within 1.5 um of their sites | at least 98% after CTS and repair | 100% at placement, not yet measured after CTS | runs/place_05_timing_fixes.rst |
+| Core clock at SS, 0.63 V, 100 C | 1.125 GHz (888.8 ps) | after the tree +0.24 ps (placement parasitics); at global route -31.5 ps, TNS -1.23 ns | runs/full_01_first_pass.rst |
+| Hold at FF | met | after the tree +13.5 ps; at global route -17.0 ps (scan shift paths) | runs/full_01_first_pass.rst |
+| Fabric clock | 400 MHz | met at global route | runs/full_01_first_pass.rst |
+| Pixels per cycle per pipe | 1.0 sustained | 1.0 | bench `test=workload`, commit a8275de |
+| Latency from earliest RRB read | at most 34 cycles | 27 cycles | every bench run, commit a8275de |
+| Cells | about 52,000 (estimate) | 102,870 after synthesis, 116,195 after the tree, with 12 segments | runs/full_01_first_pass.rst |
+| Outline | 5:1, 53% starting utilization | 406.35 x 81.27 um (5.0:1), 53.2% starting | runs/full_01_first_pass.rst |
+| SLVT share | at most 35% | 15.25% after the tree | runs/full_01_first_pass.rst |
+| Slice flops within 1.5 um of their sites | at least 98% after CTS and repair | 100% after the tree, final database not yet built | runs/full_01_first_pass.rst |
 | Setup and hold uncertainty | 27 ps, 8 ps | in the SDC of both modes | constraints/ |
+| Register clock skew (own check, 5% of the period) | at most 44.4 ps | 110.2 ps at SS after the tree | runs/full_01_first_pass.rst |
 | Static IR drop | at most 2% per rail | not measured (no routed database) | |
 | Signal routing | M1 to M7, M8 and M9 for power | routing layers M2 to M7, grid to M9 | flow/config.mk |
 
@@ -54,11 +58,11 @@ The requirements estimate about 52,000 cells. The first synthesis gave 108,168 c
 
 ## Open items
 
-- Clock tree, routing, GDS, views and the full `signoff run` in both modes. The tree and global route were reached once on the RTL before the timing fixes (runs cts_02_second_hold_pass and grt_01_global_route): no overflow, but -67.5 ps at SS, and register clock skew of 90.7 ps against the project's bound of 44.4 ps.
-- Coverage is not yet in CI, and RTL freeze is not declared.
+- Detailed routing, fill, GDS, views and the full `signoff run` in both modes (run full_01_first_pass has reached global routing).
+- Register clock skew is 110.2 ps at SS after the tree against the project's bound of 44.4 ps. Part comes from the register files' clock pins, which load the register leaves they hang on, and part from pipe 0's gated pixel subtree (runs cts_03_branch_buffers and full_01_first_pass).
 - Four mutants in control logic survive the bench (doc/verification.rst lists them and why).
-- A known defect, found by a directed bench check and not yet fixed: when a frame start flushes a frame while a line is still being read, the last pixel read before the flush leaves with valid high and the previous pixel's colour, because the pipe's pixel clock gate closes one cycle early (rtl/vpf_pipe.sv). The bench runs flush only after a line's last read until it is fixed.
-- Pixels of a flushed line that reach the histogram after the frame start are counted in the new frame (about 11 per pipe when the flush comes mid-line). The specification does not yet say whether they should be dropped.
+- The pipe's flush mask on the histogram input and the histogram's own frame-start mask cover each other, so a mutant of either survives (doc/verification.rst).
+- The specification does not yet say what happens when a frame start comes while the last line of a complete frame is still leaving the pipes, which breaks the minimum vertical blanking.
 - The CI time is over the 20-minute aim: 28 minutes in run ci_01_time_split, of which timing-driven global placement takes 13.
 - Signal routing uses M2 to M7. M1 carries the cells' own pins and rails, as on every ASAP7 block.
 
@@ -68,7 +72,7 @@ The repository builds from its own checkout with the installed tools: OpenROAD-f
 
 | Command | What it does |
 |---|---|
-| `bash scripts/ci.sh` | The test command: the function checks (`signoff run --only lock,design,bench,mutants`), the flow through global placement with the early sign-off run and the floorplan check, and the model's self-checks, side by side |
+| `bash scripts/ci.sh` | The test command: the function checks (`signoff run --only lock,design,bench,mutants,coverage`), the flow through global placement with the early sign-off run and the floorplan check, and the model's self-checks, side by side |
 | `make synth`, `make floorplan`, `make place` | Flow stages, results under build/flow |
 | `make model` | The two Murphi models (outside CI) |
 | `make signoff` | Every stage to GDS, then `signoff run signoff/earwig_vpf.toml` and the project's own checks |
