@@ -79,12 +79,13 @@ signoff: gds
 	exit $$status
 
 # CI flow: synthesis through global placement, then the placement, sign-off and floorplan checks
+# CI places without timing-driven and routability-driven passes, which take two thirds of its time, because its checks (constraints, macros, supplies, taps, floorplan and chains) do not depend on them. Run it in a work folder of its own so that the flow's own placement is never replaced by it.
 PLACED = $(RESULTS)/3_3_place_gp.odb
 
 ci-flow:
 	mkdir -p $(WORK)
 	@echo "ci-flow: synthesis through global placement"
-	$(ORFS) SKIP_REPORT_METRICS=1 $(abspath $(PLACED))
+	$(ORFS) SKIP_REPORT_METRICS=1 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 $(abspath $(PLACED))
 	@echo "ci-flow: checks on $(PLACED)"
 	$(MAKE) --no-print-directory -j3 ci-checks ci-early check-floorplan
 

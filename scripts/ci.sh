@@ -19,7 +19,7 @@ start=$(date +%s)
 ) &
 (
     t0=$(date +%s)
-    make ci-flow NUM_CORES=8 > $log/flow.log 2>&1
+    make ci-flow NUM_CORES=8 WORK=build/ci/flow > $log/flow.log 2>&1
     echo $? > $log/flow.rc
     echo $(( $(date +%s) - t0 )) > $log/flow.seconds
 ) &
