@@ -1,6 +1,9 @@
 include = "signoff/earwig_vpf.limits.toml"
 design = "design.json"
 
+# About 120,000 placed cells, so every tool gets twice its default time
+patience = 2
+
 [files]
 synth = "build/flow/results/asap7/earwig_vpf/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/earwig_vpf/base/6_final.odb"
