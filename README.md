@@ -63,7 +63,7 @@ The requirements estimate about 52,000 cells. The first synthesis gave 108,168 c
 - Four mutants in control logic survive the bench (doc/verification.rst lists them and why).
 - The pipe's flush mask on the histogram input and the histogram's own frame-start mask cover each other, so a mutant of either survives (doc/verification.rst).
 - The specification does not yet say what happens when a frame start comes while the last line of a complete frame is still leaving the pipes, which breaks the minimum vertical blanking.
-- The CI time is over the 20-minute aim: 28 minutes in run ci_01_time_split, of which timing-driven global placement takes 13.
+- The CI time was 28 minutes in run ci_01_time_split, over the 20-minute aim. CI now places without the timing-driven and routability-driven passes, and its flow took 19 min 19 s on 4 threads (run ci_02_placement_mode); the whole CI has not yet been timed with it.
 - Signal routing uses M2 to M7. M1 carries the cells' own pins and rails, as on every ASAP7 block.
 
 ## Building
