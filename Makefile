@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts route final gds views signoff ci-flow ci-checks ci-early check-floorplan model test clean-flow
+.PHONY: synth floorplan place cts route final gds eco views signoff ci-flow ci-checks ci-early check-floorplan model test clean-flow
 
 synth:
 	mkdir -p $(WORK)
@@ -45,6 +45,22 @@ final:
 gds:
 	mkdir -p $(WORK)
 	$(ORFS) gds
+
+# Timing ECO on the routed database, written as the flow variant eco with its own final report and GDS. The run target hides the script's exit status, so the database it writes last is checked.
+ECO_RESULTS = $(WORK)/results/asap7/earwig_vpf/eco
+ECO_HOLD_MARGIN ?= 10
+ECO_SETUP_MARGIN ?= 0
+
+eco: final
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/slice_sites.txt $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
+	ECO_ODB=$(abspath $(RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(RESULTS)/6_final.spef) \
+	  ECO_SDC=$(CURDIR)/constraints/earwig_vpf_flow.sdc \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Views: abstract and timing models one corner to a session, because a session with both corners loaded writes the slow clock-to-output into the fast model
 VIEWS = build/views

@@ -1,0 +1,81 @@
+# Timing ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+
+# Read the constraints as built, with the port budgets on the tree
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+# Annotate each corner from the extracted parasitics
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+puts "ECO: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Note where every cell stands, so that moved and new cells can be found after repair
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [$inst getLocation]
+}
+
+# Repair hold, then setup, on the routed parasitics
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+
+# Strip the wires of every net on a new or moved cell, so that the router draws them again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set stripped 0
+dict for {name net} $touched {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr stripped
+  }
+}
+puts "ECO: wires of $stripped nets stripped for rerouting"
+
+# Route the changed nets and fill the rows again
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Report the result on global-route parasitics of the changed nets
+puts "ECO: after repair"
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc

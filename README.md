@@ -2,43 +2,48 @@
 
 Earwig-VPF is the dual-pipe HDR video plane fetch of a television display SoC. One AXI4 read master fetches a tiled 10-bit 4:2:0 plane, and two identical pixel pipes detile it, upsample the chroma, convert it to R'G'B', linearize it through a PQ table, apply a gain from a segmented tone curve and re-encode it to 10-bit PQ, each at one pixel per core cycle. A curve generator builds the next frame's tone curve from both pipes' luminance histograms in vertical blanking. The block is one flat hard macro on ASAP7 at 1.125 GHz with ten 128 x 64 register-file macros.
 
-![Clock-tree stage of run cts_01_register_tree](runs/cts_01_register_tree.png)
+![Final layout of run full_01_first_pass](runs/full_01_first_pass.png)
 
 ## Status
 
-The design is not signed off. The RTL of every unit, the testbench, the constraints and the flow have landed. The first full pass (run full_01_first_pass, RTL of commit c499a2a) has reached global routing with no overflow; detailed routing, GDS and the full `signoff run` are open, so no result below comes from a routed database.
+The design is not signed off. The first full pass (run full_01_first_pass, RTL of commit c499a2a) has been routed with no router violation and streamed to GDS, and the sign-off checks have run on it in three parts. Setup misses by 22.7 ps at SS, hold by 17.8 ps at FF, and port skew, one clock net's slew, the scan-out port buffers, IR drop at the register files and the RTL comparison of two arrays are open (signoff/pending). The timing ECO and a whole `signoff run` with its record are next.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table, integration notes | written (doc/) |
 | Reference model and PQ table generator | written, 19 self-checks pass |
-| RTL, all units at full size, `SEGMENTS` = 12 | written, lint clean |
+| RTL, all units at full size, `SEGMENTS` = 12 | written, lint clean, not yet frozen |
 | Testbench, 11 runs | all pass at commit a8275de (doc/verification.rst) |
 | Coverage | lines 100%, branches 99.6% at commit a8275de; in CI from commit db8a2f7 |
 | Mutants | 30 of 30 over all modules, 16 of 20 in control logic, 4 survivors listed in doc/verification.rst (commit a8275de) |
 | Murphi models (`make model`) | both pass, see doc/models.rst |
-| Crossings | 7 of 7 items pass on a placed database (five entries in signoff/earwig_vpf.toml) |
-| Placement, clock tree, global route | reached in run full_01_first_pass |
-| Detailed route, GDS, `make signoff` | open |
+| Flow to GDS | done once, run full_01_first_pass |
+| Sign-off checks on that layout | 16 pass, antenna not applicable, 5 fail (slack, clocks, electrical, ir, rtl), goals not judged in a part without the bench, DRC running at the time of writing; of the project's own checks the register skew fails; see runs/full_01_first_pass.rst and signoff/pending |
+| Timing ECO (`make eco`) | written, not yet run |
 | RTL freeze | not declared |
 
 
 ## Targets and results
 
+Figures from run full_01_first_pass (commit c499a2a for the RTL, 0639b9b for the flow) unless stated.
+
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.125 GHz (888.8 ps) | after the tree +0.24 ps (placement parasitics); at global route -31.5 ps, TNS -1.23 ns | runs/full_01_first_pass.rst |
-| Hold at FF | met | after the tree +13.5 ps; at global route -17.0 ps (scan shift paths) | runs/full_01_first_pass.rst |
-| Fabric clock | 400 MHz | met at global route | runs/full_01_first_pass.rst |
+| Core clock at SS, 0.63 V, 100 C | 1.125 GHz (888.8 ps) | setup WNS -22.7 ps, TNS -0.083 ns, 7 endpoints (func, SS) | sign-off `slack` |
+| Hold, every corner and mode | met | -17.8 ps at FF, -1.6 ps at TT, +9.4 ps at SS | sign-off `slack` |
+| Fabric clock | 400 MHz | met | sign-off `slack` |
 | Pixels per cycle per pipe | 1.0 sustained | 1.0 | bench `test=workload`, commit a8275de |
 | Latency from earliest RRB read | at most 34 cycles | 27 cycles | every bench run, commit a8275de |
-| Cells | about 52,000 (estimate) | 102,870 after synthesis, 116,195 after the tree, with 12 segments | runs/full_01_first_pass.rst |
-| Outline | 5:1, 53% starting utilization | 406.35 x 81.27 um (5.0:1), 53.2% starting | runs/full_01_first_pass.rst |
-| SLVT share | at most 35% | 15.25% after the tree | runs/full_01_first_pass.rst |
-| Slice flops within 1.5 um of their sites | at least 98% after CTS and repair | 100% after the tree, final database not yet built | runs/full_01_first_pass.rst |
+| Cells | about 52,000 (estimate) | 102,871 after synthesis, 116,195 placed, with 12 segments | sign-off `size`, `placement` |
+| Outline | 5:1, 53% starting utilization | 406.35 x 81.27 um (5.0:1), 53.2% starting, 57.2% final | runs/full_01_first_pass.rst |
+| SLVT share | at most 35% | 15.25% | scripts/check_physical.tcl |
+| Slice flops within 1.5 um of their sites | at least 98% after CTS and repair | 100% after the tree and on the final database | scripts/check_physical.tcl |
 | Setup and hold uncertainty | 27 ps, 8 ps | in the SDC of both modes | constraints/ |
-| Register clock skew (own check, 5% of the period) | at most 44.4 ps | 110.2 ps at SS after the tree | runs/full_01_first_pass.rst |
-| Static IR drop | at most 2% per rail | not measured (no routed database) | |
+| Port register skew | within 5% of the period (44.4 ps) | 62.1 ps at SS | sign-off `clocks` |
+| Register clock skew (own check) | at most 44.4 ps | 104.2 ps at SS | scripts/check_physical.tcl |
+| Static IR drop | at most 2% per rail | 2.97% VSS, 2.91% VDD, at a register file | sign-off `ir` |
+| Power | | 102.4 mW in the workload, 82.0 mW of it in the register files | sign-off `power` |
+| Router violations, LVS | none | 0, LVS passes | sign-off `routing`, `lvs` |
 | Signal routing | M1 to M7, M8 and M9 for power | routing layers M2 to M7, grid to M9 | flow/config.mk |
 
 
@@ -58,13 +63,19 @@ The requirements estimate about 52,000 cells. The first synthesis gave 108,168 c
 
 ## Open items
 
-- Detailed routing, fill, GDS, views and the full `signoff run` in both modes (run full_01_first_pass has reached global routing).
-- Register clock skew is 110.2 ps at SS after the tree against the project's bound of 44.4 ps. Part comes from the register files' clock pins, which load the register leaves they hang on, and part from pipe 0's gated pixel subtree (runs cts_03_branch_buffers and full_01_first_pass).
-- Four mutants in control logic survive the bench (doc/verification.rst lists them and why).
-- The pipe's flush mask on the histogram input and the histogram's own frame-start mask cover each other, so a mutant of either survives (doc/verification.rst).
+Each sign-off miss stands in signoff/pending with its figure. In short:
+
+- Timing: setup -22.7 ps at SS (7 endpoints) and hold -17.8 ps at FF (145 scan-in endpoints). The ECO script `flow/scripts/eco.tcl` (`make eco`) is written and has not run to the end.
+- Clocks: port skew 62.1 ps (pipe 0's pixel output registers late), one clock net at 142.75 ps of slew at TT, and register skew 104.2 ps against the project's 44.4 ps. Part comes from the register files' clock pins, which load the register leaves they hang on, and part from pipe 0's gated pixel subtree (runs cts_03_branch_buffers and full_01_first_pass).
+- The 15 `scan_out` ports of chains 0 to 14 have no port buffer.
+- IR drop is 2.9% at a register file. The power counts the kit Liberty's 6.06 mW of internal power for each register file on top of the 2 mW that the requirements give.
+- The `rtl` check pairs the curve generator's level arrays by name and finds 146 registers that differ, because synthesis names the arrays in 40-bit words. `equiv` and `gatesim` on both netlists pass.
+- No whole `signoff run` and no runs/signoff.csv yet. DRC of run full_01_first_pass was still running when this was written.
+- Four mutants in control logic survive the bench (doc/verification.rst lists them and why). The pipe's flush mask on the histogram input and the histogram's own frame-start mask cover each other, so a mutant of either survives.
 - The specification does not yet say what happens when a frame start comes while the last line of a complete frame is still leaving the pipes, which breaks the minimum vertical blanking.
 - The CI time was 28 minutes in run ci_01_time_split, over the 20-minute aim. CI now places without the timing-driven and routability-driven passes, and its flow took 19 min 19 s on 4 threads (run ci_02_placement_mode); the whole CI has not yet been timed with it.
 - Signal routing uses M2 to M7. M1 carries the cells' own pins and rails, as on every ASAP7 block.
+- RTL freeze is not declared.
 
 ## Building
 
@@ -75,6 +86,7 @@ The repository builds from its own checkout with the installed tools: OpenROAD-f
 | `bash scripts/ci.sh` | The test command: the function checks (`signoff run --only lock,design,bench,mutants,coverage`), the flow through global placement with the early sign-off run and the floorplan check, and the model's self-checks, side by side |
 | `make synth`, `make floorplan`, `make place` | Flow stages, results under build/flow |
 | `make model` | The two Murphi models (outside CI) |
+| `make eco` | The timing ECO on the routed database, as the flow variant `eco` with its own final report and GDS |
 | `make signoff` | Every stage to GDS, then `signoff run signoff/earwig_vpf.toml` and the project's own checks |
 
 `build/` may be a link to a folder elsewhere. Every result in runs/ was made from committed files.
