@@ -213,8 +213,14 @@ Diagnosis
   on the routed database (``flow/scripts/eco.tcl``, ``make eco``).
 * Port skew: pipe 0's pixel output registers are the latest port
   registers on the ungated tree (``cts_03_branch_buffers``).
-* Clock slew: one clock net with 32 pins reaches 142.75 ps at TT. It is not
-  yet traced.
+* Clock slew: the net is ``clknet_leaf_161_clk_regs``, a register leaf on
+  which the post-tree hook hung register-file clock pins. It spans 79 um
+  (x = 170 to 249 um), and its 32 sinks (with the pins of the registers it
+  also reaches) see 142.75 ps at TT. The same leaf held the latest
+  registers at the tree stage. A clock buffer of its own for each register
+  file, fed from the parent of the nearest leaf, keeps the leaf short; the
+  tree-only trial of that hook in this record's clock-tree section is the
+  basis.
 * Port buffers: the stitch script connects each chain's last flop to its
   ``scan_out`` port without a buffer.
 * IR drop: the worst point is at a register file of pipe 0's chroma RRB.
