@@ -213,11 +213,11 @@ Diagnosis
   on the routed database (``flow/scripts/eco.tcl``, ``make eco``).
 * Port skew: pipe 0's pixel output registers are the latest port
   registers on the ungated tree (``cts_03_branch_buffers``).
-* Clock slew: the net is ``clknet_leaf_161_clk_regs``, a register leaf on
-  which the post-tree hook hung register-file clock pins. It spans 79 um
-  (x = 170 to 249 um), and its 32 sinks (with the pins of the registers it
-  also reaches) see 142.75 ps at TT. The same leaf held the latest
-  registers at the tree stage. A clock buffer of its own for each register
+* Clock slew: the worst of the 32 clock pins over the limit is on
+  ``clknet_leaf_161_clk_regs``, a register leaf (11 sinks) on which the
+  post-tree hook hung register-file clock pins. It spans 79 um
+  (x = 170 to 249 um) and gives 142.75 ps at TT. The other 31 pins were not
+  traced. The same leaf held the latest registers at the tree stage. A clock buffer of its own for each register
   file, fed from the parent of the nearest leaf, keeps the leaf short; the
   tree-only trial of that hook in this record's clock-tree section is the
   basis.
