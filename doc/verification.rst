@@ -292,12 +292,12 @@ To show that the flush checks find the faults they are written for, `test=histog
      - pass
    * - histogram's entry register not masked at a frame start
      - pass
-     - pass
+     - not run
    * - both histogram masks removed
      - fail, 13 errors
-     -
+     - not run
 
-With both histogram masks removed, frames 6 to 18 failed on the pixels of the curve, so a dropped pixel that is counted is found through the next generator run. Either mask alone is enough (see the limits below). The `vpf_detile` change shows only in the flushes at schedule cycles 4, 36 and 67, where reads are in flight.
+With both histogram masks removed, frames 6 to 18 failed on the pixels of the curve, so a dropped pixel that is counted is found through the next generator run. Either mask alone was enough, so the pipe's mask was removed from the RTL after these runs, and the histogram's mask at the frame start is the one that keeps a dropped pixel out. Its removal now is the last row of the table. The `vpf_detile` change shows only in the flushes at schedule cycles 4, 36 and 67, where reads are in flight.
 
 Mutants
 -------
@@ -329,4 +329,4 @@ Limits of the bench
 - In the RTL simulation the macro model's storage starts at zero, so the histogram's first frame does not show random power-up contents. Gate-level simulation by `signoff` runs every run from three random starts and from all ones, which covers that case. A core reset in mid-frame leaves real counts in the histogram macros, and `test=reset_core` checks that they do not leak.
 - A count of 16,588,800 pixels into one bin is too long for a simulation. The 24-bit bin and 25-bit merged width rest on the derivation in the specification.
 - The shortest vertical blanking found by `test=late_curve` applies to the histogram of that run.
-- At a flush the pipe masks the pixel at its histogram input, and the histogram masks its entry register at the frame start that comes with every flush of a displayed frame. Either mask alone keeps the dropped pixel out of the new frame's histogram, so the bench cannot show that one of them is missing, and a mutant of either one would survive. A flush to a disabled set (frame 19 of `test=histogram`) comes without that frame start, and its counts are never read, because every displayed frame starts with a frame start that clears the record of written words.
+- At a flush the histogram masks its entry register at the frame start that comes with every flush of a displayed frame, and that keeps the dropped pixel out of the new frame's histogram. A flush to a disabled set (frame 19 of `test=histogram`) comes without that frame start, and the pixel then counts in a histogram that is never read, because every displayed frame starts with a frame start that clears the record of written words.

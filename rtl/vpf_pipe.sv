@@ -346,7 +346,7 @@ module vpf_pipe #(
         .rst_n        (rst_n),
         .scan_mode    (scan_mode),
         .frame_start  (frame_start),
-        .bin_valid    (valid_stage[BIN_STAGE] && !flush),
+        .bin_valid    (valid_stage[BIN_STAGE]),
         .bin          (bin),
         .read_enable  (hist_read_enable),
         .read_address (hist_read_address),
