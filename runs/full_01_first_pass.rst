@@ -184,8 +184,15 @@ the sources (lock, design, bench, coverage, mutants) run in CI.
    PASS  lvs          7 of 7 items passed
 
 The goals check was run in the first part without the bench, so it could
-not read the bench figures, and counts as not run. DRC is reported below
-once it ends.
+not read the bench figures, and counts as not run. DRC ran on the GDS in
+the third part, with LVS:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 377 s
+   PASS  drc          3 of 3 items passed, 2040 s
+           note: the deck ran on 74 of the die's 369 windows; --seed draws others
+           note: 39320 markers lie in 19 rules that stock blocks break too, and are not judged
 
 =============================  ==========================================
 Figure                         Value
