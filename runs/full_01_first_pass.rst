@@ -242,3 +242,20 @@ Diagnosis
   both pass all 11 bench runs from random and all-ones starts
   (``gatesim``). Keeping register names through synthesis will let the
   check pair them.
+
+Timing ECO trial
+----------------
+
+``flow/scripts/eco.tcl`` was tried once on ``6_final.odb`` with the final
+SPEF read for each corner (6 threads, hold margin 10 ps). Before repair it
+read the sign-off figures exactly (setup -22.68 ps, hold -17.82 ps, TNS
+-83.29 ps). Hold repair found 299 endpoints under the margin and inserted
+17 hold buffers (hold WNS +10.0 ps with the margin, on the unchanged
+parasitics of the other nets). Setup repair resized 7 cells (2 up, 5 to a
+faster Vt) and reached +0.76 ps. Detailed placement moved cells, and the
+wires of 794 nets were stripped for rerouting. Pin access then took
+18.7 min, and the first iteration of the incremental detailed route had
+covered 20% of the die after 11 min, so the trial was stopped before the
+end of the session and gave no routed database. The next trial keeps
+unchanged cells locked during detailed placement, so that only the new and
+resized cells move and far fewer nets are stripped.
