@@ -19,7 +19,7 @@ The design is not signed off. The RTL is frozen at commit 62ed091. The first ful
 | Murphi models (`make model`) | both pass, see doc/models.rst |
 | Flow to GDS | done once, run full_01_first_pass |
 | Sign-off checks on that layout | 17 pass (DRC and LVS among them), antenna not applicable, 5 fail (slack, clocks, electrical, ir, rtl), goals not judged in a part without the bench; of the project's own checks the register skew fails; see runs/full_01_first_pass.rst and signoff/pending |
-| Timing ECO (`make eco`) | written, not yet run |
+| Timing ECO (`make eco`) | written; one trial repaired hold with 17 buffers and setup with 7 resizes, and was stopped in the incremental detailed route (runs/full_01_first_pass.rst) |
 | RTL freeze | declared at commit 62ed091; later RTL changes are listed with their reasons in runs/rtl_changes.rst |
 
 
@@ -65,7 +65,7 @@ The requirements estimate about 52,000 cells. The first synthesis gave 108,168 c
 
 Each sign-off miss stands in signoff/pending with its figure. In short:
 
-- Timing: setup -22.7 ps at SS (7 endpoints) and hold -17.8 ps at FF (145 scan-in endpoints). The ECO script `flow/scripts/eco.tcl` (`make eco`) is written and has not run to the end.
+- Timing: setup -22.7 ps at SS (7 endpoints) and hold -17.8 ps at FF (145 scan-in endpoints). The ECO script `flow/scripts/eco.tcl` (`make eco`) repaired both before rerouting in one trial, which was stopped in the incremental detailed route.
 - Clocks: port skew 62.1 ps (pipe 0's pixel output registers late), one clock net at 142.75 ps of slew at TT, and register skew 104.2 ps against the project's 44.4 ps. Part comes from the register files' clock pins, which load the register leaves they hang on, and part from pipe 0's gated pixel subtree (runs cts_03_branch_buffers and full_01_first_pass).
 - The 15 `scan_out` ports of chains 0 to 14 have no port buffer.
 - IR drop is 2.9% at a register file. The power counts the kit Liberty's 6.06 mW of internal power for each register file on top of the 2 mW that the requirements give.
