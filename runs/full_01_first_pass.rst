@@ -259,3 +259,24 @@ covered 20% of the die after 11 min, so the trial was stopped before the
 end of the session and gave no routed database. The next trial keeps
 unchanged cells locked during detailed placement, so that only the new and
 resized cells move and far fewer nets are stripped.
+
+Whole sign-off run
+------------------
+
+The whole ``signoff run signoff/earwig_vpf.toml --record`` then ran on the
+same database and GDS with the RTL and bench of commit 62ed091 (8 cores,
+46 min). It wrote runs/signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF FAIL earwig_vpf (not signed off): 23 passed; failed: record; open: rtl, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The items of rtl, ir, slack, clocks and electrical are those of the parts
+above, now listed in signoff/pending. record failed only on its own pending
+row, which the written runs/signoff.csv made void, and the row has been
+removed. rtl now names 148 registers: the two more are the histograms'
+entry registers (``u_pipe0.u_histogram.entry_valid`` and pipe 1's), whose
+flush mask the frozen RTL no longer has, so the layout is one gate older
+than the RTL. Mutants caught 30 of 30 and 16 of 20 in control logic on the
+frozen RTL, with the same four survivors as before, and the goals passed
+(1.0 pixels per cycle, 27 cycles of latency, die aspect 5.0).

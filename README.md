@@ -6,7 +6,7 @@ Earwig-VPF is the dual-pipe HDR video plane fetch of a television display SoC. O
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 62ed091. The first full pass (run full_01_first_pass, RTL of commit c499a2a) has been routed with no router violation and streamed to GDS, and the sign-off checks have run on it in three parts. Setup misses by 22.7 ps at SS, hold by 17.8 ps at FF, and port skew, one clock net's slew, the scan-out port buffers, IR drop at the register files and the RTL comparison of two arrays are open (signoff/pending). The timing ECO and a whole `signoff run` with its record are next.
+The design is not signed off. The RTL is frozen at commit 62ed091. The first full pass (run full_01_first_pass, RTL of commit c499a2a) has been routed with no router violation and streamed to GDS, and the whole `signoff run` has run on it: 23 checks pass, rtl, ir, slack, clocks and electrical are open, and record failed only on its own pending row, since removed. Setup misses by 22.7 ps at SS, hold by 17.8 ps at FF, and port skew, one clock net's slew, the scan-out port buffers, IR drop at the register files and the RTL comparison of two arrays are open (signoff/pending). The timing ECO is next.
 
 | Item | State |
 |---|---|
@@ -18,7 +18,7 @@ The design is not signed off. The RTL is frozen at commit 62ed091. The first ful
 | Mutants | 30 of 30 over all modules, 16 of 20 in control logic, 4 survivors listed in doc/verification.rst (commit a8275de) |
 | Murphi models (`make model`) | both pass, see doc/models.rst |
 | Flow to GDS | done once, run full_01_first_pass |
-| Sign-off checks on that layout | 17 pass (DRC and LVS among them), antenna not applicable, 5 fail (slack, clocks, electrical, ir, rtl), goals not judged in a part without the bench; of the project's own checks the register skew fails; see runs/full_01_first_pass.rst and signoff/pending |
+| Whole `signoff run` on that layout (RTL and bench of commit 62ed091) | 23 pass (DRC, LVS, gatesim, equiv, mutants, coverage and goals among them), 5 open (slack, clocks, electrical, ir, rtl); runs/signoff.csv written; of the project's own checks the register skew fails; see runs/full_01_first_pass.rst and signoff/pending |
 | Timing ECO (`make eco`) | written; one trial repaired hold with 17 buffers and setup with 7 resizes, and was stopped in the incremental detailed route (runs/full_01_first_pass.rst) |
 | RTL freeze | declared at commit 62ed091; later RTL changes are listed with their reasons in runs/rtl_changes.rst |
 
@@ -70,7 +70,6 @@ Each sign-off miss stands in signoff/pending with its figure. In short:
 - The 15 `scan_out` ports of chains 0 to 14 have no port buffer.
 - IR drop is 2.9% at a register file. The power counts the kit Liberty's 6.06 mW of internal power for each register file on top of the 2 mW that the requirements give.
 - The `rtl` check pairs the curve generator's level arrays by name and finds 146 registers that differ, because synthesis names the arrays in 40-bit words. `equiv` and `gatesim` on both netlists pass.
-- No whole `signoff run` and no runs/signoff.csv yet.
 - Four mutants in control logic survive the bench (doc/verification.rst lists them and why). The pipe's flush mask on the histogram input and the histogram's own frame-start mask cover each other, so a mutant of either survives.
 - The specification does not yet say what happens when a frame start comes while the last line of a complete frame is still leaving the pipes, which breaks the minimum vertical blanking.
 - The CI time was 28 minutes in run ci_01_time_split, over the 20-minute aim. CI now places without the timing-driven and routability-driven passes, and its flow took 19 min 19 s on 4 threads (run ci_02_placement_mode); the whole CI has not yet been timed with it.
