@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts route final gds eco views signoff ci-flow ci-checks ci-early check-floorplan model test clean-flow
+.PHONY: synth floorplan place cts grt route final gds eco views signoff ci-flow ci-checks ci-early check-floorplan model test clean-flow
 
 synth:
 	mkdir -p $(WORK)
@@ -33,6 +33,10 @@ place:
 cts:
 	mkdir -p $(WORK)
 	$(ORFS) cts
+
+grt:
+	mkdir -p $(WORK)
+	$(ORFS) grt
 
 route:
 	mkdir -p $(WORK)

@@ -31,6 +31,7 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE :=
 export TIE_SEPARATION = 0
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_names.tcl
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/die_area.tcl
@@ -56,8 +57,9 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/channels.tcl
 export PLACE_DENSITY = 0.62
 
 # Repair
-export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+# The first full pass lost 23 ps of setup and 31 ps of hold from the tree stage to the extracted layout, so the tree stage repairs with margin and the ECO takes the rest.
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 20
 
 # Clock tree
 # The register-file clocks come off the tree before it is built and go back on a register leaf after it. Repair runs in the post hook, once the constraints have been read again against the built tree.
@@ -69,6 +71,7 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_BUF_DISTANCE = 40
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl
 # Repair at global route ends in DRT-9419 at detailed route on this platform, so timing is closed after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
 

@@ -49,34 +49,73 @@ proc register_leaves {root} {
   return $leaves
 }
 
-# Hang each register-file clock pin on the nearest leaf of the register tree
+# Give each register file a clock buffer of its own, fed from the parent of the register leaf nearest its clock pins
+# Hanging the pins on the leaf itself stretched that leaf across the macro channel, which slowed its edge and delayed its registers.
 set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set hung 0
+set index 0
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name net_name
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin_name]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 0
-  foreach leaf [register_leaves [$block findNet $net_name]] {
-    lassign $leaf net x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+  set key "$inst_name $net_name"
+  if {![info exists macro_clock_net($key)]} {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach leaf [register_leaves [$block findNet $net_name]] {
+      lassign $leaf net x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
     }
+    if {$best eq ""} {
+      utl::error FLW 40 "Clock tree: no register leaf of $net_name for $inst_name/$pin_name."
+    }
+
+    # Find the net that feeds the leaf's buffer
+    set parent ""
+    foreach leaf_iterm [$best getITerms] {
+      if {[$leaf_iterm isOutputSignal]} {
+        foreach input [[$leaf_iterm getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] ne "POWER" && [[$input getNet] getSigType] ne "GROUND"} {
+            set parent [$input getNet]
+          }
+        }
+      }
+    }
+    if {$parent eq ""} {
+      utl::error FLW 42 "Clock tree: no parent net above [$best getName] for $inst_name."
+    }
+
+    # Place the buffer in the channel beside the macro's pin edge
+    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_regfile_$index"]
+    set net [odb::dbNet_create $block "clknet_regfile_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    set box [$inst getBBox]
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+      set buffer_x [expr {[$box xMin] - [$buffer_master getWidth] - 1000}]
+    } else {
+      set buffer_x [expr {[$box xMax] + 1000}]
+    }
+    $buffer setLocation $buffer_x $pin_y
+    $buffer setPlacementStatus PLACED
+    set macro_clock_net($key) $net
+    puts [format "Clock tree: %s fed from %s by %s, leaf %s %.1f um away" $inst_name [$parent getName] [$buffer getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    incr index
   }
-  if {$best eq ""} {
-    utl::error FLW 40 "Clock tree: no register leaf of $net_name for $inst_name/$pin_name."
-  }
-  $iterm connect $best
+  $iterm connect $macro_clock_net($key)
   incr hung
-  puts [format "Clock tree: %s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 if {$hung != [llength $::macro_clock_pins]} {
   utl::error FLW 41 "Clock tree: $hung of [llength $::macro_clock_pins] register-file clock pins hung on the tree."
 }
+detailed_placement
 
 # Re-read the constraints with the tree built, which moves the port budgets onto the mean register arrival
 set ::clock_tree_built 1

@@ -20,10 +20,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Note where every cell stands, so that moved and new cells can be found after repair
+# Note where every cell stands and what it is, so that moved, resized and new cells can be found after repair
 array set before {}
 foreach inst [$block getInsts] {
-  set before([$inst getName]) [$inst getLocation]
+  set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
 # Repair hold, then setup, on the routed parasitics
@@ -32,14 +32,31 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+
+# Legalize only the new and resized cells. Every other cell is locked in place, so that its nets keep their wires.
+set locked 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 1] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    incr locked
+  }
+}
+puts "ECO: $locked cells locked for legalization"
 detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [lindex $before($name) 2]
+  }
+}
 check_placement -verbose
 
 # Strip the wires of every net on a new or moved cell, so that the router draws them again
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq [$inst getLocation]} {
+  if {[info exists before($name)] && [lrange $before($name) 0 1] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {

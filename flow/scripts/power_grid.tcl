@@ -27,8 +27,13 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Reach the macros' M4 pins with M5 straps over each macro
+# The straps stand every 1.08 um, with one supply pair on the macro's vertical centre line. Drop analysis feeds a macro's whole current in at its centre, and at a 2.16 um pitch the register files dropped 12 mV below the cells around them.
+set macro_width [ord::dbu_to_microns [[[ord::get_db] findMaster fakeregfile_128x64] getWidth]]
+set macro_strap_width 0.12
+set macro_strap_pitch 1.08
+set macro_strap_offset [expr {fmod($macro_width / 2 - $macro_strap_width / 2, $macro_strap_pitch)}]
 define_pdn_grid -name macros -macro -cells fakeregfile_128x64 -voltage_domains CORE \
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -spacing 0.072 -pitch $macro_strap_pitch -offset $macro_strap_offset
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

@@ -189,6 +189,11 @@ proc net_of_port {block name} {
   return $net
 }
 
+set scan_out_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
+set core_x_min [$core xMin]
+set core_y_min [$core yMin]
+set core_y_max [expr {[$core yMax] - [$scan_out_master getHeight]}]
 set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set flops [lindex $chains $chain]
@@ -226,7 +231,15 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
       }
     }
   }
-  $port connect $previous
+  # Drive the port through a buffer beside it, as the flow does for every other output
+  set buffer [odb::dbInst_create $block $scan_out_master "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $port connect $port_net
+  set port_box [$port getBBox]
+  $buffer setLocation [expr {max([$port_box xMax], $core_x_min)}] [expr {min(max([$port_box yMin], $core_y_min), $core_y_max)}]
+  $buffer setPlacementStatus PLACED
   puts [format "Scan: chain %2d, %5d flops on %s" $chain [llength $flops] [expr {$chain == $fabric_chain ? "hclk" : "clk"}]]
 }
 close $record
