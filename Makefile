@@ -66,17 +66,20 @@ eco: final
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
-# Views: abstract and timing models one corner to a session, because a session with both corners loaded writes the slow clock-to-output into the fast model
+# Views: a timing model for each corner in a session of its own, because a session with both corners loaded writes the slow clock-to-output into the fast model
 VIEWS = build/views
 
-views: final
+views: gds
 	mkdir -p $(VIEWS)
+	rm -f $(VIEWS)/*
 	for corner in slow fast; do \
 	  echo "views: timing model at the $$corner corner"; \
-	  $(ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
-	  cp $(RESULTS)/earwig_vpf_$$corner.lib $(VIEWS)/earwig_vpf_$$corner.lib || exit 1; \
+	  VIEWS_DIR=$(abspath $(VIEWS)) $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
+	  test -s $(VIEWS)/earwig_vpf_$$corner.lib || exit 1; \
 	done
-	cp $(RESULTS)/earwig_vpf.lef $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(VIEWS)/
+	test -s $(VIEWS)/earwig_vpf.lef
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.spef $(VIEWS)/
+	cp constraints/earwig_vpf_func.sdc constraints/earwig_vpf_shift.sdc constraints/earwig_vpf_interfaces.tcl constraints/earwig_vpf_scan_ports.tcl $(VIEWS)/
 	@echo "views: written to $(VIEWS)"; ls -l $(VIEWS)
 
 # Sign-off: every stage to GDS, then the sign-off run and the own checks. Every check runs, and the target fails if any one failed.

@@ -1,7 +1,10 @@
 # Earwig-VPF port budgets and crossings
 
 # Set drive and load at every port
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+# The timing views are written without the input drive, because write_timing_model would count the driving cell into every arc.
+if {![info exists ::timing_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+}
 set_load 4.0 [all_outputs]
 
 # Derate cells and nets

@@ -13,3 +13,4 @@ cts_03_branch_buffers,0639b9b,clock tree,-0.030,-0.09,0.013,,,18192
 full_01_first_pass,c499a2a,clock tree,0.000,0,0.013,,,18173
 full_01_first_pass,c499a2a,global route,-0.032,-1.23,-0.017,0,,18285
 full_01_first_pass,c499a2a,detailed route,-0.023,-0.08,-0.018,0,0,18173
+ci_03_whole_ci,cc6b492,global placement,,,,,,
