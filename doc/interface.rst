@@ -252,6 +252,8 @@ Where two requests meet on one address or resource, the outcome is:
      - Can meet when a beat arrives at the edge of its first scheduled read. The read counts as an underrun (the beat had not arrived before that edge), and the write completes. A slot is written only while it is reserved and not consumed.
    * - Frame start while the displayed frame is incomplete
      - Both pipes flush and drop the pixels of the flushed line still in flight, so none of them leaves or is counted. A new snapshot is taken and displayed from this frame start.
+   * - Frame start while the last line of a complete frame leaves the pipes
+     - No flush. The remaining pixels leave valid with the finished frame's curve, the pending set is displayed from this frame start, and the finished frame's curve run is aborted with `CURVE_LATE` set.
    * - Set event and W1C clear of one flag
      - The flag stays set.
    * - Beats of different IDs in one burst's time

@@ -265,6 +265,25 @@ def test_flush_drops_pixels_from_the_second_edge():
     assert sum(results[2].histograms[0]) == 64 * 8
 
 
+def test_frame_start_while_the_last_line_drains():
+    cfg = small_config(width=64, height=8)
+    planes = random_planes(cfg, 6)
+    frames = [model.Frame(cfg, planes=planes), model.Frame(cfg, planes=planes, drained=True),
+              model.Frame(cfg, planes=planes), model.Frame(cfg, planes=planes)]
+    results = model.run_frames(frames, 16)
+    drained = results[1]
+
+    # every pixel of the drained frame leaves with its own curve
+    whole, histogram = model.process_frame(cfg, model_memory(cfg, planes), results[0].generated_curve, 0)
+    assert drained.pixels[0] == whole and drained.histograms[0] == histogram
+
+    # no curve run follows it, and the frame after counts only its own pixels
+    assert drained.generated_curve is None
+    assert results[2].active_curve == drained.active_curve == results[0].generated_curve
+    assert results[2].histograms[0] == histogram
+    assert results[3].active_curve == results[2].generated_curve != results[2].active_curve
+
+
 def test_disabled_pipe_counts_nothing():
     cfg = small_config(width=64, height=8)
     cfg.pipe_enable = [0, 1]

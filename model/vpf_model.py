@@ -560,7 +560,10 @@ class Frame:
     flush_edge) marks a frame that a frame start flushes: line_edges are the
     edges of the line starts it got and flush_edge the edge of the frame
     start, all counted from one origin. Its dropped pixels are not counted
-    and no generator run follows it.
+    and no generator run follows it. drained marks a complete frame whose
+    next frame start comes while its last line is still leaving the pipes.
+    All of its pixels leave, but its generator run is abandoned, so the next
+    frame keeps the active curve.
     """
     cfg: Config
     memory: Memory = None
@@ -568,6 +571,7 @@ class Frame:
     generator_cfg: Config = None
     curve_late: bool = False
     flush: tuple = None
+    drained: bool = False
 
 
 @dataclass
@@ -584,8 +588,9 @@ def run_frames(frames, segments):
     pixels[pipe] is None for a pipe that is disabled in the frame's set, and
     its histogram is then all zero. The curve generated after frame k is
     active in frame k + 1 unless that run is late. A flushed frame holds
-    only the pixels that leave before the flush, and its generated curve is
-    None, so the next frame keeps the active curve.
+    only the pixels that leave before the flush, and the generated curve of
+    a flushed or drained frame is None, so the next frame keeps the active
+    curve.
     """
     active = Curve.identity(segments)
     results = []
@@ -612,9 +617,9 @@ def run_frames(frames, segments):
             pixels.append(lines)
             histograms.append(histogram)
 
-        # run the generator in vertical blanking, unless a flush ended the frame
+        # run the generator in vertical blanking, unless a flush or the next frame start ended the frame early
         generated = None
-        if frame.flush is None:
+        if frame.flush is None and not frame.drained:
             generator_cfg = frame.generator_cfg if frame.generator_cfg is not None else cfg
             generated = generate_curve(histograms[0], histograms[1], generator_cfg, active)
         results.append(FrameResult(pixels, histograms, active, generated))

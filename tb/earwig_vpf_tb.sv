@@ -590,13 +590,18 @@ module earwig_vpf_tb;
         ft_line_start = 1'b0;
     endtask
 
-    // Play one frame of the given timing. Slot -1 is a frame that the block must not display.
-    task automatic play_frame(int slot, int height, int period, int hblank, int extra_lines = 0);
+    // Play one frame of the given timing. Slot -1 is a frame that the block must not display. A positive
+    // frame_end ends the frame that many cycles after its last line start, so that the next frame start can
+    // be sampled while the last line is still in the pipes.
+    task automatic play_frame(int slot, int height, int period, int hblank, int extra_lines = 0, int frame_end = 0);
         longint start;
         frame_pulse(start);
         for (int y = 0; y < height + extra_lines; y++)
             line_pulse(start + hblank + y * period, y < height ? slot : -1, y);
-        wait_before(start + hblank + (height + extra_lines) * period);
+        if (frame_end > 0)
+            wait_before(last_line_edge + frame_end);
+        else
+            wait_before(start + hblank + (height + extra_lines) * period);
     endtask
 
     task automatic play_slot(int slot, int hblank, int vblank, int extra_lines = 0);
@@ -1335,10 +1340,10 @@ module earwig_vpf_tb;
     int swaps = 0;
 
     // Play one frame, read CURVE_LATE at its start and keep count of the curve swaps so far.
-    task automatic play_counted_frame(int slot, output bit late);
+    task automatic play_counted_frame(int slot, output bit late, input int frame_end = 0);
         logic [31:0] flags;
         fork
-            play_frame(slot, field(slot, 0, F_HEIGHT), line_period(slot, 32), 32);
+            play_frame(slot, field(slot, 0, F_HEIGHT), line_period(slot, 32), 32, 0, frame_end);
             begin
                 wait (frames_started > slot);
                 clk_cycles(12);
@@ -1364,6 +1369,7 @@ module earwig_vpf_tb;
         int blank_before;
         int edge_blank;
         int phase;
+        int drain_end;
 
         u_axi_checker.check_addresses = 1'b1;
         start_frames(0, -1);
@@ -1421,6 +1427,27 @@ module earwig_vpf_tb;
             slot++;
         end
         check(phase == 2, "late-curve search ran out of frames");
+
+        // Sample the next frame start while the last line of a complete frame still leaves the pipes, first as
+        // pixel Ww/2 of that line leaves, then one cycle after its last pixel. No pipe may flush, every pixel of
+        // the last line must leave valid with the frame's curve, the new frame must be displayed with that curve
+        // and CURVE_LATE, and the frame after it must show the curve of that frame's histogram alone.
+        for (int step = 0; step < 2; step++) begin
+            drain_end = PIXEL_DELAY + (step == 0 ? slot_width[slot][0] / 2 : slot_width[slot][0]);
+            play_counted_frame(slot, late, drain_end);
+            check(!late, "CURVE_LATE after 2600 cycles of vertical blanking");
+            note($sformatf("next frame start %0d cycles after the last line start", drain_end));
+            play_counted_frame(slot + 1, late);
+            check(late, $sformatf("no CURVE_LATE after a frame start %0d cycles after the last line start", drain_end));
+            finish_slot(slot);
+            clk_cycles(2600);
+            finish_slot(slot + 1);
+            slot += 2;
+        end
+        play_counted_frame(slot, late);
+        check(!late, "CURVE_LATE after 2600 cycles of vertical blanking");
+        clk_cycles(2600);
+        finish_slot(slot);
     endtask
 
     // Commits near the end of a frame and in blanking, with a width change

@@ -677,13 +677,38 @@ def case_late_curve():
 
     # Every frame counts the same plane, so the active curve is fixed by the number of swaps so far.
     curve = model.Curve.identity(SEGMENTS)
+    curves = []
     alternatives = []
     for swaps in range(MAX_ALTERNATIVES):
         pixels, histograms = run_pipes(cfg, case.memory, curve)
         if alternatives and pixels == alternatives[-1].pixels:
             raise ValueError(f"late_curve: swap {swaps} does not change the pixels")
         alternatives.append(Alternative(0, pixels, tag=swaps))
+        curves.append(curve)
         curve = next_curve(histograms, cfg, curve)
+
+    # A drained frame keeps the swap count, as the model's frame sequence has it.
+    frames = [model.Frame(cfg, memory=case.memory, drained=drained) for drained in (False, True, False, False)]
+    if [result.pixels for result in model.run_frames(frames, SEGMENTS)] != [alternatives[swaps].pixels for swaps in (0, 1, 1, 2)]:
+        raise ValueError("late_curve: the model's drained frames do not follow the swap count")
+
+    # A frame start while the last line leaves the pipes must keep that line out of the next frame's histogram.
+    # Require that its last pixel in each pipe, its second half or all of it, counted there, would change the
+    # frame after at any swap count.
+    last_line = cfg.plane_height - 1
+    tails = []
+    for first in (cfg.window_width[0] - 1, cfg.window_width[0] // 2, 0):
+        tail = []
+        for pipe in range(2):
+            counts = [0] * model.BINS
+            for colour in line_colours(cfg, case.memory, pipe, last_line)[first:]:
+                counts[max(colour) >> 2] += 1
+            tail.append([count + extra for count, extra in zip(histograms[pipe], counts)])
+        tails.append(tail)
+    for swaps in range(MAX_ALTERNATIVES - 1):
+        for tail in tails:
+            if run_pipes(cfg, case.memory, next_curve(tail, cfg, curves[swaps]))[0] == alternatives[swaps + 1].pixels:
+                raise ValueError(f"late_curve: a drained last line counted in the next frame does not show after swap {swaps}")
     for _ in range(MAX_SLOTS):
         case.add_slot(alternatives)
     case.expect_fetch([0] * (MAX_SLOTS + 2))
