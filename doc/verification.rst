@@ -339,7 +339,7 @@ With both histogram masks removed, frames 6 to 18 failed on the pixels of the cu
 Mutants
 -------
 
-The `mutants` check (`signoff run signoff/earwig_vpf.toml --only mutants`) of commit a8275de caught 30 of the 30 mutants drawn over all modules and 16 of the 20 drawn in control logic, against bars of 26 and 14. One more mutant, on the test enable of a clock gate, was proved equivalent by the check and replaced. The four survivors change nothing at the ports under any legal input:
+The `mutants` check (`signoff run signoff/earwig_vpf.toml --only mutants`) of commit d0cfeb0 caught 30 of the 30 mutants drawn over all modules and 16 of the 20 drawn in control logic, against bars of 26 and 14, in 1,299 s on two threads. The draw and its survivors are the same as at commit a8275de. One more mutant, on the test enable of a clock gate, was proved equivalent by the check and replaced. The four survivors change nothing at the ports under any legal input:
 
 .. list-table::
    :header-rows: 1
