@@ -189,7 +189,7 @@ At the end of `test=late_curve` two frame starts are sampled at edge n + D after
      - one cycle after pixel 31 left
      - 24
 
-Every pixel of the last line must leave valid at its usual edge with the frame's curve, so a flush or an early curve swap fails. The next frame must be displayed whole with the same curve, and `CURVE_LATE` must be read as set at its start. That frame then gets 2,600 cycles of vertical blanking, and the frame after it must show the curve of the next frame's histogram alone. The case generator requires that the last pixel of each pipe, the second half of the last line or the whole line, if counted in the next frame's histogram, would change that frame after at any swap count. It also requires that the model's frame sequence with a drained frame (model/vpf_model.py, `Frame.drained`) gives the same frames as the swap count.
+Every pixel of the last line must leave valid at its usual edge with the frame's curve, so a flush or an early curve swap fails. The next frame must be displayed whole with the same curve, and `CURVE_LATE` must be read as set at its start. That frame then gets 2,600 cycles of vertical blanking, and the frame after it must show the curve of the next frame's histogram alone. The case generator requires that the last pixel of each pipe, the second half of the last line or the whole line, if counted in the next frame's histogram, would change the frame after it at any swap count. It also requires that the model's frame sequence with a drained frame (model/vpf_model.py, `Frame.drained`) gives the same frames as the swap count.
 
 D = 46 is also the earliest frame start at which the RTL keeps the last line out of the next frame's histogram (see Known misses). To show that the check finds the faults it is written for, `test=late_curve` of commit c842b83 was run on local copies of the RTL with one change each. The changes were never committed.
 
