@@ -25,7 +25,7 @@ Fabric
 Frame timing
 ------------
 
-`ft_frame_start` is a one-cycle pulse before the first active line of a frame, and `ft_line_start` a one-cycle pulse for each active line. Pixel p of a line leaves 30 cycles after its `ft_line_start` plus p. Line starts must be at least the window width plus 8 cycles apart. Vertical blanking (from the last line's pixels to the next `ft_frame_start`) must be at least 300 + 120 * SEGMENTS + 30 cycles, 1,770 cycles at 12 segments, or the new tone curve is late and the old one stays.
+`ft_frame_start` is a one-cycle pulse before the first active line of a frame, and `ft_line_start` a one-cycle pulse for each active line. Pixel p of a line leaves 30 cycles after its `ft_line_start` plus p. Line starts must be at least the window width plus 8 cycles apart. Vertical blanking (from the last line's pixels to the next `ft_frame_start`) must be at least 300 + 120 * SEGMENTS + 30 cycles, 1,770 cycles at 12 segments, or the new tone curve is late and the old one stays. A frame start less than the window width plus 14 cycles after the last `ft_line_start` must never be sent, because the last line's pixels would then count in the next frame's histogram and some could leave with a mix of two matrices (specification, Frame sequencing).
 
 Software
 --------
