@@ -14,3 +14,6 @@ full_01_first_pass,c499a2a,clock tree,0.000,0,0.013,,,18173
 full_01_first_pass,c499a2a,global route,-0.032,-1.23,-0.017,0,,18285
 full_01_first_pass,c499a2a,detailed route,-0.023,-0.08,-0.018,0,0,18173
 ci_03_whole_ci,cc6b492,global placement,,,,,,
+full_02_second_pass,62ed091,clock tree,0.020,0,0.017,,,18711
+full_02_second_pass,62ed091,global route,-0.018,-0.31,0.003,0,,18711
+full_02_second_pass,62ed091,detailed route,-0.011,-0.019,-0.002,0,0,18711

@@ -1,17 +1,17 @@
 name,figure,value
 earwig_vpf,bench_pixel_latency_cycles,27
 earwig_vpf,bench_pixels_per_cycle,1
-earwig_vpf,cell_area_um2,15363.8
+earwig_vpf,cell_area_um2,15789.6
 earwig_vpf,core_area_um2,31975.5
 earwig_vpf,die_area_um2,33024.1
 earwig_vpf,die_aspect,5
 earwig_vpf,excepted_endpoints,2786
 earwig_vpf,exceptions,9
-earwig_vpf,hold_slack_ns,-0.017818
+earwig_vpf,hold_slack_ns,-0.001877
 earwig_vpf,max_delays_ns,3.3888
 earwig_vpf,period_ns,0.8888
-earwig_vpf,power_mw,102.419
-earwig_vpf,setup_slack_ns,-0.022676
-earwig_vpf,synth_cells,102871
+earwig_vpf,power_mw,102.518
+earwig_vpf,setup_slack_ns,-0.011049
+earwig_vpf,synth_cells,103177
 earwig_vpf,timed_endpoints,57418
-earwig_vpf,wire_length_um,613008
+earwig_vpf,wire_length_um,619238
