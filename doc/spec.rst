@@ -299,3 +299,70 @@ All ten macros are `fakeregfile_128x64` (128 words of 64 bits, one read and one 
      - one macro
 
 A read-return buffer holds 128 beats. The luma stream uses one beat per 8 pixels and the chroma stream two (both chroma lines), so at full rate the luma buffer covers 1,024 cycles and the chroma buffer 512 cycles of fabric latency, less the words in use. Both pipes together need 0.75 beats per pixel cycle during active lines, or 0.69 beats a cycle averaged over a 3840-pixel line of 4,166 cycles.
+
+Floorplan
+---------
+
+The block is one flat macro of 406.35 x 81.27 um (5:1), with the long edges north and south. You get the outline from the synthesized netlist. `flow/scripts/die_area.tcl` adds the standard-cell area as it stands after the scan swap (each DFFHQN counted as its SDFH twin) to the macro area, divides by the starting utilization of 53%, and solves for a 5:1 die with a 1.08 um core margin, rounded to whole 0.27 um rows. The frozen netlist gives 14,186.0 um2 of cells and 2,809.0 um2 of macros, so the core is 404.19 x 79.11 um and the starting utilization 53.2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - north
+     - AXI4 read master (`m_axi_*`), over the middle third
+     - M5
+   * - south
+     - `pix0_*` at the west end and `pix1_*` at the east end, each over 8% of the width
+     - M5
+   * - west
+     - AHB-Lite and `irq`, `hclk`, `hresetn`, `clk`, `rst_n`, frame timing, scan, from north to south
+     - M4
+   * - east
+     - none
+     -
+
+The ten register files form one row against the core's south edge, centred on the die, in the order histogram, luma pair and chroma pair of pipe 0, then the same mirrored for pipe 1. Each 128-bit pair shares one pin channel between its two pin edges (left macro MY, right macro R0), and each histogram faces its own pipe. A channel is 16.2 um wide, which leaves 14 um of rows between the 1.08 um row halos, so that the hold buffers at the macro pins fit. Global placement fills a channel to at most half. The row's bottom edge is lifted by less than one track so that the macro pins sit on M4 tracks.
+
+Each pipe's registers from the matrix through re-encoding are placed by `flow/scripts/slices.tcl` before global placement, as one column per register stage and bits in order along y. Pipe 0's 19 stages run from 2 um inside the west core edge toward the centre over about 66 um, and pipe 1's are mirrored at the east end, so that each pipe ends at its pixel pins. The 3,046 slice registers are fixed at their sites through the tree and every repair. The curve banks sit one stage ahead of the comparators that they feed, and the rest of the logic is placed around the columns.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width, pitch
+   * - M1, M2
+     - rails along the rows
+     - 0.018 um, 0.54 um
+   * - M5
+     - core straps
+     - 0.12 um, 5.4 um
+   * - M5 over each register file
+     - straps to the macro's M4 supply pins, with one pair on the macro's centre line
+     - 0.12 um, 1.08 um
+   * - M6
+     - core straps
+     - 0.288 um, 5.4 um
+   * - M7
+     - straps that join M6 to M8
+     - 0.544 um, 21.6 um
+   * - M8, M9
+     - block supply pins (VDD, VSS) over the whole die
+     - 1.6 um, 10.8 um and 21.6 um
+
+A pair of M7 straps takes 20 of the 338 M7 tracks in its 21.6 um pitch (6%), which signal routing, on M2 to M7, gives up. The M6 to M7 and M8 to M9 cuts use pitches of 0.078 um and 0.114 um, because the vias that the grid generator picks by default break the deck's spacing rules. The static IR drop limit is 2% per rail. The sign-off analysis counts each register file's Liberty power plus 2 mW and feeds it in at the macro's centre, which is why the macro straps are dense there.
+
+Clock tree
+----------
+
+The core clock enters at the west edge and runs on a buffered trunk to a root at the die centre. Below the root the tree builder makes one tree for the ungated registers (the register tree, which holds every port register) and one below each clock gate. Branches are buffered every 40 um with BUFx12, and clock wires are estimated on M5. The register files' clock pins are taken off the clock before the tree is built, because the tree builder would give them a tree of their own, clocked well before the registers. After the tree each register file gets a BUFx12 of its own, fed from the net above the register leaf nearest its pins, so that its clock arrives with the registers around it.
+
+The constraints are read again once the tree is built, so that the port budgets count from the mean register arrival, and setup and hold are then repaired at the slow and fast corners together, with 20 ps of margin on both. The fabric clock `hclk` has a tree of its own over its 1,480 registers.
+
+The port registers must arrive within 5% of the period (44.4 ps) of the mean register arrival for the port budgets to hold. This is not yet met. The pixel output registers at the ends of the slices arrive latest, because their leaves hang on long branches of the register tree (runs/full_02_second_pass.rst).
