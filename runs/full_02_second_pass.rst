@@ -240,3 +240,27 @@ tree built along the die's long axis. The IR drop needs either more
 supply paths into the register files' centres or the requirements' 2 mW
 per macro without the Liberty's internal power, which the limits do not
 give.
+
+Timing ECO trial
+----------------
+
+``make eco`` then ran on this routed database with 8 threads. Locking
+the unchanged cells worked: repair with a 10 ps hold margin inserted 68
+hold buffers, one upsize brought setup at SS from -11.05 to +4.25 ps
+(estimate on the extracted parasitics of the flow), and legalization
+moved only those 69 cells. The repair had already dropped the wires of
+every net that it reconnected, so the script stripped none. Pin access
+took 13.3 min, and the incremental detailed route then stopped 6 min
+into its first iteration:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_regs/staging_quantile\[27\]$_SDFFE_PN1P_/SE does not have access point
+
+The pin belongs to a register beside a new hold buffer, on a net that
+the ECO did not touch. The script now also strips the nets of every cell
+within 1 um of a new or changed cell in its row (562 cells and 735 nets
+for these 69 in a dry run of that step on this database). The ECO has
+not yet been run again with that change, so its figures stand as above
+and the sign-off figures of this record are those of the database
+without the ECO.

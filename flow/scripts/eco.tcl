@@ -53,12 +53,37 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # Strip the wires of every net on a new or moved cell, so that the router draws them again
-set touched {}
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists before($name)] && [lrange $before($name) 0 1] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
+  lappend changed $inst
+}
+
+# Strip the nets of the cells beside them in the same row too. A new cell can cover the only access point of a neighbour's pin, and the router then stops on that untouched net (DRT-1231).
+set reach [ord::microns_to_dbu 1.0]
+set areas {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend areas [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
+}
+set neighbours {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach area $areas {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend neighbours $inst
+      break
+    }
+  }
+}
+puts "ECO: [llength $changed] new or changed cells, [llength $neighbours] cells within 1 um of them in their rows"
+
+set touched {}
+foreach inst [concat $changed $neighbours] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL"} {
