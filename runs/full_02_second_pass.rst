@@ -264,3 +264,13 @@ for these 69 in a dry run of that step on this database). The ECO has
 not yet been run again with that change, so its figures stand as above
 and the sign-off figures of this record are those of the database
 without the ECO.
+
+Views
+-----
+
+``make views`` ran on this database in 6 min and wrote the timing models
+at SS and FF (each in a session of its own, from the functional
+constraints without the input drive), the abstract LEF, the netlist, the
+GDS, the SPEF and the constraints into build/views. The clock-to-output
+of ``pix0_r[0]`` at the smallest load is 561.4 ps in the SS model and
+345.0 ps in the FF model. The views were not checked at a parent level.

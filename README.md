@@ -19,7 +19,7 @@ The design is not signed off. The RTL is frozen at commit 62ed091. The second fu
 | Murphi models (`make model`) | both pass, see doc/models.rst |
 | Flow to GDS | done twice, last in run full_02_second_pass |
 | Whole `signoff run` on the second pass (RTL of commit 62ed091, bench of commit 3cc0c0d) | 23 pass (DRC, LVS, gatesim, equiv, mutants, coverage and goals among them), rtl and ir open, slack, clocks and electrical failed on stale or missing pending rows (since corrected); runs/signoff.csv written; of the project's own checks the register skew fails; see runs/full_02_second_pass.rst and signoff/pending |
-| Timing ECO (`make eco`) | written; it now locks unchanged cells while it legalizes; not yet run to the end on a routed database |
+| Timing ECO (`make eco`) | written; on run full_02_second_pass it repaired setup (+4.25 ps before routing) and hold with 68 buffers and moved only those cells, then detailed routing stopped on a neighbour's pin (DRT-1231); the script now strips the nets beside each new cell as well and has not been rerun (runs/full_02_second_pass.rst) |
 | RTL freeze | declared at commit 62ed091; later RTL changes are listed with their reasons in runs/rtl_changes.rst |
 
 
@@ -75,7 +75,7 @@ Each sign-off miss stands in signoff/pending with its figure. In short:
 - A frame start less than the window width plus 14 cycles after the last line start counts the last pixels in the next histogram and can mix two matrices in up to three pixels. The integration notes exclude it, and the frozen RTL is unchanged.
 - Four mutants in control logic survive the bench (doc/verification.rst lists them and why).
 - Signal routing uses M2 to M7. M1 carries the cells' own pins and rails, as on every ASAP7 block.
-- `make views` writes the timing models and abstract. It was tried on the layout of run full_01_first_pass, not yet on the second pass.
+- `make views` writes the timing models, abstract LEF and netlist, and was run on the layout of run full_02_second_pass. The constraints that it copies source the `signoff` command's own SDC helper for the port budgets, so an integration without that tool needs the budgets written out.
 
 ## Building
 
