@@ -18,3 +18,7 @@ placed design (1,077 checks, with the scan-out port buffers of commit
 cc6b492 on each chain) and the early sign-off run (placement, exceptions,
 constrained, sdc). The CI is under its 20-minute aim on this machine.
 Nothing else was timed.
+
+A second run on commit 9978938, with nothing else running on the machine,
+passed in 19 min 11 s (function 770 s, flow 1,151 s). The two runs bound
+the CI time on this machine at 18 to 19 minutes.

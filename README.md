@@ -47,7 +47,7 @@ Figures from run full_02_second_pass (commit 62ed091 for the RTL, cc6b492 for th
 | Power | | 102.5 mW in the workload, 82.0 mW of it in the register files | sign-off `power` |
 | Router violations, DRC, LVS | none | 0 router violations; DRC passes (39,960 markers in rules that stock blocks break, not judged); LVS passes | sign-off `routing`, `drc`, `lvs` |
 | Signal routing | M1 to M7, M8 and M9 for power | routing layers M2 to M7, grid to M9 | flow/config.mk |
-| CI time | about 20 minutes | 18 min 4 s in a fresh clone | runs/ci_03_whole_ci.rst |
+| CI time | about 20 minutes | 18 min 4 s and 19 min 11 s in two fresh clones | runs/ci_03_whole_ci.rst |
 
 
 ## Cell count
