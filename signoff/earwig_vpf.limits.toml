@@ -2,7 +2,8 @@
 
 kind = "block"
 kit = "asap7"
-cells = 104000
+# Twice the planned size of about 103,000 cells at 12 segments
+cells = 206000
 
 [limits]
 ir_drop_pct = 2.0
@@ -83,3 +84,9 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 4.95
 max = 5.05
+
+# Outline of the frozen netlist at 53% starting utilization, 406.35 x 81.27 um
+[[goal]]
+figure = "die_area_um2"
+min = 32900
+max = 33100
