@@ -137,40 +137,48 @@ module vpf_csc (
     endfunction
 
     // form the partial products
-    logic [2:0][1:0][WIDTH-1:0] product;
+    logic [2:0][1:0][WIDTH-1:0] partial;
+
+    assign partial[0] = carry_save(csc_coef[0], single, double, negate);
+    assign partial[1] = carry_save(csc_coef[1], single, double, negate);
+    assign partial[2] = carry_save(csc_coef[2], single, double, negate);
+
+    // register the bits that carry information
+    // For every input, bit 29 of the sum word is set and bits 2 to 0 of the carry word are
+    // clear. None of them is registered, and the sum word's bits 2 to 0 go too, because with
+    // a clear carry word below bit 3 they never carry into the bits that the result keeps.
+    logic [2:0][WIDTH-2:3] product_sum;
+    logic [2:0][WIDTH-1:3] product_carry;
 
     always_ff @(posedge clk) begin
-        product[0] <= carry_save(csc_coef[0], single, double, negate);
-        product[1] <= carry_save(csc_coef[1], single, double, negate);
-        product[2] <= carry_save(csc_coef[2], single, double, negate);
+        for (int k = 0; k < 3; k++) begin
+            product_sum[k] <= partial[k][0][WIDTH-2:3];
+            product_carry[k] <= partial[k][1][WIDTH-1:3];
+        end
     end
 
     // The final add is split at bit 16 over two stages. The low half gives bits 15 to 12 of
     // the result and a carry of up to 2, and the high half is added together with the clamp.
-    function automatic logic [5:0] low_half(logic [1:0][WIDTH-1:0] words, logic [3:0] offset_low);
-        return 6'((18'(words[0][15:0]) + 18'(words[1][15:0]) + 18'({offset_low, 12'h800})) >> 12);
+    function automatic logic [5:0] low_half(logic [12:0] sum_bits, logic [12:0] carry_bits, logic [3:0] offset_low);
+        return 6'((15'(sum_bits) + 15'(carry_bits) + 15'({offset_low, 9'h100})) >> 9);
     endfunction
 
     logic [2:0][5:0]  low;
-    logic [2:0][13:0] high_sum;
+    logic [2:0][12:0] high_sum;
     logic [2:0][13:0] high_carry;
 
     always_ff @(posedge clk) begin
-        low[0] <= low_half(product[0], csc_out_offset[0][3:0]);
-        low[1] <= low_half(product[1], csc_out_offset[1][3:0]);
-        low[2] <= low_half(product[2], csc_out_offset[2][3:0]);
-        high_sum[0] <= product[0][0][WIDTH-1:16];
-        high_sum[1] <= product[1][0][WIDTH-1:16];
-        high_sum[2] <= product[2][0][WIDTH-1:16];
-        high_carry[0] <= product[0][1][WIDTH-1:16];
-        high_carry[1] <= product[1][1][WIDTH-1:16];
-        high_carry[2] <= product[2][1][WIDTH-1:16];
+        for (int k = 0; k < 3; k++) begin
+            low[k] <= low_half(product_sum[k][15:3], product_carry[k][15:3], csc_out_offset[k][3:0]);
+            high_sum[k] <= product_sum[k][WIDTH-2:16];
+            high_carry[k] <= product_carry[k][WIDTH-1:16];
+        end
     end
 
-    // add the high half and clamp
-    function automatic logic [9:0] clamp_code(logic [5:0] low_bits, logic [13:0] sum_bits, logic [13:0] carry_bits, logic [6:0] offset_high);
+    // add the high half with the set bit 29 and clamp
+    function automatic logic [9:0] clamp_code(logic [5:0] low_bits, logic [12:0] sum_bits, logic [13:0] carry_bits, logic [6:0] offset_high);
         logic [13:0] high;
-        high = sum_bits + carry_bits + {{7{offset_high[6]}}, offset_high} + 14'(low_bits[5:4]);
+        high = {1'b1, sum_bits} + carry_bits + {{7{offset_high[6]}}, offset_high} + 14'(low_bits[5:4]);
         if (high[13]) begin
             return 10'd0;
         end
