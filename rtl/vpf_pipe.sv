@@ -113,6 +113,8 @@ module vpf_pipe #(
     logic [9:0]         output_g;
     logic [9:0]         output_b;
     logic [PIXEL_STAGES:1] valid_stage;
+    logic               drained_line;
+    logic [BIN_STAGE:1] counted_stage;
     logic [4:0]         drain;
     logic               pixel_clock_enable;
     logic               histogram_busy;
@@ -340,13 +342,35 @@ module vpf_pipe #(
         pix_b <= output_b;
     end
 
+    // keep the last line out of the histogram after a frame start
+    // A frame start can come while the last line of a frame still enters the histogram, whose record then
+    // already belongs to the new frame. The rest of that line leaves valid but is counted nowhere, and counting
+    // resumes with the next line start.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            drained_line <= 1'b0;
+        end else if (frame_start) begin
+            drained_line <= 1'b1;
+        end else if (line_start) begin
+            drained_line <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || flush || frame_start) begin
+            counted_stage <= '0;
+        end else begin
+            counted_stage <= {counted_stage[BIN_STAGE-1:1], pixel_valid && !drained_line};
+        end
+    end
+
     // count the bins of valid pixels
     vpf_histogram u_histogram (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_mode    (scan_mode),
         .frame_start  (frame_start),
-        .bin_valid    (valid_stage[BIN_STAGE]),
+        .bin_valid    (counted_stage[BIN_STAGE]),
         .bin          (bin),
         .read_enable  (hist_read_enable),
         .read_address (hist_read_address),

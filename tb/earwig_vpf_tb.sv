@@ -1428,12 +1428,19 @@ module earwig_vpf_tb;
         end
         check(phase == 2, "late-curve search ran out of frames");
 
-        // Sample the next frame start while the last line of a complete frame still leaves the pipes, first as
-        // pixel Ww/2 of that line leaves, then one cycle after its last pixel. No pipe may flush, every pixel of
-        // the last line must leave valid with the frame's curve, the new frame must be displayed with that curve
-        // and CURVE_LATE, and the frame after it must show the curve of that frame's histogram alone.
-        for (int step = 0; step < 2; step++) begin
-            drain_end = PIXEL_DELAY + (step == 0 ? slot_width[slot][0] / 2 : slot_width[slot][0]);
+        // Sample the next frame start while the last line of a complete frame still leaves the pipes: as pixel
+        // Ww/2 of that line leaves, one cycle after its last pixel, one cycle before pixel Ww/2 leaves (the last
+        // pixel not yet in the histogram) and as pixel 0 leaves (pixels Ww/2 to Ww - 1 not yet in it). No pipe
+        // may flush, every pixel of the last line must leave valid with the frame's curve, the new frame must be
+        // displayed with that curve and CURVE_LATE, and the frame after it must show the curve of that frame's
+        // histogram alone.
+        for (int step = 0; step < 4; step++) begin
+            case (step)
+                0: drain_end = PIXEL_DELAY + slot_width[slot][0] / 2;
+                1: drain_end = PIXEL_DELAY + slot_width[slot][0];
+                2: drain_end = PIXEL_DELAY + slot_width[slot][0] / 2 - 1;
+                default: drain_end = PIXEL_DELAY;
+            endcase
             play_counted_frame(slot, late, drain_end);
             check(!late, "CURVE_LATE after 2600 cycles of vertical blanking");
             note($sformatf("next frame start %0d cycles after the last line start", drain_end));
