@@ -357,7 +357,7 @@ module vpf_pipe #(
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n || flush || frame_start) begin
+        if (!rst_n || frame_start) begin
             counted_stage <= '0;
         end else begin
             counted_stage <= {counted_stage[BIN_STAGE-1:1], pixel_valid && !drained_line};
