@@ -233,7 +233,7 @@ The core holds three register sets: the committed set (the latest one transferre
 
 - **Fetch snapshot.** The fetch starts a frame only with a fresh snapshot. When both fetch units have issued every request of their frame (or are idle after reset), the committed set has `ENABLE` set, and the display has started the frame that was fetched last, the frame controller copies the committed set into the fetch set and into a pending display set, and all four streams start the new frame at line 0 with it. A commit that arrives after the snapshot waits for the next frame. The fetch is therefore at most one frame ahead of the display, and it prefetches the next frame's first lines in vertical blanking.
 - **Frame start.** At each `ft_frame_start`, if a pending display set exists and the displayed frame is complete (or nothing is displayed), the pending set becomes the display set and the display frame starts: the next Hp `ft_line_start` pulses are its lines 0 to Hp - 1, and further pulses are ignored. If no pending set exists, nothing is displayed this frame. If the displayed frame is incomplete (fewer than Hp lines, or the fetch is still in an earlier frame), both pipes flush, the fetch abandons its frame, a new snapshot is taken at once and displayed from this frame start, and its first lines may underrun. A flush drops every pixel still in a pipe, which includes the tail of the line before when lines are closer than Ww + 30 cycles. `pix_valid` is low from the second clock edge after the edge that samples the `ft_frame_start` pulse until the new frame's first pixel, and none of the dropped pixels counts in a histogram.
-- **Frame start during the last line.** A frame start sampled after the last `ft_line_start` of a complete frame but before that line's last pixel has left (before edge n + 30 + Ww for a line start sampled at edge n) breaks the minimum vertical blanking of the integration notes. The frame still counts as complete, so no pipe flushes and the fetch of the next frame goes on. The remaining pixels of the line leave at their usual edges with `pix_valid` high and the finished frame's curve, and the pending set is displayed from this frame start. The finished frame's generator run is aborted, or never starts, so `CURVE_LATE` is set and the new frame keeps the active curve. The frame start must come at least Ww + 14 cycles after the last `ft_line_start`. The frozen RTL handles an earlier one wrongly. The last pixels of the line are then also counted in the next frame's histogram, and up to three pixels can leave with a mix of the old and the new matrix, so these cases are open defects.
+- **Frame start during the last line.** A frame start sampled after the last `ft_line_start` of a complete frame but before that line's last pixel has left (before edge n + 30 + Ww for a line start sampled at edge n) breaks the minimum vertical blanking of the integration notes. The frame still counts as complete, so no pipe flushes and the fetch of the next frame goes on. The remaining pixels of the line leave at their usual edges with `pix_valid` high and the finished frame's curve, and the pending set is displayed from this frame start. The finished frame's generator run is aborted, or never starts, so `CURVE_LATE` is set and the new frame keeps the active curve. Each pipe stops counting pixels at the frame start and resumes with its next line start, so the pixels of the line that had not reached the histogram count in no histogram. The display set is loaded under the rest of the line, and `vpf_csc` reads the input offsets, the coefficients and the output offsets in different stages. For a frame start sampled at edge n + D, pixels D - 13 to D - 11 of the line therefore leave with a mix of the old and the new matrix, and later pixels with the new one. A frame start that loads another matrix must come at least Ww + 13 cycles after the last `ft_line_start`. An earlier one is an open defect of the RTL.
 - **Line starts.** Until the first `ft_frame_start` after a set has been loaded (after reset or after enabling), `ft_line_start` is ignored.
 - **Curve swap.** At each `ft_frame_start`, if the generator has finished, both pipes copy their shadow curves into their active banks and the generator's levels P_i take the new levels. If the generator is still running, it is aborted, the bus data still in flight is discarded, the old curve stays, and the sticky `CURVE_LATE` flag is set. The finished flag is cleared at every swap, abort and generator start, so a partly written shadow is never swapped in.
 - **Disable.** When the committed set has `ENABLE` clear, no snapshot is taken and the display goes idle at the next frame start.
@@ -350,19 +350,59 @@ Power grid
      - core straps
      - 0.288 um, 5.4 um
    * - M7
-     - straps that join M6 to M8
+     - core straps that join M6 to M8
      - 0.544 um, 21.6 um
-   * - M8, M9
+   * - M7 over each register file
+     - straps that carry the macro's current from M6 to M8, with one pair at the macro's centre line
+     - 0.544 um, 2.16 um
+   * - M8
      - block supply pins (VDD, VSS) over the whole die
-     - 1.6 um, 10.8 um and 21.6 um
+     - 1.6 um, 5.4 um
+   * - M9
+     - block supply pins (VDD, VSS) over the whole die
+     - 1.6 um, 21.6 um
 
-A pair of M7 straps takes 20 of the 338 M7 tracks in its 21.6 um pitch (6%), which signal routing, on M2 to M7, gives up. The M6 to M7 and M8 to M9 cuts use pitches of 0.078 um and 0.114 um, because the vias that the grid generator picks by default break the deck's spacing rules. The static IR drop limit is 2% per rail. The sign-off analysis counts each register file's Liberty power plus 2 mW and feeds it in at the macro's centre, which is why the macro straps are dense there.
+The static IR drop limit is 2% per rail, which is 14 mV at 0.7 V. The sign-off analysis counts each register file's Liberty power plus 2 mW, 8.2 mW in all or 11.7 mA per rail, and feeds it in along the macro's vertical centre line. Ten register files in one row draw 82 of the block's 102.5 mW, so the grid over the row is sized for them. The M4 pins carry the current to the M5 straps, which reach M6 every 5.4 um. The M6 straps are narrow (1.3 ohm per um), so the M7 straps over each macro stand within 1.1 um of every M5 strap there, and the current runs no further than that along M6. These M7 straps stop at the macro's edge. M8 therefore stands every 5.4 um, so that each M6 strap over a macro is at most 3.8 um from an M8 strap of its own net. M8 and M9 carry no signals. With only the core's M7 straps, the current ran up to 10 um along M6, and M6 alone gave 10 to 11 mV of a drop of 18 to 20 mV (run ir_01_register_file_grid).
+
+Signal routing on M2 to M7 gives up the tracks under the straps. A pair of core M7 straps takes 20 of the 338 M7 tracks in its 21.6 um pitch (6%). Over a register file the macro's own M7 straps replace the core straps and take 60 to 69 of its 130 M7 tracks (46 to 53%). Over the whole row, from the first macro's halo to the last (150.6 um), they take 719 of 2,353 M7 tracks (31%), where the core straps alone took 140 (6%). The M5 and M6 straps take 599 of 3,137 M5 tracks and 84 of 561 M6 tracks over the row.
+
+The M6 to M7 and M8 to M9 cuts use pitches of 0.078 um and 0.114 um, because the vias that the grid generator picks by default break the deck's spacing rules.
 
 Clock tree
 ----------
 
-The core clock enters at the west edge and runs on a buffered trunk to a root at the die centre. Below the root the tree builder makes one tree for the ungated registers (the register tree, which holds every port register) and one below each clock gate. Branches are buffered every 40 um with BUFx12, and clock wires are estimated on M5. The register files' clock pins are taken off the clock before the tree is built, because the tree builder would give them a tree of their own, clocked well before the registers. After the tree each register file gets a BUFx12 of its own, fed from the net above the register leaf nearest its pins, so that its clock arrives with the registers around it.
+The clock tree is built by `flow/scripts/cts_pre.tcl` as a fixed structure, and the tree builder only makes the local trees below its taps. This keeps the wire and the buffer stages from the root to every tap equal on the 5:1 die, where the stock tree builder split the long axis only twice and hung the east ends on a 133 um branch.
 
-The constraints are read again once the tree is built, so that the port budgets count from the mean register arrival, and setup and hold are then repaired at the slow and fast corners together, with 20 ps of margin on both. The fabric clock `hclk` has a tree of its own over its 1,480 registers.
+The core clock `clk` enters at the west edge and runs on a trunk of BUFx24 repeaters, no more than 102 um apart, to the root at the die centre (203.2, 40.6 um). From the root a binary tree runs along the long axis to eight columns, 50.5 um apart, with a BUFx24 at each branch point. Its levels are 101 um, 50.5 um and 25.3 um long, so every column sits behind the same three stages and the same 177 um of wire from the root. Each column net feeds two taps, one in each half of the core height (y = 20.9 and 60.4 um), and a tap inside the register-file row moves sideways into the nearest channel. These top-level nets are routed with twice the default width and spacing.
 
-The port registers must arrive within 5% of the period (44.4 ps) of the mean register arrival for the port budgets to hold. This is not yet met. The pixel output registers at the ends of the slices arrive latest, because their leaves hang on long branches of the register tree (runs/full_02_second_pass.rst).
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Length
+     - Buffer
+   * - trunk, port to root
+     - 218 um in three segments
+     - BUFx24
+   * - root to first branch
+     - 101 um
+     - BUFx24
+   * - second and third branch
+     - 50.5 um and 25.3 um
+     - BUFx24
+   * - column to tap
+     - 20 um
+     - BUFx12 (local root)
+
+A tap has two kinds of load. A BUFx12 at the tap drives every ungated register of the tap's region (the register tree), and the tree builder makes a local tree below it. Each clock gate is copied once for each tap that holds at least 16 of its registers, with the copy fed straight from the column net and placed at the centre of those registers, and the tree builder makes a local tree below each copy. Registers of a gate in a tap with fewer than 16 go to the copy nearest to them. The copies share the gate's enable and test enable, so the gated clocks are unchanged. Port registers are never gated.
+
+The local trees differ in size, so they arrive at different times. `flow/scripts/clock_balance.tcl` times every local tree at the slow corner with placement parasitics and puts BUFx4 delay buffers ahead of each early tree until its mean register arrival meets the latest tree of its clock, then adds one more buffer to a tree whose earliest register still leads by more than a buffer delay. A delay buffer adds about 26 ps at the slow corner.
+
+The register files' clock pins are taken off the clock before the tree is built, because the tree builder would give them a tree of their own, clocked well before the registers. After the tree each register file gets a BUFx12 of its own, fed from the net above the register leaf nearest its pins, so that its clock arrives with the registers around it.
+
+The fabric clock `hclk` has the same structure at its own size. Its trunk runs to a root over the middle of its registers in the northwest, and a two-level tree feeds four taps 45.6 um apart in one row. Its one clock gate is copied in the same way.
+
+After the tree, `flow/scripts/scan_reorder.tcl` orders each scan chain by clock leaf, so that the chain keeps its path out and back along the die but passes from one leaf to the next only once. The constraints are then read again, so that the port budgets count from the mean register arrival, and setup and hold are repaired at the slow and fast corners together.
+
+The port registers must arrive within 5% of the period (44.4 ps) of the mean register arrival for the port budgets to hold, and the project holds every register of a clock to the same 44.4 ps at the slow corner.
+

@@ -115,7 +115,13 @@ foreach entry $::macro_clock_pins {
 if {$hung != [llength $::macro_clock_pins]} {
   utl::error FLW 41 "Clock tree: $hung of [llength $::macro_clock_pins] register-file clock pins hung on the tree."
 }
+
+# Balance the local trees
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 detailed_placement
+
+# Order the scan chains by leaf
+source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
 
 # Re-read the constraints with the tree built, which moves the port budgets onto the mean register arrival
 set ::clock_tree_built 1
@@ -124,6 +130,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
+
+# Save the built tree before repair, so that the shift of hold and setup slack from this stage to the routed layout can be measured on it
+write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper
