@@ -111,6 +111,9 @@ for {set round 1} {$round <= 3} {incr round} {
     set count 0
     if {$mean ne ""} {
       set count [expr {$round == 1 ? int(($target($clock) - $mean) / $delay_step) : int(round(($target($clock) - $mean) / $delay_step))}]
+
+      # Leave a tree that overshot the target as it is, because a buffer can only be added
+      set count [expr {max(0, $count)}]
     }
     lappend counts $count
     add_delay $head $count

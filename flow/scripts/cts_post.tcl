@@ -131,13 +131,18 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 
+# Repair slew, capacitance and fanout once more. The clock-gate copies share their enable net across the die, and the reordered chains have new scan-in wires, which placement's repair never saw.
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
+
 # Save the built tree before repair, so that the shift of hold and setup slack from this stage to the routed layout can be measured on it
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper
 
-# Repair hold once more. The first pass stops with about a hundred scan shift paths short by up to 44 ps in the late west end of pipe 0, and a second pass closes them with some 560 buffers.
+# Repair hold once more, because the first pass can stop with a few endpoints still short
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
