@@ -278,7 +278,7 @@ Each domain has its own synchronous active-low reset (`rst_n`, `hresetn`). Both 
 
 The modes are `func` and `shift`. Every flop is a scan flop on one of 16 chains (`scan_in[15:0]`, `scan_out[15:0]`). Chains 0 to 14 hold clk flops and chain 15 the hclk flops, so no chain crosses a domain, and no chain ends on a synchronizer's first stage. The RTL declares the scan ports with the outputs tied low, and the flow swaps and stitches the flops. `scan_en` drives the test enable of every clock gate. `scan_mode` holds the read and write enables of the ten macros low, so that shifting never disturbs their contents.
 
-Clock gates gate each pipe's pixel stages while no line is in flight, the shadow and active curve banks between writes, and the committed, fetch and display sets between loads. Port registers are never gated.
+Clock gates gate each pipe's pixel stages while no line is in flight, the shadow and active curve banks between writes, and the committed, fetch and display sets between loads. No register that samples a data or control input port, or that drives an output port, is gated. The synchronized reset is the exception, because it clears gated registers (the committed set, the curve banks and the generator's levels) as well, so these count as port registers of `rst_n` too.
 
 Memories
 --------
@@ -394,7 +394,7 @@ The core clock `clk` enters at the west edge and runs on a trunk of BUFx24 repea
      - 20 um
      - BUFx12 (local root)
 
-A tap has two kinds of load. A BUFx12 at the tap drives every ungated register of the tap's region (the register tree), and the tree builder makes a local tree below it. Each clock gate is copied once for each tap that holds at least 16 of its registers, with the copy fed straight from the column net and placed at the centre of those registers, and the tree builder makes a local tree below each copy. Registers of a gate in a tap with fewer than 16 go to the copy nearest to them. The copies share the gate's enable and test enable, so the gated clocks are unchanged. Port registers are never gated.
+A tap has two kinds of load. A BUFx12 at the tap drives every ungated register of the tap's region (the register tree), and the tree builder makes a local tree below it. Each clock gate is copied once for each tap that holds at least 16 of its registers, with the copy fed straight from the column net and placed at the centre of those registers, and the tree builder makes a local tree below each copy. Registers of a gate in a tap with fewer than 16 go to the copy nearest to them. The copies share the gate's enable and test enable, so the gated clocks are unchanged. The balance is made at the slow corner. A clock gate speeds up more than a buffer from the slow to the fast corner, so gated trees arrive a little early at the fast corner, and the gated registers that `rst_n` clears are held to the port skew there as well.
 
 The local trees differ in size, so they arrive at different times. `flow/scripts/clock_balance.tcl` times every local tree at the slow corner with placement parasitics and puts BUFx4 delay buffers ahead of each early tree until its mean register arrival meets the latest tree of its clock, then adds one more buffer to a tree whose earliest register still leads by more than a buffer delay. A delay buffer adds about 26 ps at the slow corner.
 
