@@ -252,7 +252,7 @@ Each counterexample of the protocol models (doc/models.rst) is a directed test i
 Results
 -------
 
-All eleven runs passed in the bench check of `signoff run signoff/earwig_vpf.toml --only design,bench` at commit c842b83, with no local change to the files that the check reads and with `SEGMENTS` at 12, with these figures and processor times.
+All eleven runs passed in the bench check of `signoff run signoff/earwig_vpf.toml --only design,bench,coverage,mutants -j 4` at commit 46fc390 (the RTL of commit 75538cc, the bench of commit 5c9c258 and the cases of commit c842b83, which the case generator reproduces unchanged), in a clean clone and with `SEGMENTS` at 12, with these figures and processor times.
 
 .. list-table::
    :header-rows: 1
@@ -265,51 +265,51 @@ All eleven runs passed in the bench check of `signoff run signoff/earwig_vpf.tom
    * - `test=workload`
      - pass
      - 1.0000 pixels per cycle, 27 cycles
-     - 1.01
+     - 0.38
    * - `test=histogram`
      - pass
      - 27 cycles
-     - 2.59
+     - 1.08
    * - `test=reset_core`
      - pass
      - 27 cycles
-     - 1.10
+     - 0.43
    * - `test=reset_fabric`
      - pass
      - 27 cycles
-     - 0.69
+     - 0.31
    * - `test=split`
      - pass
      - 27 cycles
-     - 0.74
+     - 0.22
    * - `test=scene_cut`
      - pass
      - 27 cycles
-     - 0.51
+     - 0.26
    * - `test=late_curve`
      - pass
      - 27 cycles
-     - 1.46
+     - 0.69
    * - `test=underrun`
      - pass
      - 27 cycles
-     - 1.90
+     - 0.62
    * - `test=commit_timing`
      - pass
      - 27 cycles
-     - 0.73
+     - 0.31
    * - `test=enable_midframe`
      - pass
      - 27 cycles
-     - 1.18
+     - 0.56
    * - `test=registers`
      - pass
      -
-     - 0.16
+     - 0.07
 
-The runs took 12.1 s of processor time together, on a machine shared with other jobs. The cycle figure is `pixel_latency_cycles`, against the specification's limit of 34. In that run `test=late_curve` found that the generator finishes in 1,301 and not in 1,297 cycles of vertical blanking (counted from the end of the last line period), against the specification's 1,770. `test=reset_core` saw 64, 128, 64 and 128 beats outstanding on the four streams when the first reset came, and the first request 2,051 cycles after the last drained beat. After the second reset the held burst ended 2,047 cycles after the reset, and the first request came 2,052 cycles after it. In `test=underrun` the last stall left the schedule at least 305 beats past the arrived count, and in frame 8 the first beat to underrun its first read was presented 2 cycles before that read in both pipes. Around the flushing frame start of frame 6 requests were handed over at every edge from 4 before to 2 after it and at 4 after it, and 624 pixels of each pipe left before the flush (four lines and pixels 0 to 111 of line 4). In `test=histogram` the flushed frames 4 to 16 and 19 showed 306, 878, 882, 842, 937, 874, 939 and 522 pixels in each pipe, the counts that the flush table gives. In `test=late_curve` frames 20 to 24 showed the curves after 8, 8, 9, 9 and 10 swaps, with all 256 pixels of each pipe valid and correct.
+The runs took 4.9 s of processor time together. The cycle figure is `pixel_latency_cycles`, against the specification's limit of 34. In that run `test=late_curve` found that the generator finishes in 1,301 and not in 1,297 cycles of vertical blanking (counted from the end of the last line period), against the specification's 1,770. `test=reset_core` saw 64, 128, 64 and 128 beats outstanding on the four streams when the first reset came, and the first request 2,051 cycles after the last drained beat. After the second reset the held burst ended 2,047 cycles after the reset, and the first request came 2,052 cycles after it. In `test=underrun` the last stall left the schedule at least 305 beats past the arrived count, and in frame 8 the first beat to underrun its first read was presented 2 cycles before that read in both pipes. Around the flushing frame start of frame 6 requests were handed over at every edge from 4 before to 2 after it and at 4 after it, and 624 pixels of each pipe left before the flush (four lines and pixels 0 to 111 of line 4). In `test=histogram` the flushed frames 4 to 16 and 19 showed 306, 878, 882, 842, 937, 874, 939 and 522 pixels in each pipe, the counts that the flush table gives. In `test=late_curve` frames 20 to 28 showed the curves after 8, 8, 9, 9, 10, 10, 11, 11 and 12 swaps, with all 256 pixels of each pipe valid and correct.
 
-The `coverage` check (`signoff run signoff/earwig_vpf.toml --only coverage`) of commit d0cfeb0, whose bench and cases are those of commit c842b83, reached 100% of the RTL's lines (1,382 of 1,382) and 99.6% of its branches (507 of 509), against bars of 90%. The two branches not taken are a `BLEND` value above 256 reaching the generator and a division overflow in the gain of knot 1. The disabling flush of frame 19 in `test=histogram` is the only run that reaches the fetch's abandon without a new frame.
+The `coverage` check of the same run reached 100% of the RTL's lines (1,389 of 1,389) and 99.6% of its branches (513 of 515), against bars of 90%. The two branches not taken are a `BLEND` value above 256 reaching the generator and a division overflow in the gain of knot 1. The disabling flush of frame 19 in `test=histogram` is the only run that reaches the fetch's abandon without a new frame.
 
 To show that the flush checks find the faults they are written for, `test=histogram` and `test=underrun` of the bench of commit a260525 were run on local copies of the RTL of commit c499a2a with one change each. The changes were never committed.
 
@@ -347,7 +347,7 @@ With both histogram masks removed, frames 6 to 18 failed on the pixels of the cu
 Mutants
 -------
 
-The `mutants` check (`signoff run signoff/earwig_vpf.toml --only mutants`) of commit d0cfeb0 caught 30 of the 30 mutants drawn over all modules and 16 of the 20 drawn in control logic, against bars of 26 and 14, in 1,299 s on two threads. The draw and its survivors are the same as at commit a8275de. One more mutant, on the test enable of a clock gate, was proved equivalent by the check and replaced. The four survivors change nothing at the ports under any legal input:
+The `mutants` check of that run (commit 46fc390, see Results) caught 30 of the 30 mutants drawn over all modules and 16 of the 20 drawn in control logic, against bars of 26 and 14, in 655 s on four threads. The four survivors are those of commits a8275de and d0cfeb0, and the modules that hold them are unchanged since then. One more mutant, on the test enable of a clock gate, was proved equivalent by the check and replaced. The four survivors change nothing at the ports under any legal input:
 
 .. list-table::
    :header-rows: 1
@@ -374,6 +374,10 @@ Known misses
 One fault of the RTL shows when a frame start is sampled at edge n + D after the last line start (edge n) of a complete frame, with D below Ww + 13, and loads a display set with another matrix. It was found in a local run of `test=late_curve` on the RTL of commit 62ed091 with the first drained frame start moved and another matrix committed.
 
 The display set is loaded under the last line, and `vpf_csc` reads the input offsets, coefficients and output offsets in different stages. Pixels D - 13 to D - 11 leave with a mix of the two sets' matrices, and later pixels with the new set's matrix, each with the finished frame's curve. With another matrix committed for the next frame and D = 30, pixels 17 to 19 of the last line matched neither set and pixels 20 to 31 matched the new one. Every run of the bench keeps one matrix across these frames, so this does not show there.
+
+You avoid it with a frame start sampled at least Ww + 13 cycles after the last line start, 16 cycles before the last pixel of that line leaves. The integration notes count vertical blanking from the last line's pixels, so any vertical blanking at all meets this, and so does their rule of at least Ww + 14 cycles from the last line start to the frame start. The 1,770 cycles that the generator needs at 12 segments leave a wide margin.
+
+The RTL was not changed for this case. A fix would have to keep `vpf_csc` on the old matrix until the last line has passed it, either with a copy of the 210 bits of coefficients and offsets in each pipe that loads once the line has drained, or with those bits carried along the matrix's stages with each pixel (231 registers per pipe). The fault changes only the pixels from D - 13 on of the last line, and only in a frame whose timing breaks the interface. The histogram fault of the same frame start, which changed the tone curve of a whole later frame, was fixed in commit 5c9c258 with nine registers per pipe. The matrix fault stays a known miss, with its own row in the sign-off's pending list.
 
 Limits of the bench
 -------------------
