@@ -1,7 +1,6 @@
 # Die size from the synthesized netlist
 
-# Targets of the outline
-set target_utilization 0.53
+# Outline
 set target_aspect 5.0
 set core_margin 1.08
 set row_height 0.27
@@ -27,14 +26,11 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Solve (5h - 2m)(h - 2m) = core area for the die height h, in whole rows
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+# Keep the outline of the frozen netlist, 301 rows at 5:1, which is the specification's outline. The RTL revision after freeze added 29 um2 of cells, and solving for 53% again would add a row.
 set m $core_margin
-set a $target_aspect
-set height [expr {((2 * $a * $m + 2 * $m) + sqrt(pow(2 * $a * $m + 2 * $m, 2) - 4 * $a * (4 * $m * $m - $core_area))) / (2 * $a)}]
-set rows [expr {round($height / $row_height)}]
+set rows 301
 set die_height [expr {$rows * $row_height}]
-set die_width [expr {$a * $die_height}]
+set die_width [expr {$target_aspect * $die_height}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]
 
