@@ -66,25 +66,47 @@ eco: final
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
-# Views: a timing model for each corner in a session of its own, because a session with both corners loaded writes the slow clock-to-output into the fast model
+# Views: every hand-off view of the final database in $(VIEWS), with the checks of each. A timing model is written in a session of its own for each corner, because a session with both corners loaded writes the slow clock-to-output into the fast model. With RESULTS given on the command line the views are made from that folder and the flow is not run. VIEWS_SPEF empty times the database with placement parasitics, VIEWS_GDS empty leaves the layout out, and VIEWS_UPDATE=1 copies the committed views into views/.
 VIEWS = build/views
+VIEWS_ODB = $(RESULTS)/6_final.odb
+VIEWS_SPEF = $(RESULTS)/6_final.spef
+VIEWS_GDS = $(RESULTS)/6_final.gds
+PYTHON_EXE ?= python3
+VIEWS_RUN = VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_SPEF=$(if $(VIEWS_SPEF),$(abspath $(VIEWS_SPEF))) VIEWS_DIR=$(abspath $(VIEWS)) $(ORFS)
+VIEWS_COMMITTED = earwig_vpf.lef earwig_vpf_ss.lib earwig_vpf_ff.lib earwig_vpf_pins.txt
 
-views: gds
-	mkdir -p $(VIEWS)
-	rm -f $(VIEWS)/*
+views: $(if $(filter command line,$(origin RESULTS)),,gds)
+	rm -rf $(VIEWS)/check $(VIEWS)/earwig_vpf*
+	mkdir -p $(VIEWS)/check
+	for mode in func shift; do \
+	  for step in write check; do \
+	    echo "views: $$mode constraints, $$step step"; \
+	    VIEWS_MODE=$$mode VIEWS_STEP=$$step $(VIEWS_RUN) CORNERS="slow fast" run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_sdc.tcl RUN_LOG_NAME_STEM=7_views_$${mode}_$$step || exit 1; \
+	  done; \
+	done
 	for corner in slow fast; do \
 	  echo "views: timing model at the $$corner corner"; \
-	  VIEWS_DIR=$(abspath $(VIEWS)) $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
-	  test -s $(VIEWS)/earwig_vpf_$$corner.lib || exit 1; \
+	  $(VIEWS_RUN) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
 	done
-	test -s $(VIEWS)/earwig_vpf.lef
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.spef $(VIEWS)/
-	cp constraints/earwig_vpf_func.sdc constraints/earwig_vpf_shift.sdc constraints/earwig_vpf_interfaces.tcl constraints/earwig_vpf_scan_ports.tcl $(VIEWS)/
+	for name in ss ff; do \
+	  echo "views: $$name timing model at a parent, as written and as set from the block"; \
+	  VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_CORNER=$$name VIEWS_MODEL=$(abspath $(VIEWS))/check/earwig_vpf_$${name}_raw.lib VIEWS_STRICT=0 \
+	    sta -no_init -no_splash -threads 1 -exit flow/scripts/views_arcs.tcl || exit 1; \
+	  VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_CORNER=$$name VIEWS_MODEL=$(abspath $(VIEWS))/earwig_vpf_$$name.lib VIEWS_STRICT=1 \
+	    sta -no_init -no_splash -threads 1 -exit flow/scripts/views_arcs.tcl || exit 1; \
+	done
+	$(if $(VIEWS_SPEF),cp $(VIEWS_SPEF) $(VIEWS)/earwig_vpf.spef)
+	$(if $(VIEWS_GDS),cp $(VIEWS_GDS) $(VIEWS)/earwig_vpf.gds)
+	$(if $(VIEWS_GDS),$(PYTHON_EXE) scripts/views_gds.py $(VIEWS)/earwig_vpf.gds $(VIEWS)/earwig_vpf.lef $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --abstract fakeregfile_128x64)
+	cd $(VIEWS) && ls earwig_vpf.v earwig_vpf_physical.v earwig_vpf_func.sdc earwig_vpf_shift.sdc $(VIEWS_COMMITTED) > /dev/null
+	$(if $(VIEWS_UPDATE),mkdir -p views && cd $(VIEWS) && cp $(VIEWS_COMMITTED) $(CURDIR)/views/)
 	@echo "views: written to $(VIEWS)"; ls -l $(VIEWS)
 
-# Sign-off: every stage to GDS, then the sign-off run and the own checks. Every check runs, and the target fails if any one failed.
+# Sign-off: every stage to GDS, then the views, the sign-off run and the own checks. Every check runs, and the target fails if any one failed.
 signoff: gds
 	@status=0; \
+	echo "signoff: views"; \
+	$(MAKE) --no-print-directory views RESULTS=$(RESULTS) || status=1; \
 	echo "signoff: sign-off run"; \
 	signoff run signoff/earwig_vpf.toml --out build/signoff/earwig_vpf || status=1; \
 	echo "signoff: reset check"; \
