@@ -1,38 +1,350 @@
 Integration notes
 =================
 
-Earwig-VPF is delivered as a hard macro with its LEF, Liberty models at the slow and fast corners, a gate-level netlist, SPEF and an SDC per mode. This page lists what the SoC must provide around it.
+Earwig-VPF is one flat hard macro, `earwig_vpf`, on ASAP7. Its AXI4 read master and both pixel pipes run on `clk` at 1.125 GHz, and its AHB-Lite register slave on `hclk` at up to 400 MHz. It is placed between the memory fabric, which abuts its north edge, and the compositor on its south side. The function is given in the specification, and every port and register in the interface specification.
 
-Placement
----------
+Views
+-----
 
-The macro sits between the memory fabric, which abuts its north edge, and the compositor on its south side. The AXI pins are on the north edge over the middle third. Pipe 0's pixel pins are at the west end of the south edge and pipe 1's at the east end, so each pipe's compositor input should be placed under its end. Clocks, resets, AHB-Lite, frame timing and scan are on the west edge. There are no pins on the east edge. Power enters on the M8 and M9 straps that run over the whole macro.
+`make views` writes every view from the routed database into build/views. The abstract, both timing models and the pin order are also kept under views/ in the repository, and the sign-off run checks that they equal the ones just built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Content
+   * - `earwig_vpf.gds`
+     - Layout, merged with the ASAP7 standard cells. The ten register files are empty cells named `fakeregfile_128x64`, because the kit has a LEF and a Liberty for them but no layout. You replace them with your register-file layout.
+   * - `earwig_vpf.lef`
+     - Abstract: outline, every pin as placed, VDD and VSS as pins on M8 and M9, obstructions over the whole outline on M1 to M7
+   * - `earwig_vpf_ss.lib`, `earwig_vpf_ff.lib`
+     - Timing models of the functional mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - `earwig_vpf.v`, `earwig_vpf_physical.v`
+     - Gate-level netlist, without and with the physical cells (taps, fill and decoupling) and supply connections
+   * - `earwig_vpf.spef`
+     - Parasitics of the routed block. The kit has one extraction set, so the same file serves both corners.
+   * - `earwig_vpf_func.sdc`, `earwig_vpf_shift.sdc`
+     - Constraints of the functional and scan shift modes for timing the block flat, in plain SDC with every budget as a number
+   * - `earwig_vpf_pins.txt`
+     - Pin order: edge, order along the edge, layer and centre of every signal pin
+
+The headers of the Liberty files state which figures are estimates (see Estimates below).
+
+Outline and pins
+----------------
+
+The outline is 406.35 x 81.27 um, with the long edges north and south (specification, Floorplan). Every signal pin is 0.024 um wide and 0.192 um deep, on the track grid, and placed in the order of `earwig_vpf_pins.txt`. North and south pins are numbered from west to east and west pins from north to south. The east edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 10 26
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span (um)
+   * - north
+     - AXI4 read address (`m_axi_ar*`, `m_axi_araddr` first), then read data (`m_axi_rdata`, `m_axi_r*`)
+     - M5
+     - x = 135.8 to 270.6
+   * - south
+     - `pix0_b`, `pix0_g`, `pix0_r`, `pix0_valid`
+     - M5
+     - x = 2.5 to 34.0
+   * - south
+     - `pix1_valid`, `pix1_r`, `pix1_g`, `pix1_b`
+     - M5
+     - x = 372.3 to 403.8
+   * - west
+     - AHB-Lite (`ahb_haddr` at the top), `hclk`, `hresetn`, `irq`, `clk`, `rst_n`, frame timing, `scan_en`, `scan_mode`, `scan_in`, `scan_out` at the bottom
+     - M4
+     - y = 80.0 down to 1.3
+
+Place pipe 0's compositor input under the west end of the south edge and pipe 1's under the east end. Pipe 1's pixel registers sit at the east end of the die, so a compositor placed elsewhere turns the pixel budget below into a long wire of yours.
+
+Layers, blockages and power
+---------------------------
+
+The block routes its signals on M2 to M7, and M1 carries the cells' own pins and rails. The abstract obstructs M1 to M7 over the whole outline, so none of your wires can cross the block below M8. M8 and M9 carry the block's power grid and nothing else. Their straps are the block's VDD and VSS pins, and the abstract leaves the space between them open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 14 14 44
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - First strap (um)
+   * - M8
+     - east to west, full width
+     - 1.6
+     - 5.4
+     - VSS at y = 2.98, VDD 2.0 um above it
+   * - M9
+     - south to north, full height
+     - 1.6
+     - 21.6
+     - VSS at x = 5.68, VDD 2.0 um to its east
+
+Connect your grid to the M9 straps at least, and to every strap if your top layer runs over the block. The block's static IR drop is measured with the M9 pins as an ideal supply (see Power). Any drop of your grid up to those pins adds to it.
 
 Clocks and resets
 -----------------
 
-You must provide `clk` at 1.125 GHz and `hclk` at up to 400 MHz. They may be asynchronous. Both resets must arrive already synchronized to their own clocks, because the block adds no reset synchronizer (an access in the first cycle after a reset is taken). At power-up, hold both resets asserted together for at least 4 cycles of each clock, so that the configuration transfer starts idle. `rst_n` must arrive within 250 ps of the `clk` edge, from a register of the reset controller placed at the west edge, because it fans out to about 3,500 flops across the whole macro. `hresetn` has the AHB-Lite budget of 1.25 ns.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Clock
+     - Frequency
+     - Use
+   * - `clk`
+     - 1.125 GHz
+     - AXI4 read master, both pipes, curve generator, frame timing, pixel outputs
+   * - `hclk`
+     - up to 400 MHz
+     - AHB-Lite slave and `irq`
+
+The two clocks are asynchronous, and you may run them from unrelated sources. Every crossing lies inside the block, in its configuration transfer and two-flop synchronizers, so your constraints should declare the two clocks asynchronous. Each clock enters at its west pin and reaches its registers through the block's own tree. The table gives the insertion delay of the routed block from the clock pin to the register clock pins, with the block's derates. The mean is the one that the port budgets count from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Clock
+     - Corner
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+   * - `clk`
+     - SS
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - `clk`
+     - FF
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - `hclk`
+     - SS
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - `hclk`
+     - FF
+     - not yet measured
+     - not yet measured
+     - not yet measured
+
+Each domain has its own active-low synchronous reset, `rst_n` for `clk` and `hresetn` for `hclk`. The block has no reset synchronizer, so you must deliver each reset already synchronized to its own clock, as a registered output of your reset controller. The block then leaves reset on one edge, and an access or a frame-timing pulse in the first cycle after the reset is taken. `rst_n` fans out to about 3,500 flops across the die and has a budget of 250 ps, so drive it from a register placed at the west edge.
+
+At power-up, assert both resets together for at least 4 `clk` and 4 `hclk` cycles. The overlap is needed because the configuration transfer clears its request only while it sees both resets, and so starts idle however its flops powered up.
+
+Each reset can also be asserted alone:
+
+- A core reset (`rst_n` alone) must last at least 3 `hclk` cycles. It returns the committed set to disabled and the tone curve to the identity, stops the fetch and drops the pixel outputs' valid. `m_axi_arvalid` and `m_axi_rready` are low during it. The AHB side sets `CORE_RESET` in `IRQ_STATUS`, and software must commit a register set again before the block fetches.
+- A fabric reset (`hresetn` alone) returns the AHB registers and the interrupt state to their reset values. The core keeps its committed set and goes on displaying. A commit in flight is applied whole or not at all, and `COMMIT_COUNT` shows which.
+
+Port timing
+-----------
+
+Every port except the clocks is synchronous to one clock, and every output is driven from a register. The budgets are those of the specification, and each counts from the clock edge as it arrives at the block's registers, at the mean insertion delay above. The SDC of each mode names that arrival by a reference register near the mean (`-reference_pin`). For an input, the budget is the latest arrival at the pin after that edge. For an output, it is the time before the next such edge that your capturing register needs. If your registers at the other end are clocked at the block's mean insertion delay, the budget is the delay that your side may spend. Every minimum delay is 0, so your inputs to the block may change at that edge and the block's outputs never change before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 12 36
+
+   * - Ports
+     - Direction
+     - Clock
+     - Budget
+     - Note
+   * - `m_axi_*`
+     - in, out
+     - clk
+     - 360 ps
+     - the fabric abuts the north edge
+   * - `pix0_*`, `pix1_*`
+     - out
+     - clk
+     - 400 ps
+     - compositor
+   * - `ft_frame_start`, `ft_line_start`
+     - in
+     - clk
+     - 400 ps
+     - display timing generator
+   * - `rst_n`
+     - in
+     - clk
+     - 250 ps
+     - from a register at the west edge
+   * - `ahb_*`, `irq`, `hresetn`
+     - in, out
+     - hclk
+     - 1.25 ns
+     - AHB-Lite fabric
+   * - `scan_in[14:0]`, `scan_out[14:0]`
+     - in, out
+     - clk
+     - 40% of the period
+     - 355.5 ps in the functional mode, 4 ns in shift
+   * - `scan_in[15]`, `scan_out[15]`
+     - in, out
+     - hclk
+     - 40% of the period
+     - 1 ns in the functional mode, 4 ns in shift
+
+Inputs are timed with the drive of a BUFx4 (RVT) and outputs with a load of 4 fF. A stronger load or a weaker drive is yours to time.
+
+Timing models
+-------------
+
+The Liberty models describe the functional mode with `scan_en` and `scan_mode` held at 0, so the scan ports have no arcs in them. Each model was written in a session that had only its own corner loaded, from the functional constraints without the input drive. With a drive on the clock pin, the writer counts that driver's delay, about 25 ps, into every arc.
+
+Use them as follows:
+
+- Time the parent with propagated clocks. The clock-to-output arcs start at the block's clock pins and include its insertion delay.
+- Derate the block instance as the block derates its own cells and nets (1.05 late, 0.95 early). The clock-to-output arcs are the block's arrivals divided by those derates, so the SS model then gives the block's latest clock-to-output and the FF model its earliest.
+- Apply no check derate to the block. Its setup and hold values are the block's own, with its derates and without clock uncertainty.
+- Use the SS model for setup and the FF model for hold.
+
+The core reset also reaches the `hclk` synchronizer that reports `CORE_IN_RESET`. The block bounds that path by one `hclk` period inside itself, so the models carry no `rst_n` arc to `hclk`.
+
+The main arcs of each model were timed in a parent that holds the block alone and set beside the block's own timing of the same paths at that corner. The table gives the worst value of each group. Clock-to-output is from the clock edge at the clock pin with a 4 fF load, setup and hold at the pin against the clock edge at the clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 16 16 16 14
+
+   * - Arc
+     - Corner
+     - Block (ps)
+     - Model (ps)
+     - Model as written (ps)
+     - Difference (ps)
+   * - clock to `pix0_*`, `pix1_*`
+     - SS, FF
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - setup and hold at `m_axi_r*`
+     - SS, FF
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - setup and hold at `ft_*`
+     - SS, FF
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - setup and hold at `ahb_*`
+     - SS, FF
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - clock insertion
+     - SS, FF
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
 
 Fabric
 ------
 
-- Every read is a 2-beat INCR burst of 16 bytes with ARID 0 to 3. Beats of different IDs may interleave in any order, and beats of one ID must return in request order.
-- The fabric must accept up to 64 outstanding bursts per ID (256 in all) without blocking other masters. At 400 core cycles of latency, both pipes at full rate keep about 150 bursts outstanding, 50 of them on each chroma ID.
-- `m_axi_rready` is high in every cycle outside reset, so the fabric never has to hold a beat for this master.
-- After `rst_n` alone the master discards beats until it has seen none for 2,048 core cycles (1.82 us). The fabric must return every beat of a burst that was accepted before the reset within fewer than 2,048 cycles counted from the edge at which `rst_n` rises, or a stale beat can be taken for a new one.
-- An RRESP error or a misplaced RLAST sets `FABRIC_ERROR`. The beat's data is still used, so the picture shows whatever the fabric returned.
+- Every read is a 2-beat INCR burst of 16 bytes at a 32-byte aligned address, with ARID 0 to 3 (pipe 0 luma and chroma, pipe 1 luma and chroma). Beats of different IDs may interleave in any order, and beats of one ID must return in request order.
+- The master keeps up to 64 bursts outstanding per ID, 256 in all. Your fabric must accept that many without blocking other masters.
+- At full rate both pipes fetch 0.69 beats a cycle averaged over a 3840-pixel line. With a read latency of 400 core cycles (356 ns), about 150 bursts are outstanding, 50 of them on each chroma ID.
+- A pipe's chroma buffer covers 512 cycles of read latency at full rate and its luma buffer 1,024, less the words in use. Beats that come later than that underrun their pixels, which then leave with valid low and set `UNDERRUN0` or `UNDERRUN1`.
+- `m_axi_rready` is high in every cycle outside a core reset, so the fabric never has to hold a beat for this master.
+- After a core reset the master discards beats until it has seen none for 2,048 core cycles (1.82 us). Your fabric must return every beat of a burst accepted before the reset within 2,047 cycles of the first edge at which `rst_n` is sampled high, or a stale beat can be taken for a new one.
+- An RRESP error or a misplaced RLAST sets `FABRIC_ERROR`. The beat's data is still used.
 
 Frame timing
 ------------
 
-`ft_frame_start` is a one-cycle pulse before the first active line of a frame, and `ft_line_start` a one-cycle pulse for each active line. Pixel p of a line leaves 30 cycles after its `ft_line_start` plus p. Line starts must be at least the window width plus 8 cycles apart. Vertical blanking (from the last line's pixels to the next `ft_frame_start`) must be at least 300 + 120 * SEGMENTS + 30 cycles, 1,770 cycles at 12 segments, or the new tone curve is late and the old one stays. A frame start less than the window width plus 14 cycles after the last `ft_line_start` must never be sent, because the last line's pixels would then count in the next frame's histogram and some could leave with a mix of two matrices (specification, Frame sequencing).
+`ft_frame_start` is a one-cycle pulse before the first active line of a frame, and `ft_line_start` a one-cycle pulse for each active line. For a line start sampled at edge n, pixel p of the window leaves at edge n + 30 + p. The block needs the following from the display timing generator, for a window of Ww pixels and SEGMENTS tone-curve segments (12 in this build):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Rule
+     - Requirement
+   * - Horizontal blanking
+     - Line starts at least Ww + 8 cycles apart, so at least 8 cycles of blanking
+   * - Vertical blanking
+     - The next `ft_frame_start` at least Ww + 30 + 300 + 120 x SEGMENTS cycles after the last `ft_line_start` of a frame (Ww + 1,770 at 12 segments). A shorter blanking leaves the old tone curve in place and sets `CURVE_LATE`.
+   * - Frame start
+     - Never less than Ww + 14 cycles after the last `ft_line_start`, and at least one cycle before the first `ft_line_start` of the frame, because a line start sampled together with a frame start is ignored
+
+The vertical blanking rule also covers the frame-start rule. A frame start earlier than Ww + 14 cycles after the last line start counts the last pixels of that line in the next frame's histogram, and one earlier than Ww + 13 cycles can send up to three pixels with a mix of two matrices (specification, Frame sequencing). Neither is supported.
+
+A frame start while the displayed frame is incomplete flushes both pipes and starts the new frame at once. Its first lines may underrun.
 
 Software
 --------
 
-Program the staging registers, then write `COMMIT`. The set takes effect with the first frame whose fetch starts after the commit has reached the core, so a commit made during a frame is used from the next frame or the one after. `COMMIT_COUNT` rises by one for each commit the core applied. After a core reset (`CORE_RESET` in `IRQ_STATUS`) you must commit again. For a 7680-pixel plane, give the pipes adjacent windows of 3840 pixels. The fetch reads one extra chroma tile column at each inner edge, so there is no seam.
+Program the staging registers, then write `COMMIT`. The set takes effect with the first frame whose fetch starts after the commit has reached the core, so a commit made during a frame is used from the next frame or the one after. `COMMIT_COUNT` rises by one for each commit that the core applied. After a core reset you must commit again. For a 7680-pixel plane, give the pipes adjacent windows of 3840 pixels. The fetch reads one extra chroma tile column at each inner edge, so no seam shows.
 
-Test
+Scan
 ----
 
-The block has 16 scan chains. Chains 0 to 14 are clocked by `clk` and chain 15 by `hclk`. The ASAP7 scan flop has only an inverting output, so the data is inverted at every stage of a chain. Hold `scan_mode` high during scan test: it keeps the ten macros from being read or written by shifted data.
+Every flop is a scan flop on one of 16 chains. Chains 0 to 14 are clocked by `clk` and chain 15 by `hclk`, so no chain crosses a domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 20 44
+
+   * - Chains
+     - Clock
+     - Length (flops)
+     - Output
+   * - 0 to 14
+     - clk
+     - not yet measured
+     - not yet measured
+   * - 15
+     - hclk
+     - not yet measured
+     - not yet measured
+
+The ASAP7 scan flop has only an inverting output, so the data is inverted at every stage. A chain delivers its input bits inverted when its flops and the inverters on its links add up to an odd number.
+
+For shifting, hold `scan_en` and `scan_mode` high and run both clocks at up to 100 MHz. `scan_en` is also the test enable of every clock gate. `scan_mode` keeps the ten register files from being read or written, so shifting never disturbs them. The shift SDC times both clocks at 10 ns with the scan ports at 4 ns. Both enables are held constant by case analysis in each mode, so change them only between shift and capture. The flow gives them one shift period (10 ns) to settle at every flop, and repairs their hold. The functional mode holds both at 0.
+
+Power
+-----
+
+In the bench's sustained workload (both pipes at full rate) the block takes 102.5 mW, 82.0 mW of it in the ten register files (sign-off power check of run full_02_second_pass). Static IR drop on the rebuilt grid is 1.41% on VDD and 1.40% on VSS, against a limit of 2% per rail (run ir_01_register_file_grid, on the database of run full_02_second_pass). The drop analysis counts each register file at its Liberty's power plus the 2 mW that the requirements give for a macro, 8.2 mW in all, and feeds it in along the macro's centre line.
+
+Your grid's drop down to the M9 straps adds to the block's own, so the SoC's limit must be shared out between the two levels.
+
+Estimates
+---------
+
+The register files' Liberty is typical only, so every figure that rests on it is an estimate:
+
+- the register files' power, and with it the block's power and the IR drop above,
+- every timing path into or out of a register file, which the block times with a 10% derate on the macro (no port arc passes through one, as each model's header states),
+- the register files' pin capacitance, which loads their clock and data nets.
+
+Open items
+----------
+
+The figures of the final database are not yet measured. Until then the items below stand as in the sign-off of run full_02_second_pass, and each has its row in the sign-off pending list.
+
+- Timing is not closed: setup missed by 11.0 ps at SS on two register-file write enables, and hold by 1.9 ps at FF on one register-file read address. Both lie inside the block.
+- The pixel output registers of pipe 1 were 60.6 ps from the mean clock arrival at SS, beyond the 44.4 ps (5% of the period) that the port budgets assume. The clock-to-output of `pix1_*` in the SS model is then correspondingly later, and your pixel budget shrinks by the excess.
+- Static IR drop was 2.64% on VDD and 2.80% on VSS before the register-file grid was rebuilt (1.41% and 1.40% after, see Power).
+- A frame start less than Ww + 14 cycles after the last line start is a known defect of the RTL and is excluded by the vertical blanking rule.
+- The register files have no layout in the kit, so the GDS holds empty cells for them.
+- The models cover the functional mode only. Scan shift is timed at the block level by the shift SDC, and no model of it is delivered.

@@ -90,8 +90,8 @@ regexp {nom_temperature\s*:\s*([0-9.-]+)} $model -> temperature
 set header [list \
   "/* Earwig-VPF timing model, [string toupper $name] corner ([format %g $voltage] V, [format %g $temperature] C) */" \
   "/* $generator */" \
-  "/* Delays carry no derate, so that the parent applies its own. Clock-to-output is the block's [dict get {late latest early earliest} $side] arrival. */" \
-  "/* Setup and hold include the block's derates, so the parent must not derate them again. Time the block with propagated clocks. */" \
+  "/* Clock-to-output is the block's [dict get {late latest early earliest} $side] arrival divided by its $side derate of [format %g $derate], so that a parent that derates the block alike gets that arrival. */" \
+  "/* Setup and hold are the block's own, with its derates and without clock uncertainty, so the parent must not derate them again. Time the block with propagated clocks. */" \
   "/* Functional mode, with scan_en and scan_mode held at 0, so the scan ports have no arcs. */" \
   [expr {[llength $::views_macro_ports] ?
     "/* Estimates: the arcs of [join [lsort -unique $::views_macro_ports] {, }] pass through a register-file macro, whose Liberty is typical only. */" :
