@@ -96,7 +96,7 @@ Runs
      - New anchors committed in frame 0 and again in frame 1, on a 128 x 12 plane whose last chroma tile row is half filled. The generator requires that the old anchors would give other pixels, and the bench checks frames 1 and 2.
      - review 8
    * - `test=late_curve`
-     - Two frames with 2,600 cycles of vertical blanking, then 120 cycles twice in a row (`CURVE_LATE` set, the old curve kept), then 2,600 again. A search then finds, to within 4 cycles, the shortest blanking in which the generator finishes and checks it against the specification's 300 + 120 x SEGMENTS cycles plus the 30-cycle drain (1,770 cycles at 12 segments). Five more runs are cut off 2 to 22 cycles before they would finish, while the shadow is written. Every frame is checked against the curve given by the number of swaps so far, so a partly written shadow that is swapped in matches no allowed frame. Four frame starts are then sampled while the last line of a complete frame leaves the pipes (see the drain checks below).
+     - The frame start after frame 0 comes Ww + 13 cycles after its last line start and loads another matrix (see the drain checks below). Then two frames with 2,600 cycles of vertical blanking, then 120 cycles twice in a row (`CURVE_LATE` set, the old curve kept), then 2,600 again. A search then finds, to within 4 cycles, the shortest blanking in which the generator finishes and checks it against the specification's 300 + 120 x SEGMENTS cycles plus the 30-cycle drain (1,770 cycles at 12 segments). Five more runs are cut off 2 to 22 cycles before they would finish, while the shadow is written. Every frame is checked against the curve given by the number of swaps so far, so a partly written shadow that is swapped in matches no allowed frame. Four frame starts are then sampled while the last line of a complete frame leaves the pipes (see the drain checks below).
      - review 17, specification (Frame sequencing)
    * - `test=underrun`
      - One SLVERR beat in frame 0 and a burst with RLAST on its first beat in frame 2 (`FABRIC_ERROR` each time, pixels still correct). In mid-line 3 of each of frames 1 to 4, one stream stalls (pipe 0 chroma 900 cycles, pipe 1 luma and pipe 0 luma 1,700, pipe 1 chroma 2,000): some invalid pixels on the stalled pipe and none on the other, every valid pixel correct, only the stalled pipe's underrun flag set. The last stall leaves the schedule more than 256 beats past the arrived count, so every late beat must be discarded. Frame 5 is fully valid and correct, with no flag. Frame 6 is flushed at schedule cycle 138 of its line 4, seven cycles after the last read of its 128-pixel windows, with ARREADY held back beforehand so that requests are handed over on the edges around the frame start. Every pixel before the flush must be valid, pixels 112 to 127 of line 4 must not be, and frame 7 must show no data of frame 6. Frame 8 swaps the windows, so that pipe 1 starts at the left plane edge and reads the first chroma beat of every line. In each line one luma burst of each pipe is presented from 10 cycles before to 5 cycles after the first scheduled read of its first beat. The pixel of that read must be valid for the early beats and invalid from one offset on, with valid pixels correct.
@@ -170,7 +170,11 @@ The same-edge W1C check first measures, from `irq`, the edge at which a `FRAME_S
 Frame start during the last line
 --------------------------------
 
-At the end of `test=late_curve` four frame starts are sampled at edge n + D after the last line start (edge n) of a complete frame, with 32-pixel windows:
+In `test=late_curve` five frame starts are sampled at edge n + D after the last line start (edge n) of a complete frame, with 32-pixel windows. The first, after frame 0, comes at D = Ww + 13 = 45, the earliest that the specification allows for a change of matrix. It loads a set whose matrix has the rows of R' and B' swapped together with their output offsets (48 and 0), so the pixels trade R and B while the histograms, and with them the curves, stay as they are. Every pixel of the last line of frame 0 must show the old matrix and frame 1 the new one. The case generator requires that the last pixel of each pipe changes under each mix that an earlier frame start gives: the new output offsets' high bits alone, both new output offsets, or the whole new set.
+
+On local copies of the bench with this frame start moved earlier, run on the RTL of commit 75538cc, D = 44 failed on pixel 31 of the last line (pipe 0 gave the codes R 120 and B 123 where 168 and 76 were expected), D = 43, 42 and 41 on pixels 30, 29 and 28, and D = 30 on pixel 17. Each first failing pixel is pixel D - 13. D = 45 passed.
+
+The other four frame starts come at the end of the run and keep the matrix:
 
 .. list-table::
    :header-rows: 1
@@ -180,26 +184,26 @@ At the end of `test=late_curve` four frame starts are sampled at edge n + D afte
      - D
      - Point of the last line
      - Frame that shows the curve of the next frame's histogram
-   * - 20, 21
+   * - 22, 23
      - 46
      - pixel 16 leaves, pixels 16 to 31 still in the pipes
-     - 22
-   * - 22, 23
-     - 62
-     - one cycle after pixel 31 left
      - 24
    * - 24, 25
-     - 45
-     - pixel 15 leaves, pixel 31 not yet counted
+     - 62
+     - one cycle after pixel 31 left
      - 26
    * - 26, 27
+     - 45
+     - pixel 15 leaves, pixel 31 not yet counted
+     - 28
+   * - 28, 29
      - 30
      - pixel 0 leaves, pixels 16 to 31 not yet counted
-     - 28
+     - 30
 
 Every pixel of the last line must leave valid at its usual edge with the frame's curve, so a flush or an early curve swap fails. The next frame must be displayed whole with the same curve, and `CURVE_LATE` must be read as set at its start. That frame then gets 2,600 cycles of vertical blanking, and the frame after it must show the curve of the next frame's histogram alone. The case generator requires that the last pixel of each pipe, the second half of the last line or the whole line, if counted in the next frame's histogram, would change the frame after it at any swap count. It also requires that the model's frame sequence with a drained frame (model/vpf_model.py, `Frame.drained`) gives the same frames as the swap count.
 
-On the RTL of commit 62ed091, which cleared the histogram's record at the frame start while the pipe still fed it the last line, D = 45 and D = 30 each failed. In local runs of this test on that RTL, with either frame start as the third one, frame 26 matched no allowed curve (48 errors). The pipe has counted only the lines started after the last frame start since commit 5c9c258, and both pass. To show that the check finds the faults it is written for, `test=late_curve` of commit c842b83 was run on local copies of the RTL with one change each. The changes were never committed.
+On the RTL of commit 62ed091, which cleared the histogram's record at the frame start while the pipe still fed it the last line, D = 45 and D = 30 each failed. In local runs of this test on that RTL, with either frame start as the third one, frame 26 (frame 28 since the matrix check was added) matched no allowed curve (48 errors). The pipe has counted only the lines started after the last frame start since commit 5c9c258, and both pass. To show that the check finds the faults it is written for, `test=late_curve` of commit c842b83 was run on local copies of the RTL with one change each. The changes were never committed.
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +377,7 @@ Known misses
 
 One fault of the RTL shows when a frame start is sampled at edge n + D after the last line start (edge n) of a complete frame, with D below Ww + 13, and loads a display set with another matrix. It was found in a local run of `test=late_curve` on the RTL of commit 62ed091 with the first drained frame start moved and another matrix committed.
 
-The display set is loaded under the last line, and `vpf_csc` reads the input offsets, coefficients and output offsets in different stages. Pixels D - 13 to D - 11 leave with a mix of the two sets' matrices, and later pixels with the new set's matrix, each with the finished frame's curve. With another matrix committed for the next frame and D = 30, pixels 17 to 19 of the last line matched neither set and pixels 20 to 31 matched the new one. Every run of the bench keeps one matrix across these frames, so this does not show there.
+The display set is loaded under the last line, and `vpf_csc` reads the input offsets, coefficients and output offsets in different stages. Pixels D - 13 to D - 11 leave with a mix of the two sets' matrices, and later pixels with the new set's matrix, each with the finished frame's curve. With another matrix committed for the next frame and D = 30, pixels 17 to 19 of the last line matched neither set and pixels 20 to 31 matched the new one. `test=late_curve` loads another matrix at D = Ww + 13 and passes, and a local copy with that frame start one cycle earlier fails (Frame start during the last line).
 
 You avoid it with a frame start sampled at least Ww + 13 cycles after the last line start, 16 cycles before the last pixel of that line leaves. The integration notes count vertical blanking from the last line's pixels, so any vertical blanking at all meets this, and so does their rule of at least Ww + 14 cycles from the last line start to the frame start. The 1,770 cycles that the generator needs at 12 segments leave a wide margin.
 

@@ -1372,8 +1372,22 @@ module earwig_vpf_tb;
         int drain_end;
 
         u_axi_checker.check_addresses = 1'b1;
-        start_frames(0, -1);
+        start_frames(0, 1);
         slot = 0;
+
+        // Load a set with another matrix at a frame start Ww + 13 cycles after the last line start. The first
+        // frame must show the old matrix in every pixel of its last line, the next frame the new one.
+        commit();
+        note("committed set 1, the matrix with the rows of R' and B' swapped");
+        drain_end = slot_width[slot][0] + 13;
+        play_counted_frame(slot, late, drain_end);
+        note($sformatf("next frame start %0d cycles after the last line start, loading set 1", drain_end));
+        play_counted_frame(slot + 1, late);
+        check(late, $sformatf("no CURVE_LATE after a frame start %0d cycles after the last line start", drain_end));
+        clk_cycles(2600);
+        finish_slot(slot);
+        finish_slot(slot + 1);
+        slot += 2;
 
         // two frames with room for the generator, two short blankings in a row, then room again
         for (int step = 0; step < 5; step++) begin

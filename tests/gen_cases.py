@@ -672,46 +672,73 @@ def case_late_curve():
     case = Case("late_curve")
     # square-root quantiles put the equalizing levels far from the identity, so the limited levels move every frame
     quantiles = [0] + [min(65535, int(65536 * (i / SEGMENTS) ** 0.5)) for i in range(1, SEGMENTS)]
-    cfg = make_config(64, 8, [(0, 32), (32, 32)], blend=256, brighten_step=12, darken_step=12, quantile=quantiles)
+    cfg = make_config(64, 8, [(0, 32), (32, 32)], blend=256, brighten_step=12, darken_step=12, quantile=quantiles,
+                      csc_out_offset=[48, 0, 0])
     case.add_config(cfg, scene_planes(cfg, 71, 70, 420, 30))
+
+    # The second set swaps the rows of R' and B' with their output offsets, so its pixels trade R and B and every
+    # histogram stays the same. It is loaded by the first frame start, which comes Ww + 13 cycles after the last
+    # line start.
+    swapped = copy_config(cfg, csc_coef=[list(cfg.csc_coef[row]) for row in (2, 1, 0)],
+                          csc_out_offset=[cfg.csc_out_offset[row] for row in (2, 1, 0)])
+    case.add_config(swapped)
 
     # Every frame counts the same plane, so the active curve is fixed by the number of swaps so far.
     curve = model.Curve.identity(SEGMENTS)
     curves = []
+    first = None
     alternatives = []
     for swaps in range(MAX_ALTERNATIVES):
-        pixels, histograms = run_pipes(cfg, case.memory, curve)
+        pixels, histograms = run_pipes(swapped, case.memory, curve)
         if alternatives and pixels == alternatives[-1].pixels:
             raise ValueError(f"late_curve: swap {swaps} does not change the pixels")
-        alternatives.append(Alternative(0, pixels, tag=swaps))
+        unswapped, unswapped_histograms = run_pipes(cfg, case.memory, curve)
+        if unswapped_histograms != histograms:
+            raise ValueError(f"late_curve: the swapped rows change the histograms after swap {swaps}")
+        if first is None:
+            first = Alternative(0, unswapped, tag=swaps)
+        alternatives.append(Alternative(1, pixels, tag=swaps))
         curves.append(curve)
-        curve = next_curve(histograms, cfg, curve)
+        curve = next_curve(histograms, swapped, curve)
+
+    # A frame start less than Ww + 13 cycles after the last line start reads the new output offsets' high bits
+    # alone, both output offsets, or the whole new set for the last pixel of that line. Require that each of
+    # them changes the last pixel of both pipes.
+    last_line = cfg.plane_height - 1
+    high_bits = [model.to_signed((new & 0x7F0) | (old & 0x00F), 11)
+                 for old, new in zip(cfg.csc_out_offset, swapped.csc_out_offset)]
+    mixes = [copy_config(cfg, csc_out_offset=high_bits), copy_config(cfg, csc_out_offset=swapped.csc_out_offset), swapped]
+    for mix in mixes:
+        mixed, _ = run_pipes(mix, case.memory, curves[0])
+        for pipe in range(2):
+            if mixed[pipe][last_line][-1] == first.pixels[pipe][last_line][-1]:
+                raise ValueError(f"late_curve: a mix of the two matrices does not show in the last pixel of pipe {pipe}")
 
     # A drained frame keeps the swap count, as the model's frame sequence has it.
-    frames = [model.Frame(cfg, memory=case.memory, drained=drained) for drained in (False, True, False, False)]
+    frames = [model.Frame(swapped, memory=case.memory, drained=drained) for drained in (False, True, False, False)]
     if [result.pixels for result in model.run_frames(frames, SEGMENTS)] != [alternatives[swaps].pixels for swaps in (0, 1, 1, 2)]:
         raise ValueError("late_curve: the model's drained frames do not follow the swap count")
 
     # A frame start while the last line leaves the pipes must keep that line out of the next frame's histogram.
     # Require that its last pixel in each pipe, its second half or all of it, counted there, would change the
     # frame after at any swap count.
-    last_line = cfg.plane_height - 1
     tails = []
-    for first in (cfg.window_width[0] - 1, cfg.window_width[0] // 2, 0):
+    for first_pixel in (cfg.window_width[0] - 1, cfg.window_width[0] // 2, 0):
         tail = []
         for pipe in range(2):
             counts = [0] * model.BINS
-            for colour in line_colours(cfg, case.memory, pipe, last_line)[first:]:
+            for colour in line_colours(swapped, case.memory, pipe, last_line)[first_pixel:]:
                 counts[max(colour) >> 2] += 1
             tail.append([count + extra for count, extra in zip(histograms[pipe], counts)])
         tails.append(tail)
     for swaps in range(MAX_ALTERNATIVES - 1):
         for tail in tails:
-            if run_pipes(cfg, case.memory, next_curve(tail, cfg, curves[swaps]))[0] == alternatives[swaps + 1].pixels:
+            if run_pipes(swapped, case.memory, next_curve(tail, swapped, curves[swaps]))[0] == alternatives[swaps + 1].pixels:
                 raise ValueError(f"late_curve: a drained last line counted in the next frame does not show after swap {swaps}")
-    for _ in range(MAX_SLOTS):
+    case.add_slot([first])
+    for _ in range(MAX_SLOTS - 1):
         case.add_slot(alternatives)
-    case.expect_fetch([0] * (MAX_SLOTS + 2))
+    case.expect_fetch([0] + [1] * (MAX_SLOTS + 1))
     return case
 
 
