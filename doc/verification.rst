@@ -256,7 +256,7 @@ Each counterexample of the protocol models (doc/models.rst) is a directed test i
 Results
 -------
 
-All eleven runs passed in the bench check of `signoff run signoff/earwig_vpf.toml --only design,bench,coverage,mutants -j 4` at commit 46fc390 (the RTL of commit 75538cc, the bench of commit 5c9c258 and the cases of commit c842b83, which the case generator reproduces unchanged), in a clean clone and with `SEGMENTS` at 12, with these figures and processor times.
+All eleven runs passed in the bench check of `signoff run signoff/earwig_vpf.toml --only design,bench,coverage,mutants -j 4` at commit 9e135e4 (the RTL of commit 75538cc, the bench and cases of commit 9e135e4, which the case generator reproduces unchanged), in a clean clone and with `SEGMENTS` at 12, with these figures and processor times.
 
 .. list-table::
    :header-rows: 1
@@ -269,49 +269,49 @@ All eleven runs passed in the bench check of `signoff run signoff/earwig_vpf.tom
    * - `test=workload`
      - pass
      - 1.0000 pixels per cycle, 27 cycles
-     - 0.38
+     - 0.54
    * - `test=histogram`
      - pass
      - 27 cycles
-     - 1.08
+     - 1.36
    * - `test=reset_core`
      - pass
      - 27 cycles
-     - 0.43
+     - 0.74
    * - `test=reset_fabric`
      - pass
      - 27 cycles
-     - 0.31
+     - 0.52
    * - `test=split`
      - pass
      - 27 cycles
-     - 0.22
+     - 0.26
    * - `test=scene_cut`
      - pass
      - 27 cycles
-     - 0.26
+     - 0.22
    * - `test=late_curve`
      - pass
      - 27 cycles
-     - 0.69
+     - 1.00
    * - `test=underrun`
      - pass
      - 27 cycles
-     - 0.62
+     - 0.96
    * - `test=commit_timing`
      - pass
      - 27 cycles
-     - 0.31
+     - 0.52
    * - `test=enable_midframe`
      - pass
      - 27 cycles
-     - 0.56
+     - 1.08
    * - `test=registers`
      - pass
      -
-     - 0.07
+     - 0.11
 
-The runs took 4.9 s of processor time together. The cycle figure is `pixel_latency_cycles`, against the specification's limit of 34. In that run `test=late_curve` found that the generator finishes in 1,301 and not in 1,297 cycles of vertical blanking (counted from the end of the last line period), against the specification's 1,770. `test=reset_core` saw 64, 128, 64 and 128 beats outstanding on the four streams when the first reset came, and the first request 2,051 cycles after the last drained beat. After the second reset the held burst ended 2,047 cycles after the reset, and the first request came 2,052 cycles after it. In `test=underrun` the last stall left the schedule at least 305 beats past the arrived count, and in frame 8 the first beat to underrun its first read was presented 2 cycles before that read in both pipes. Around the flushing frame start of frame 6 requests were handed over at every edge from 4 before to 2 after it and at 4 after it, and 624 pixels of each pipe left before the flush (four lines and pixels 0 to 111 of line 4). In `test=histogram` the flushed frames 4 to 16 and 19 showed 306, 878, 882, 842, 937, 874, 939 and 522 pixels in each pipe, the counts that the flush table gives. In `test=late_curve` frames 20 to 28 showed the curves after 8, 8, 9, 9, 10, 10, 11, 11 and 12 swaps, with all 256 pixels of each pipe valid and correct.
+The runs took 7.3 s of processor time together, on a machine shared with other jobs (4.9 s at commit 46fc390, before the matrix check, on a quieter machine). The cycle figure is `pixel_latency_cycles`, against the specification's limit of 34. In that run `test=late_curve` found that the generator finishes in 1,301 and not in 1,297 cycles of vertical blanking (counted from the end of the last line period), against the specification's 1,770. `test=reset_core` saw 64, 128, 64 and 128 beats outstanding on the four streams when the first reset came, and the first request 2,051 cycles after the last drained beat. After the second reset the held burst ended 2,047 cycles after the reset, and the first request came 2,052 cycles after it. In `test=underrun` the last stall left the schedule at least 305 beats past the arrived count, and in frame 8 the first beat to underrun its first read was presented 2 cycles before that read in both pipes. Around the flushing frame start of frame 6 requests were handed over at every edge from 4 before to 2 after it and at 4 after it, and 624 pixels of each pipe left before the flush (four lines and pixels 0 to 111 of line 4). In `test=histogram` the flushed frames 4 to 16 and 19 showed 306, 878, 882, 842, 937, 874, 939 and 522 pixels in each pipe, the counts that the flush table gives. In `test=late_curve` frame 0 showed the first set and frame 1 the swapped matrix, both with the identity curve, and frames 22 to 30 showed the curves after 9, 9, 10, 10, 11, 11, 12, 12 and 13 swaps, with all 256 pixels of each pipe valid and correct.
 
 The `coverage` check of the same run reached 100% of the RTL's lines (1,389 of 1,389) and 99.6% of its branches (513 of 515), against bars of 90%. The two branches not taken are a `BLEND` value above 256 reaching the generator and a division overflow in the gain of knot 1. The disabling flush of frame 19 in `test=histogram` is the only run that reaches the fetch's abandon without a new frame.
 
@@ -351,7 +351,7 @@ With both histogram masks removed, frames 6 to 18 failed on the pixels of the cu
 Mutants
 -------
 
-The `mutants` check of that run (commit 46fc390, see Results) caught 30 of the 30 mutants drawn over all modules and 16 of the 20 drawn in control logic, against bars of 26 and 14, in 655 s on four threads. The four survivors are those of commits a8275de and d0cfeb0, and the modules that hold them are unchanged since then. One more mutant, on the test enable of a clock gate, was proved equivalent by the check and replaced. The four survivors change nothing at the ports under any legal input:
+The `mutants` check of that run (commit 9e135e4, see Results) caught 30 of the 30 mutants drawn over all modules and 16 of the 20 drawn in control logic, against bars of 26 and 14, in 818 s on four threads. The run of commit 46fc390 drew the same mutants with the same verdicts. The four survivors are those of commits a8275de and d0cfeb0, and the modules that hold them are unchanged since then. One more mutant, on the test enable of a clock gate, was proved equivalent by the check and replaced. The four survivors change nothing at the ports under any legal input:
 
 .. list-table::
    :header-rows: 1
