@@ -379,7 +379,7 @@ One fault of the RTL shows when a frame start is sampled at edge n + D after the
 
 The display set is loaded under the last line, and `vpf_csc` reads the input offsets, coefficients and output offsets in different stages. Pixels D - 13 to D - 11 leave with a mix of the two sets' matrices, and later pixels with the new set's matrix, each with the finished frame's curve. With another matrix committed for the next frame and D = 30, pixels 17 to 19 of the last line matched neither set and pixels 20 to 31 matched the new one. `test=late_curve` loads another matrix at D = Ww + 13 and passes, and a local copy with that frame start one cycle earlier fails (Frame start during the last line).
 
-You avoid it with a frame start sampled at least Ww + 13 cycles after the last line start, 16 cycles before the last pixel of that line leaves. The integration notes count vertical blanking from the last line's pixels, so any vertical blanking at all meets this, and so does their rule of at least Ww + 14 cycles from the last line start to the frame start. The 1,770 cycles that the generator needs at 12 segments leave a wide margin.
+You avoid it with a frame start sampled at least Ww + 13 cycles after the last line start, 16 cycles before the last pixel of that line leaves. The frame timing of the integration notes never puts a frame start less than Ww + 14 cycles after the last line start, and asks for Ww + 1,770 cycles at 12 segments so that the new curve is ready, so a frame timing that follows them never shows it.
 
 The RTL was not changed for this case. A fix would have to keep `vpf_csc` on the old matrix until the last line has passed it, either with a copy of the 210 bits of coefficients and offsets in each pipe that loads once the line has drained, or with those bits carried along the matrix's stages with each pixel (231 registers per pipe). The fault changes only the pixels from D - 13 on of the last line, and only in a frame whose timing breaks the interface. The histogram fault of the same frame start, which changed the tone curve of a whole later frame, was fixed in commit 5c9c258 with nine registers per pipe. The matrix fault stays a known miss, with its own row in the sign-off's pending list.
 
