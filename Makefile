@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route final gds eco views signoff ci-flow ci-checks ci-early check-floorplan model test clean-flow
+.PHONY: synth floorplan place cts tree-shift grt route final gds eco views signoff ci-flow ci-checks ci-early check-floorplan model test clean-flow
 
 synth:
 	mkdir -p $(WORK)
@@ -49,6 +49,15 @@ final:
 gds:
 	mkdir -p $(WORK)
 	$(ORFS) gds
+
+# Slack shift from the tree stage (4_1_tree.odb, before repair) to global routing, from which the tree stage's repair margins are set
+TREE_SHIFT = build/tree_shift
+
+tree-shift:
+	mkdir -p $(TREE_SHIFT)
+	rm -f $(TREE_SHIFT)/*.txt
+	TREE_SHIFT_OUT=$(abspath $(TREE_SHIFT)) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tree_shift.tcl RUN_LOG_NAME_STEM=4_2_tree_shift
+	python3 scripts/tree_shift.py $(TREE_SHIFT)
 
 # Timing ECO on the routed database, written as the flow variant eco with its own final report and GDS. The run target hides the script's exit status, so the database it writes last is checked.
 ECO_RESULTS = $(WORK)/results/asap7/earwig_vpf/eco

@@ -57,9 +57,9 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/channels.tcl
 export PLACE_DENSITY = 0.62
 
 # Repair
-# The first full pass lost 23 ps of setup and 31 ps of hold from the tree stage to the extracted layout, so the tree stage repairs with margin and the ECO takes the rest.
-export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 20
+# The margins come from make tree-shift on the saved tree of run full_03_third_pass: from placement to global-route parasitics, the 1,130 setup endpoints within 50 ps lost 31.9 ps at the median and 45.0 ps at the 90th percentile, and the 23,433 hold endpoints within 50 ps lost 4.1 ps at the 99th percentile. Run full_02_second_pass gained 7 ps of setup and lost 5 ps of hold from global route to the extracted layout. The ECO takes the tail.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 40
 
 # Clock tree
 # The register-file clocks come off the tree before it is built and go back on a register leaf after it. Repair runs in the post hook, once the constraints have been read again against the built tree.

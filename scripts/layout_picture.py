@@ -2,7 +2,8 @@
 
 # Run as: openroad -python -exit scripts/layout_picture.py DATABASE.odb PICTURE.png [SLICE_SITES]
 # Macros are blue with their pin edge red, slice registers green (pipe 0) and blue (pipe 1), clock buffers
-# magenta, hold buffers cyan, other flops grey, other logic tan, taps light grey and ports red.
+# magenta and clock gates purple (both drawn larger), the clock tree above its taps as dark purple lines,
+# hold buffers cyan, other flops grey, other logic tan, taps light grey and ports red.
 import struct
 import sys
 import zlib
@@ -49,6 +50,36 @@ def paint(box, colour, outline=None):
             row[x] = outline if edge else colour
 
 
+def grown(box, margin):
+    step = int(margin * dbu)
+    return odb.Rect(box.xMin() - step, box.yMin() - step, box.xMax() + step, box.yMax() + step)
+
+
+def is_clock_buffer(inst):
+    if not inst.getMaster().getName().startswith(("BUF", "INV", "CKINV")):
+        return False
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal() and iterm.getNet() and iterm.getNet().getSigType() == "CLOCK":
+            return True
+    return False
+
+
+def line(x0, y0, x1, y1, colour):
+    # Draw an L of two straight segments, the horizontal one first
+    for x in range(min(x0, x1), max(x0, x1) + 1):
+        for y in (y0, y0 + 1):
+            if 0 <= x < width and 0 <= y < height:
+                image[height - 1 - y][x] = colour
+    for y in range(min(y0, y1), max(y0, y1) + 1):
+        for x in (x1, x1 + 1):
+            if 0 <= x < width and 0 <= y < height:
+                image[height - 1 - y][x] = colour
+
+
+def centre(box):
+    return int((box.xMin() + box.xMax()) / 2 / dbu * scale), int((box.yMin() + box.yMax()) / 2 / dbu * scale)
+
+
 # Paint the core, blockages and cells
 paint(block.getCoreArea(), (245, 245, 245))
 for blockage in block.getBlockages():
@@ -74,9 +105,12 @@ for inst in block.getInsts():
     elif name in slice_pipes:
         kind = "slice"
         paint(inst.getBBox(), (0, 150, 0) if slice_pipes[name] == "u_pipe0" else (0, 110, 180))
-    elif name.startswith(("clkbuf", "clkload", "delaybuf")):
+    elif master_name.startswith("ICG"):
+        kind = "clock gate"
+        paint(grown(inst.getBBox(), 0.6), (120, 0, 120))
+    elif is_clock_buffer(inst):
         kind = "clock"
-        paint(inst.getBBox(), (200, 0, 200))
+        paint(grown(inst.getBBox(), 0.3), (200, 0, 200))
     elif name.startswith("hold"):
         kind = "hold"
         paint(inst.getBBox(), (0, 180, 180))
@@ -87,6 +121,28 @@ for inst in block.getInsts():
         kind = "logic"
         paint(inst.getBBox(), (230, 190, 120))
     counts[kind] = counts.get(kind, 0) + 1
+
+# Draw the clock tree above the taps: the nets driven by a clock port or a BUFx24
+drawn = 0
+for net in block.getNets():
+    if net.getSigType() != "CLOCK":
+        continue
+    driver = None
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "INPUT":
+            for pin in bterm.getBPins():
+                driver = centre(pin.getBBox())
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal() and iterm.getInst().getMaster().getName().startswith("BUFx24"):
+            driver = centre(iterm.getInst().getBBox())
+    if driver is None:
+        continue
+    for iterm in net.getITerms():
+        if iterm.isInputSignal():
+            x, y = centre(iterm.getInst().getBBox())
+            line(driver[0], driver[1], x, y, (90, 0, 90))
+            drawn += 1
+print(f"layout_picture: {drawn} clock branches above the taps drawn")
 
 # Paint the signal ports
 for bterm in block.getBTerms():
