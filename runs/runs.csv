@@ -19,3 +19,4 @@ full_02_second_pass,62ed091,global route,-0.018,-0.31,0.003,0,,18711
 full_02_second_pass,62ed091,detailed route,-0.011,-0.019,-0.002,0,0,18711
 ir_01_register_file_grid,248cd2e,power grid rebuilt on the routed database,,,,,,
 cts_04_own_tree,97ca408,clock tree (trial on full_02 placement),,,,,,
+cts_05_tree_shift,0eda129,clock tree with margins 20/20 (stopped at global route),0.020,0,0.018,,,
