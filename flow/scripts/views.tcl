@@ -75,7 +75,10 @@ if {![regexp -line "^set_timing_derate -$side (\\S+)\$" [views_read $views/earwi
   error "views: no global $side derate in $views/earwig_vpf_func.sdc"
 }
 
-# Write the timing model, then set its arcs from the block's own timing
+# Write the timing model with no load at the outputs, then set its arcs from the block's own timing.
+# The timer keeps a port load that was set before the parasitics were read, and the writer's load sweep would add to it.
+set_load 0 [all_outputs]
+views_parasitics $spef
 write_timing_model -scene $corner -library_name earwig_vpf_$name $views/check/earwig_vpf_${name}_raw.lib
 set raw [split [string trimright [views_read $views/check/earwig_vpf_${name}_raw.lib] \n] \n]
 set model [views_edit_model $raw $outputs $checks $excepted $side $derate]
