@@ -203,7 +203,7 @@ Inputs are timed with the drive of a BUFx4 (RVT) and outputs with a load of 4 fF
 Timing models
 -------------
 
-The Liberty models describe the functional mode with `scan_en` and `scan_mode` held at 0, so the scan ports have no arcs in them. Each model was written in a session that had only its own corner loaded, from the functional constraints without the input drive. With a drive on the clock pin, the writer counts that driver's delay, about 25 ps, into every arc.
+The Liberty models describe the functional mode with `scan_en` and `scan_mode` held at 0, so these two ports have no arcs in them. Each model was written in a session that had only its own corner loaded, from the functional constraints without the input drive. With a drive on the clock pin, the writer counts that driver's delay, about 25 ps, into every arc.
 
 Use them as follows:
 

@@ -95,7 +95,7 @@ set header [list \
   "/* $generator */" \
   "/* Clock-to-output is the block's [dict get {late latest early earliest} $side] arrival divided by its $side derate of [format %g $derate], so that a parent that derates the block alike gets that arrival. */" \
   "/* Setup and hold are the block's own, with its derates and without clock uncertainty, so the parent must not derate them again. Time the block with propagated clocks. */" \
-  "/* Functional mode, with scan_en and scan_mode held at 0, so the scan ports have no arcs. */" \
+  "/* Functional mode, with scan_en and scan_mode held at 0, so these two have no arcs. */" \
   [expr {[llength $::views_macro_ports] ?
     "/* Estimates: the arcs of [join [lsort -unique $::views_macro_ports] {, }] pass through a register-file macro, whose Liberty is typical only. */" :
     "/* No path from or to a port passes through a register-file macro, so no arc rests on their typical-only Liberty. */"}]]
