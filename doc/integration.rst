@@ -203,7 +203,7 @@ Inputs are timed with the drive of a BUFx4 (RVT) and outputs with a load of 4 fF
 Timing models
 -------------
 
-The Liberty models describe the functional mode with `scan_en` and `scan_mode` held at 0, so these two ports have no arcs in them. Each model was written in a session that had only its own corner loaded, from the functional constraints without the input drive. With a drive on the clock pin, the writer counts that driver's delay, about 25 ps, into every arc.
+The Liberty models describe the functional mode with `scan_en` and `scan_mode` held at 0, so these two ports have no arcs in them. Each was written with its own corner alone loaded and without a drive on the inputs, so every arc starts at the block's pin and the delay of your clock driver is timed in the parent alone.
 
 Use them as follows:
 
@@ -214,48 +214,17 @@ Use them as follows:
 
 The core reset also reaches the `hclk` synchronizer that reports `CORE_IN_RESET`. The block bounds that path by one `hclk` period inside itself, so the models carry no `rst_n` arc to `hclk`.
 
-The main arcs of each model were timed in a parent that holds the block alone and set beside the block's own timing of the same paths at that corner. The table gives the worst value of each group. Clock-to-output is from the clock edge at the clock pin with a 4 fF load, setup and hold at the pin against the clock edge at the clock pin.
+The main arcs of each model were timed in a parent that holds the block alone, with the block's clocks, derates and 4 fF loads, and set beside the block's own timing of the same paths at that corner. The table gives the worst value of each group of ports, the model as saved and the model as the timer wrote it. Clock-to-output counts from the clock edge at the clock pin, and setup and hold are the earliest and latest change at the pin against that edge.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 14 16 16 16 14
+not yet measured
 
-   * - Arc
-     - Corner
-     - Block (ps)
-     - Model (ps)
-     - Model as written (ps)
-     - Difference (ps)
-   * - clock to `pix0_*`, `pix1_*`
-     - SS, FF
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - setup and hold at `m_axi_r*`
-     - SS, FF
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - setup and hold at `ft_*`
-     - SS, FF
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - setup and hold at `ahb_*`
-     - SS, FF
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - clock insertion
-     - SS, FF
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+The model as the timer writes it differs from the block for three reasons, and each is corrected before the model is saved:
+
+- The timer keeps the 4 fF port load that was set before the parasitics were read, and the writer's load sweep adds to it, so every clock-to-output table read 4 fF high (10 ps at SS on `irq` of the placed database). The models are therefore written with no load at the outputs.
+- The writer leaves out the derates, so its setup and hold values lack the on-chip variation of the block's clock tree and input paths. The models carry the block's own values instead.
+- The clock-to-output tables leave out the delay that your load adds on the wire between a port buffer and its pin. Each table is shifted so that the model gives the block's own arrival at 4 fF. At another load the model misses the wire resistance times the difference in load, so time a heavier load with the netlist and SPEF.
+
+A table holds one value for the latest and the earliest arrival. With the SS model a parent's earliest clock-to-output therefore comes out later than the block's own, and with the FF model its latest comes out earlier (not yet measured on the final database), so use each model for its own check only.
 
 Fabric
 ------
