@@ -90,15 +90,21 @@ set area [format %.3f [expr {[$die dx] * [$die dy] / double([$block getDbUnitsPe
 set model [lmap line $model { regsub {^(\s*area\s*:\s*)[0-9.]+} $line "\\1$area" }]
 regexp {nom_voltage\s*:\s*([0-9.]+)} $model -> voltage
 regexp {nom_temperature\s*:\s*([0-9.-]+)} $model -> temperature
+set estimates [lmap port [lsort -unique $::views_macro_ports] { format "the arcs of %s" $port }]
+dict for {clock info} $insertion {
+  foreach bound {min max} {
+    if {[dict get $info ${bound}_macro]} { lappend estimates "the [dict get {min earliest max latest} $bound] clock insertion of $clock" }
+  }
+}
 set header [list \
   "/* Earwig-VPF timing model, [string toupper $name] corner ([format %g $voltage] V, [format %g $temperature] C) */" \
   "/* $generator */" \
   "/* Clock-to-output is the block's [dict get {late latest early earliest} $side] arrival divided by its $side derate of [format %g $derate], so that a parent that derates the block alike gets that arrival. */" \
   "/* Setup and hold are the block's own, with its derates and without clock uncertainty, so the parent must not derate them again. Time the block with propagated clocks. */" \
   "/* Functional mode, with scan_en and scan_mode held at 0, so these two have no arcs. */" \
-  [expr {[llength $::views_macro_ports] ?
-    "/* Estimates: the arcs of [join [lsort -unique $::views_macro_ports] {, }] pass through a register-file macro, whose Liberty is typical only. */" :
-    "/* No path from or to a port passes through a register-file macro, so no arc rests on their typical-only Liberty. */"}]]
+  [expr {[llength $estimates] ?
+    "/* Estimates, because they pass through or end at a register-file macro, whose Liberty is typical only: [join $estimates {, }]. */" :
+    "/* No port arc and no clock insertion passes through or ends at a register-file macro, so none rests on their typical-only Liberty. */"}]]
 views_write $views/earwig_vpf_$name.lib "[join [concat $header $model] \n]\n"
 puts "views: timing model earwig_vpf_$name.lib written"
 

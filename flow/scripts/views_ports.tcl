@@ -90,6 +90,7 @@ proc views_insertion {} {
       if {![dict exists $found $clock $side] || ($side eq "min" ? $time < [dict get $found $clock $side] : $time > [dict get $found $clock $side])} {
         dict set found $clock $side $time
         dict set found $clock ${side}_pin [get_full_name $pin]
+        dict set found $clock ${side}_macro [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
       }
     }
   }
