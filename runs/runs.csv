@@ -20,6 +20,9 @@ full_02_second_pass,62ed091,detailed route,-0.011,-0.019,-0.002,0,0,18711
 ir_01_register_file_grid,248cd2e,power grid rebuilt on the routed database,,,,,,
 cts_04_own_tree,97ca408,clock tree (trial on full_02 placement),,,,,,
 cts_05_tree_shift,0eda129,clock tree with margins 20/20 (stopped at global route),0.020,0,0.018,,,
+full_03_third_pass,0eda129,detailed placement,-0.006,-0.008,,,,16858
+full_03_third_pass,0eda129,clock tree,0.040,0,0.010,,,17563
+full_03_third_pass,0eda129,global route,-0.023,-0.062,-0.010,0,,17563
 place_06_density,881bc53,global route (PLACE_DENSITY 0.62 and hold margin 20 ps),-0.071,-0.380,-0.002,0,,18252
 place_06_density,881bc53,detailed placement (PLACE_DENSITY 0.56),-0.009,-0.124,-0.009,,,16876
 place_06_density,881bc53,clock tree (PLACE_DENSITY 0.56),0.020,0,0.016,,,18322
