@@ -314,11 +314,6 @@ foreach iterm $direct {
 set fabric_row [expr {($y_min + $y_max) / 2}]
 clock_tree hclk $core_x_min [expr {$x_max + 2.0}] 4 [list $fabric_row] $fabric_row 102
 
-# Route the top levels with double width and spacing
-create_ndr -name clock_top -spacing {*2} -width {*2}
-foreach net $::clock_tree_top_nets {
-  assign_ndr -ndr clock_top -net [$net getName]
-}
 puts "Clock tree: [llength $::clock_tree_top_nets] top-level nets, [llength $::clock_tree_local_nets] local nets for the tree builder"
 
 # Build only the local trees below the taps
