@@ -373,7 +373,7 @@ Clock tree
 
 The clock tree is built by `flow/scripts/cts_pre.tcl` as a fixed structure, and the tree builder only makes the local trees below its taps. This keeps the wire and the buffer stages from the root to every tap equal on the 5:1 die, where the stock tree builder split the long axis only twice and hung the east ends on a 133 um branch.
 
-The core clock `clk` enters at the west edge and runs on a trunk of BUFx24 repeaters, no more than 102 um apart, to the root at the die centre (203.2, 40.6 um). From the root a binary tree runs along the long axis to eight columns, 50.5 um apart, with a BUFx24 at each branch point. Its levels are 101 um, 50.5 um and 25.3 um long, so every column sits behind the same three stages and the same 177 um of wire from the root. Each column net feeds two taps, one in each half of the core height (y = 20.9 and 60.4 um), and a tap inside the register-file row moves sideways into the nearest channel. These top-level nets are routed with twice the default width and spacing.
+The core clock `clk` enters at the west edge and runs on a trunk of BUFx24 repeaters, no more than 102 um apart, to the root at the die centre (203.2, 40.6 um). From the root a binary tree runs along the long axis to eight columns, 50.5 um apart, with a BUFx24 at each branch point. Its levels are 101 um, 50.5 um and 25.3 um long, so every column sits behind the same three stages and the same 177 um of wire from the root. Each column net feeds two taps, one in each half of the core height (y = 20.9 and 60.4 um), and a tap inside the register-file row moves sideways into the nearest channel. These top-level nets are routed at twice the default spacing and the default width. At twice the width as well, the detailed router left non-rectangular shapes where the wide wires met vias and pins (run full_03_third_pass).
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,152 @@
+Third full pass
+===============
+
+This run takes the revised RTL of commit 75538cc through every stage of
+the flow in ``build/flow``, with the flow of commit 0eda129: the own clock
+tree (runs/cts_04_own_tree.rst), the register-file grid
+(runs/ir_01_register_file_grid.rst) and the repair margins measured on
+this run's own tree (runs/cts_05_tree_shift.rst). Placement, the tree and
+global routing used 8 threads and detailed routing 12.
+
+.. image:: full_03_third_pass.png
+
+The picture shows clock buffers in magenta and clock gates in purple,
+both drawn larger than they are, and the tree above the taps as dark
+purple lines from each BUFx24 to its loads.
+
+Changes since the second pass
+-----------------------------
+
+=========================================  ==========================================================
+Change                                     Reason
+=========================================  ==========================================================
+RTL revision (commits d1b9e76 to 75538cc)  The rtl check's report of the colour matrices, and the
+                                           histogram's count of a line under an early frame start
+                                           (runs/rtl_changes.rst)
+Outline held at 406.35 x 81.27 um          The revised RTL's 29 um2 of new cells made the 53%
+                                           solution one row taller, out of the outline goal
+Own clock tree for clk and hclk            Register skew 77.5 ps and port skew 60.6 ps at SS in the
+                                           second pass, from the stock tree's 133 um east branch
+Slew repair after the tree                 The clock-gate copies share their enable net across the
+                                           die, and the reordered chains have new scan-in wires
+Scan chains ordered by clock leaf          Shift paths between leaves cost hold buffers
+M7 over each register file, M8 every       2.80% static IR drop at a register file, 10 to 11 mV of
+5.4 um                                     it along M6
+Repair margins 10 ps hold and 40 ps setup  The shift measured on this run's own tree
+=========================================  ==========================================================
+
+Synthesis and placement
+-----------------------
+
+Synthesis took 8 min and gave 103,382 cells (103,177 in the second pass).
+The die is 406.35 x 81.27 um (cells 14,214.7 um2 after the scan swap,
+macros 2,809.0 um2, 53.2% starting utilization). The first placement of
+this run solved the outline afresh and came out at 407.70 x 81.54 um
+(33,244 um2), which is outside the outline goal of 32,900 to 33,100 um2,
+so it was stopped at the tree stage and the outline is now held
+(commit 881bc53). Placement took 18 min. After detailed placement, with
+placement parasitics and ideal clocks, setup WNS at SS is -5.8 ps and TNS
+-8.1 ps, against -13.1 ps and -0.03 ns in the second pass.
+
+The empty area north of the register-file row near x = 275 to 300 um is
+there again. It is room that the density target leaves unused, and
+spreading the placement into it made M2 busier
+(runs/place_06_density.rst).
+
+Clock tree
+----------
+
+The tree stage took 12 min. The tree itself took 5 s and the local trees
+28 s. Clock gates were copied onto the taps that hold 16 or more of their
+registers (pipe 0's pixel gate in 9 copies, pipe 1's in 7, 52 gates in
+all), balancing added 100 delay buffers in three rounds and 23 in two
+spread rounds, and the slew repair after the tree found 13 slew and 2
+capacitance misses and inserted 37 buffers in 13 nets. Timing repair
+then inserted 95 setup buffers, resized 299 cells (229 of them to a faster
+Vt) and inserted 2,397 hold buffers in one pass. The second hold pass
+found nothing to repair. With placement parasitics: setup WNS +39.8 ps,
+hold WNS +9.7 ps.
+
+``scripts/check_physical.tcl`` on ``4_cts.odb``:
+
+.. code-block:: text
+
+   PASS utilization: 54.58% of the core, bound 75.0%
+   PASS slvt_share: 16414 of 105518 cells, 15.56%, bound 35.0%
+   PASS slice: 3046 of 3046 registers within 1.5 um of their sites in slice_sites.txt, 100.00%, bound 98.0%
+   PASS clk_slow_skew: 42.9 ps over 12421 register clock pins, bound 44.4 ps (5% of 888.8 ps)
+   PASS hclk_slow_skew: 13.1 ps over 1480 register clock pins, bound 125.0 ps (5% of 2500.0 ps)
+
+==============================  ===================  ===================
+Figure at the tree stage        full_02 (stock)      this run
+==============================  ===================  ===================
+clk register arrival, SS        (skew 88.1 ps)       405.6 to 448.6 ps
+clk register skew, SS / FF      88.1 / --            42.9 / 24.9 ps
+clk register arrival, FF        --                   249.1 to 274.0 ps
+Register-file clock pins, SS    456.4 to 497.2 ps    431.2 to 465.1 ps
+hclk register skew, SS / FF     --                   13.1 / 6.5 ps
+Hold buffers                    19,432               2,397
+Standard cells                  122,191              105,518
+==============================  ===================  ===================
+
+Global route
+------------
+
+Pin access and global routing took 11 min, with no overflow.
+
+=====  ========  ========  ==========  =========================
+Layer  Resource  Demand    Usage       Usage in the second pass
+=====  ========  ========  ==========  =========================
+M2     494,546   252,376   51.03%      51.36%
+M3     793,785   324,219   40.84%      42.58%
+M4     802,855   250,216   31.17%      31.46%
+M5     786,134   97,936    12.46%      13.25%
+M6     538,416   125,159   23.25%      21.85%
+M7     552,026   6,110     1.11%       0.98%
+=====  ========  ========  ==========  =========================
+
+With global-route parasitics, setup WNS at SS is -23.0 ps (TNS -0.06 ns)
+and hold WNS -9.8 ps (TNS -0.016 ns), against -18.0 ps and +3.1 ps in
+the second pass. The worst hold path is a scan shift path into
+``u_curve_gen/data1[25]``, whose clock pin hangs 31 ps of wire from its
+leaf buffer on a copy of the curve generator's run gate: a register of a
+small group that was merged into a distant copy.
+
+First detailed route, stopped
+-----------------------------
+
+The first detailed route ran on 12 threads from this global route. It
+converged like the second pass's until its sixth iteration and then
+stopped at 73 violations:
+
+==========  ==========  ========
+Iteration   Violations  Time
+==========  ==========  ========
+0           26,255      20.6 min
+1           3,293       26.0 min
+2           2,013       14.4 min
+3           276         7.4 min
+4           143         2.4 min
+5           93          1.8 min
+6, 7        73, 73      5.9 min
+==========  ==========  ========
+
+The stubborn-tile iteration that followed grew from 30 to 49 GB, and the
+router was killed by the system (``Command terminated by signal 9``)
+after 1 h 35 min. The router's report of iteration 5 names the nets of
+all 93 violations. Every one lay on the tree's top-level nets
+(``clk_tree_west_east_west_net`` alone 18) or on the delay-buffer nets
+that balancing had inserted on them and that inherited their rule:
+
+.. code-block:: text
+
+   violation type: Rect Only
+   	srcs: net:clk_tree_east_east_east_net
+   	bbox = (380.7570, 41.0280) - (380.7810, 41.0640) on Layer M4
+
+89 were non-rectangular shapes where a double-width wire met a via or a
+pin, and 4 were spacing misses. The rule that these nets carried had
+twice the default width and spacing. It now has twice the spacing at the
+default width, is set in the global-route hook, and goes to the 25
+top-level nets alone (commit 8b14b85). Global and detailed routing were
+run again from the same tree database.
