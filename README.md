@@ -6,22 +6,26 @@ Earwig-VPF is the dual-pipe HDR video plane fetch of a television display SoC. O
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 62ed091. The second full pass (run full_02_second_pass, that RTL with the flow of commit cc6b492) has been routed with no router violation and streamed to GDS, and the whole `signoff run` has run on it: 23 checks pass, rtl and ir are open, and slack, clocks and electrical failed on pending rows that this pass no longer needs and on two slew misses that were not yet listed, both since put right in signoff/pending. Setup misses by 11.0 ps at SS (2 endpoints) and hold by 1.9 ps at FF (1 endpoint). Port skew, two data slews, IR drop at the register files and the RTL comparison of the colour matrices' outputs are open (signoff/pending). The timing ECO is next.
+The design is not signed off. The RTL was frozen at commit 62ed091 and revised once after the second full pass, by commits d1b9e76 to 75538cc (runs/rtl_changes.rst): the colour matrix registers only the product bits that carry information, and a pipe counts a pixel in its histogram only if its line started after the last frame start. The second full pass (run full_02_second_pass) routed clean and passed 23 sign-off checks, and its misses led to the work since: a clock tree of the project's own along the die's long axis, a power grid with M7 straps over each register file, repair margins measured on the tree, and the slew repair after the tree.
+
+The third full pass (run full_03_third_pass, that RTL with the flow of commit 8b14b85) is routed up to global routing, with no overflow. At the tree stage the register skew at SS is 42.9 ps against 44.4 ps and only 2,397 hold buffers were inserted, against 19,432 in the second pass. Its first detailed route was stopped by the double-width rule on the tree's top nets, and the route runs again with a spacing-only rule (runs/full_03_third_pass.rst). Until it is finished and signed off, the figures in the targets table below are those of run full_02_second_pass.
 
 | Item | State |
 |---|---|
-| Specification, interface, review table, integration notes | written (doc/) |
+| Specification, interface, review table, integration notes | written (doc/); the clock tree reviewed before its first full run (doc/design_review.rst) |
 | Reference model and PQ table generator | written, 19 self-checks pass |
-| RTL, all units at full size, `SEGMENTS` = 12 | written, lint clean, frozen at commit 62ed091 |
-| Testbench, 11 runs | all pass at commit c842b83, with the frame start during the last line's drain (doc/verification.rst) |
-| Coverage | lines 100%, branches 99.6% at commit d0cfeb0; in CI from commit db8a2f7 |
-| Mutants | 30 of 30 over all modules, 16 of 20 in control logic, 4 survivors listed in doc/verification.rst (commit d0cfeb0, and the whole sign-off run of run full_02_second_pass) |
+| RTL, all units at full size, `SEGMENTS` = 12 | written, lint clean; frozen at commit 62ed091 and revised by commits d1b9e76 to 75538cc |
+| Testbench, 11 runs | all pass at commit 9e135e4, with the frame start during the last line's drain (doc/verification.rst) |
+| Coverage | lines 100% (1,389 of 1,389), branches 99.6% (513 of 515) at commit 9e135e4 |
+| Mutants | 30 of 30 over all modules, 16 of 20 in control logic, 4 survivors listed in doc/verification.rst (commit 9e135e4) |
 | Murphi models (`make model`) | both pass, see doc/models.rst |
-| Flow to GDS | done twice, last in run full_02_second_pass |
-| Whole `signoff run` on the second pass (RTL of commit 62ed091, bench of commit 3cc0c0d) | 23 pass (DRC, LVS, gatesim, equiv, mutants, coverage and goals among them), rtl and ir open, slack, clocks and electrical failed on stale or missing pending rows (since corrected); runs/signoff.csv written; of the project's own checks the register skew fails; see runs/full_02_second_pass.rst and signoff/pending |
-| Timing ECO (`make eco`) | written; on run full_02_second_pass it repaired setup (+4.25 ps before routing) and hold with 68 buffers and moved only those cells, then detailed routing stopped on a neighbour's pin (DRT-1231); the script now strips the nets beside each new cell as well and has not been rerun (runs/full_02_second_pass.rst) |
-| RTL freeze | declared at commit 62ed091; later RTL changes are listed with their reasons in runs/rtl_changes.rst |
-
+| Flow to GDS | done twice, last in run full_02_second_pass; the third pass is at detailed routing |
+| Whole `signoff run` | last on run full_02_second_pass: 23 pass, rtl and ir open, slack, clocks and electrical failed (runs/full_02_second_pass.rst) |
+| Clock tree of the project's own | built in run full_03_third_pass: 42.9 ps register skew at SS and 24.9 ps at FF at the tree stage, with placement parasitics (runs/cts_04_own_tree.rst, runs/full_03_third_pass.rst) |
+| Register-file power grid | 1.41% VDD and 1.40% VSS static IR drop on the cells and wires of run full_02_second_pass (runs/ir_01_register_file_grid.rst) |
+| Placement density | the empty area north of the register-file row is spare room; a spread made M2 busier and was not kept (runs/place_06_density.rst) |
+| Timing ECO (`make eco`) | written; also repairs slew now; not yet run on the third pass |
+| Hand-off views (`make views`) | written for every view; to be made from the third pass's final database |
 
 ## Targets and results
 
