@@ -70,16 +70,16 @@ The requirements estimate about 52,000 cells. The first synthesis gave 108,168 c
 
 ## Open items
 
-Each sign-off miss stands in signoff/pending with its figure. In short:
+Each sign-off miss stands in signoff/pending with its figure, from run full_02_second_pass until the third pass is signed off. In short:
 
-- Timing: setup -11.0 ps at SS on the write enables of pipe 0's chroma register files, hold -1.9 ps at FF on one register-file read address, and two data slews at SS on the enable of pipe 0's pixel clock gate. The ECO script `flow/scripts/eco.tcl` (`make eco`) is meant to take them.
-- Clocks: port skew 60.6 ps and register skew 77.5 ps against 44.4 ps. The latest registers are pipe 1's pixel output registers at the east end of the die, whose leaves hang on a 133 um branch of the register tree (runs/full_02_second_pass.rst). A register tree built along the long axis is planned.
-- IR drop is 2.8% at a register file. The drop analysis counts the kit Liberty's 6.2 mW of internal power for each register file on top of the 2 mW that the requirements give, and feeds it in at the macro's centre.
-- The `rtl` check reports the colour matrices' 60 output registers through 81 product bits that synthesis removed. `equiv` and `gatesim` on both netlists pass.
-- A frame start less than the window width plus 14 cycles after the last line start counts the last pixels in the next histogram and can mix two matrices in up to three pixels. The integration notes exclude it, and the frozen RTL is unchanged.
+- Timing: setup -11.0 ps at SS and hold -1.9 ps at FF in the second pass. The third pass's global route reads -23.0 ps setup and -9.8 ps hold with global-route parasitics; the timing ECO (`make eco`) takes what remains after extraction.
+- Clocks: port skew 60.6 ps and register skew 77.5 ps against 44.4 ps in the second pass. The own tree gives 42.9 ps register skew at the tree stage of the third pass; port skew and the skew on extracted parasitics wait for its final database.
+- IR drop was 2.8% at a register file in the second pass. The grid over the register-file row gave 1.41% and 1.40% on that pass's cells, counting the kit Liberty's 6.2 mW of internal power for each register file on top of the 2 mW that the requirements give.
+- The `rtl` check reported the colour matrices' outputs through product bits that synthesis removed. The matrix now registers only the bits that carry information; the check waits for the third pass.
+- A frame start earlier than the window width plus 13 cycles after the last line start, which loads another matrix, can mix two matrices in up to three pixels of that line. The integration notes' frame timing never allows it, and the RTL is not changed for it (doc/verification.rst).
 - Four mutants in control logic survive the bench (doc/verification.rst lists them and why).
 - Signal routing uses M2 to M7. M1 carries the cells' own pins and rails, as on every ASAP7 block.
-- `make views` writes the timing models, abstract LEF and netlist, and was run on the layout of run full_02_second_pass. The constraints that it copies source the `signoff` command's own SDC helper for the port budgets, so an integration without that tool needs the budgets written out.
+- The tree's top levels are routed on M4 to M7 at twice the default spacing, not held to M6 and M7.
 
 ## Building
 
