@@ -321,5 +321,7 @@ set local_names {}
 foreach net $::clock_tree_local_nets {
   lappend local_names [$net getName]
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -buf_list $::env(CTS_BUF_LIST) -clk_nets $local_names]
+
+# Keep each leaf within 20 um. At the default 50 um, leaves over the sparse sinks of a tap spanned up to 65 um, and at global route one of them reached its registers 40 ps late with a 125 ps edge at SS (run full_03_third_pass).
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_max_diameter 20 -repair_clock_nets \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUF_LIST) -clk_nets $local_names]
