@@ -150,3 +150,27 @@ twice the default width and spacing. It now has twice the spacing at the
 default width, is set in the global-route hook, and goes to the 25
 top-level nets alone (commit 8b14b85). Global and detailed routing were
 run again from the same tree database.
+
+Second global route, stopped
+----------------------------
+
+The second global route (spacing rule alone) had no overflow, but setup
+WNS at SS fell to -64.7 ps (TNS -0.34 ns) and hold WNS at FF to -20.3 ps
+(TNS -0.21 ns) with global-route parasitics. Both worst paths start or end
+on the same leaf below a copy of the curve generator's run gate:
+
+.. code-block:: text
+
+   13   25.83   24.84   31.41  484.62 ^ clkbuf_1_1__f_u_curve_gen/run_clk_tap8/Y (BUFx12_ASAP7_75t_L)
+               124.78   40.55  525.17 ^ u_curve_gen/data1[27]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The leaf reaches its registers 40 ps after its buffer with a 125 ps edge.
+Its sinks span 46 um. Over the whole tree, the leaves that the tree
+builder made spanned up to 65 um (``clknet_2_0__leaf_u_pipe0/pixel_clk_tap4``,
+13 sinks), because it clusters sinks up to 50 um apart by default and a
+tap's gated registers can be sparse. With placement parasitics, which
+estimate clock wires on M5, these leaves looked harmless, so the balance
+did not see them. The tree builder now keeps each cluster within 20 um
+(``-sink_clustering_max_diameter 20``), and the tree stage was run again.
+The repair margins were measured on the first tree of this run and are
+kept.

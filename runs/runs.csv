@@ -28,3 +28,4 @@ place_06_density,881bc53,detailed placement (PLACE_DENSITY 0.56),-0.009,-0.124,-
 place_06_density,881bc53,clock tree (PLACE_DENSITY 0.56),0.020,0,0.016,,,18322
 place_06_density,881bc53,global route (PLACE_DENSITY 0.56),-0.018,-0.123,0.002,0,,18322
 full_03_third_pass,0eda129,detailed route (killed at 49 GB in iteration 8),,,,,73,17563
+full_03_third_pass,8b14b85,global route (spacing rule; stopped for the 20 um leaves),-0.065,-0.345,-0.020,0,,17563
