@@ -34,7 +34,7 @@ The headers of the Liberty files state which figures are estimates (see Estimate
 Outline and pins
 ----------------
 
-The outline is 406.35 x 81.27 um, with the long edges north and south (specification, Floorplan). Every signal pin is 0.024 um wide and 0.192 um deep, on the track grid, and placed in the order of `earwig_vpf_pins.txt`. North and south pins are numbered from west to east and west pins from north to south. The east edge has no pins.
+The outline is 406.35 x 81.27 um, with the long edges north and south (specification, Floorplan). The spans and straps below are those of the floorplan of run full_03_third_pass. Every signal pin is 0.024 um wide and 0.192 um deep, on the track grid, and placed in the order of `earwig_vpf_pins.txt`. North and south pins are numbered from west to east and west pins from north to south. The east edge has no pins.
 
 .. list-table::
    :header-rows: 1
@@ -253,9 +253,9 @@ Frame timing
    * - Vertical blanking
      - The next `ft_frame_start` at least Ww + 30 + 300 + 120 x SEGMENTS cycles after the last `ft_line_start` of a frame (Ww + 1,770 at 12 segments). A shorter blanking leaves the old tone curve in place and sets `CURVE_LATE`.
    * - Frame start
-     - Never less than Ww + 14 cycles after the last `ft_line_start`, and at least one cycle before the first `ft_line_start` of the frame, because a line start sampled together with a frame start is ignored
+     - Never less than Ww + 13 cycles after the last `ft_line_start`, and at least one cycle before the first `ft_line_start` of the frame, because a line start sampled together with a frame start is ignored
 
-The vertical blanking rule also covers the frame-start rule. A frame start earlier than Ww + 14 cycles after the last line start counts the last pixels of that line in the next frame's histogram, and one earlier than Ww + 13 cycles can send up to three pixels with a mix of two matrices (specification, Frame sequencing). Neither is supported.
+The vertical blanking rule also covers the frame-start rule. A frame start while the last line still leaves the pipes (less than Ww + 30 cycles after its line start) lets the remaining pixels leave valid with the finished frame's curve, but they count in no histogram, and `CURVE_LATE` is set. One less than Ww + 13 cycles after the last line start that loads another matrix can send up to three pixels with a mix of two matrices, which is a known defect of the RTL (specification, Frame sequencing).
 
 A frame start while the displayed frame is incomplete flushes both pipes and starts the new frame at once. Its first lines may underrun.
 
@@ -309,11 +309,11 @@ The register files' Liberty is typical only, so every figure that rests on it is
 Open items
 ----------
 
-The figures of the final database are not yet measured. Until then the items below stand as in the sign-off of run full_02_second_pass, and each has its row in the sign-off pending list.
+The third full pass (run full_03_third_pass) is not yet routed, so its views are not yet made, views/ holds none yet, and the figures of its final database are not yet measured. Until then the items below stand as in the sign-off of run full_02_second_pass, and each has its row in the sign-off pending list.
 
 - Timing is not closed: setup missed by 11.0 ps at SS on two register-file write enables, and hold by 1.9 ps at FF on one register-file read address. Both lie inside the block.
 - The pixel output registers of pipe 1 were 60.6 ps from the mean clock arrival at SS, beyond the 44.4 ps (5% of the period) that the port budgets assume. The clock-to-output of `pix1_*` in the SS model is then correspondingly later, and your pixel budget shrinks by the excess.
 - Static IR drop was 2.64% on VDD and 2.80% on VSS before the register-file grid was rebuilt (1.41% and 1.40% after, see Power).
-- A frame start less than Ww + 14 cycles after the last line start is a known defect of the RTL and is excluded by the vertical blanking rule.
+- A frame start less than Ww + 13 cycles after the last line start that loads another matrix can mix two matrices in up to three pixels. This is a known defect of the RTL and is excluded by the vertical blanking rule.
 - The register files have no layout in the kit, so the GDS holds empty cells for them.
 - The models cover the functional mode only. Scan shift is timed at the block level by the shift SDC, and no model of it is delivered.
