@@ -216,11 +216,11 @@ The core reset also reaches the `hclk` synchronizer that reports `CORE_IN_RESET`
 
 The main arcs of each model were timed in a parent that holds the block alone, with the block's clocks, derates and 4 fF loads, and set beside the block's own timing of the same paths at that corner. The table gives the worst value of each group of ports, the model as saved and the model as the timer wrote it. Clock-to-output counts from the clock edge at the clock pin, and setup and hold are the earliest and latest change at the pin against that edge.
 
-not yet measured
+The table is not yet measured, because no routed database of the current pass exists yet.
 
 The model as the timer writes it differs from the block for three reasons, and each is corrected before the model is saved:
 
-- The timer keeps the 4 fF port load that was set before the parasitics were read, and the writer's load sweep adds to it, so every clock-to-output table read 4 fF high (10 ps at SS on `irq` of the placed database). The models are therefore written with no load at the outputs.
+- The timer keeps the 4 fF port load that was set before the parasitics were read, and the writer's load sweep adds to it, so every clock-to-output table read 4 fF high (10 ps at SS on `irq` of the placed database of run full_03_third_pass). The models are therefore written with no load at the outputs.
 - The writer leaves out the derates, so its setup and hold values lack the on-chip variation of the block's clock tree and input paths. The models carry the block's own values instead.
 - The clock-to-output tables leave out the delay that your load adds on the wire between a port buffer and its pin. Each table is shifted so that the model gives the block's own arrival at 4 fF. At another load the model misses the wire resistance times the difference in load, so time a heavier load with the netlist and SPEF.
 
