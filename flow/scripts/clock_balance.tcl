@@ -62,6 +62,7 @@ proc mean_arrivals {trees} {
       set arrival [slow_arrival $pin]
       if {$arrival ne ""} {
         lappend values $arrival
+        set ::arrival($pin) $arrival
       }
     }
     if {[llength $values]} {
@@ -162,6 +163,34 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   set means [mean_arrivals $trees]
   puts [format "Clock tree: spread round %d, %d delay buffers on the earliest trees" $round $inserted]
+}
+
+# Delay a register that its tree clocks well ahead of the tree's mean at its own clock pin. The tree builder can hang a lone register on an upper branch, and one such register of pipe 1 led its tree by 46 ps (run full_03_third_pass).
+set inserted 0
+foreach tree $trees mean $means {
+  lassign $tree clock head net
+  if {$mean eq ""} {
+    continue
+  }
+  foreach pin [registers_below $net] {
+    if {![info exists ::arrival($pin)] || $::arrival($pin) >= $mean - 1.5 * $delay_step} {
+      continue
+    }
+    set count [expr {int(round(($mean - $::arrival($pin)) / $delay_step))}]
+    set inst [[ord::get_db_block] findInst [file dirname $pin]]
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $::delay_master -load_pins [get_pins $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name "clock_delay_$::delay_count" -net_name "clock_delay_net_$::delay_count"
+      incr ::delay_count
+    }
+    puts [format "Clock tree: %s %.1f ps ahead of its tree's mean, %d delay buffers at its clock pin" $pin [expr {$mean - $::arrival($pin)}] $count]
+    incr inserted $count
+  }
+}
+if {$inserted} {
+  set means [mean_arrivals $trees]
 }
 
 foreach tree $trees mean $means {
