@@ -10,6 +10,7 @@ set ::clock_tree_icgs {}
 
 # A clock gate is copied for each tap that holds at least this many of its registers
 set ::clock_gate_min_registers 16
+set ::clock_gate_merge_distance 30
 
 proc um {value} {
   return [ord::microns_to_dbu $value]
@@ -213,7 +214,8 @@ proc clock_tree {clock x_min x_max columns rows root_y step} {
       }
     }
 
-    # Give a few registers in a tap no gate of their own, but hang them on the gate of the nearest larger group
+    # Give a few registers in a tap no gate of their own, but hang them on the gate of the nearest larger group if it stands close.
+    # Merged from farther away, they stretched the copy's leaves to 46 um and clocked them 40 ps late (run full_03_third_pass).
     array unset centre
     foreach key $keys {
       set sum_x 0
@@ -242,6 +244,9 @@ proc clock_tree {clock x_min x_max columns rows root_y step} {
           set best $distance
           set nearest $other
         }
+      }
+      if {$best > $::clock_gate_merge_distance} {
+        continue
       }
       lappend group($nearest) {*}$group($key)
       unset group($key)
