@@ -174,3 +174,59 @@ did not see them. The tree builder now keeps each cluster within 20 um
 (``-sink_clustering_max_diameter 20``), and the tree stage was run again.
 The repair margins were measured on the first tree of this run and are
 kept.
+
+Third tree stage
+----------------
+
+With 20 um leaves, the register skew at the tree stage first rose to
+64.6 ps at SS (``scripts/check_physical.tcl`` on the saved tree). One
+register of pipe 1 (``u_pipe1/u_detile/chroma_cb[94]``) hung alone on an
+upper branch of its tree, 46 ps ahead of the tree's mean, and made the
+whole spread. The balance now puts delay buffers at the clock pin of a
+register that leads its tree's mean by more than 1.5 buffer delays
+(commit 667f142). With two buffers there, the skew was 33.5 ps. The
+global route of that tree still read -63.7 ps setup and -19.2 ps hold,
+on the same run-gate leaf as before. Its registers were a small group
+from a neighbouring tap, merged into the copy 46 um away, so a small
+group now keeps a copy of its own unless a larger group's centre is
+within 30 um (commit 7c27c4d), and the tree stage was run a third time.
+
+The third tree stage took 9.4 min. The run gate now has 7 copies and
+the fetch gate 3. The balance added 83 delay buffers in three rounds, 46
+in two spread rounds and 2 at the lone register's pin. The slew repair
+after the tree inserted 52 buffers in 17 nets. Timing repair inserted 116
+setup buffers, resized 397 cells and inserted 2,050 hold buffers, with
+placement parasitics ending at +34.2 ps setup and +9.8 ps hold.
+
+.. code-block:: text
+
+   PASS utilization: 53.88% of the core, bound 75.0%
+   PASS slvt_share: 16133 of 103727 cells, 15.55%, bound 35.0%
+   PASS slice: 3046 of 3046 registers within 1.5 um of their sites in slice_sites.txt, 100.00%, bound 98.0%
+   PASS clk_slow_skew: 35.9 ps over 12421 register clock pins, bound 44.4 ps (5% of 888.8 ps)
+   PASS hclk_slow_skew: 20.0 ps over 1480 register clock pins, bound 125.0 ps (5% of 2500.0 ps)
+
+==============================  ===================  ===================  ===================
+Figure at the tree stage        full_02 (stock)      first tree           third tree
+==============================  ===================  ===================  ===================
+clk register arrival, SS        (skew 88.1 ps)       405.6 to 448.6 ps    446.7 to 482.7 ps
+clk register skew, SS / FF      88.1 / --            42.9 / 24.9 ps       35.9 / 24.6 ps
+clk register arrival, FF        --                   249.1 to 274.0 ps    282.2 to 306.8 ps
+Register-file clock pins, SS    456.4 to 497.2 ps    431.2 to 465.1 ps    473.8 to 492.6 ps
+hclk register skew, SS / FF     --                   13.1 / 6.5 ps        20.0 / 11.5 ps
+Hold buffers                    19,432               2,397                2,050
+Standard cells                  122,191              105,518              103,727
+==============================  ===================  ===================  ===================
+
+The 20 um limit did not bound every leaf. On the third tree the longest
+leaf still spans 56 um (``clknet_1_1__leaf_clk_tap_0_0_net``, 9 sinks)
+and the run-gate copy of tap 8 has one of 46 um. Both are first-level
+nets of small trees (17 and 28 registers), where the tree builder hangs
+the registers on the first level of its tree, which the cluster limit
+does not bound. The same measure of the slack shift as before
+(``make tree-shift`` on the 20 um tree of commit 667f142) gave:
+
+.. code-block:: text
+
+   tree_shift: setup, 1311 pins within 50 ps at the tree stage, shift median -9.7 ps, 90% 26.2 ps, 99% 43.8 ps, worst 92.5 ps
+   tree_shift: hold, 23514 pins within 50 ps at the tree stage, shift median -0.6 ps, 90% 0.8 ps, 99% 6.2 ps, worst 28.8 ps
