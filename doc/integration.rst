@@ -253,7 +253,7 @@ Frame timing
    * - Vertical blanking
      - The next `ft_frame_start` at least Ww + 30 + 300 + 120 x SEGMENTS cycles after the last `ft_line_start` of a frame (Ww + 1,770 at 12 segments). A shorter blanking leaves the old tone curve in place and sets `CURVE_LATE`.
    * - Frame start
-     - Never less than Ww + 13 cycles after the last `ft_line_start`, and at least one cycle before the first `ft_line_start` of the frame, because a line start sampled together with a frame start is ignored
+     - Never less than Ww + 14 cycles after the last `ft_line_start`, and at least one cycle before the first `ft_line_start` of the frame, because a line start sampled together with a frame start is ignored
 
 The vertical blanking rule also covers the frame-start rule. A frame start while the last line still leaves the pipes (less than Ww + 30 cycles after its line start) lets the remaining pixels leave valid with the finished frame's curve, but they count in no histogram, and `CURVE_LATE` is set. One less than Ww + 13 cycles after the last line start that loads another matrix can send up to three pixels with a mix of two matrices, which is a known defect of the RTL (specification, Frame sequencing).
 
