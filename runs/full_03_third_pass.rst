@@ -230,3 +230,16 @@ does not bound. The same measure of the slack shift as before
 
    tree_shift: setup, 1311 pins within 50 ps at the tree stage, shift median -9.7 ps, 90% 26.2 ps, 99% 43.8 ps, worst 92.5 ps
    tree_shift: hold, 23514 pins within 50 ps at the tree stage, shift median -0.6 ps, 90% 0.8 ps, 99% 6.2 ps, worst 28.8 ps
+
+Third global route
+------------------
+
+Global routing of the third tree took 9 min, again without overflow.
+Setup WNS at SS is -14.7 ps (TNS -0.066 ns) and hold WNS at FF -18.6 ps
+(TNS -0.23 ns) with global-route parasitics, against -63.7 and -19.2 ps
+on the second tree. The worst setup path still starts at the run-gate
+copy of tap 8 (``u_curve_gen/data1[1]`` to ``u_curve_gen/low_sum[23]``),
+and the worst hold path ends there. Layer usage is within a point of the
+first global route (M2 51.55%, M3 41.78%, M4 32.46%), and the wire is
+793,534 um. Detailed routing started from it on 11 threads, with the
+timing ECO to take the rest.

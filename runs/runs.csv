@@ -29,3 +29,6 @@ place_06_density,881bc53,clock tree (PLACE_DENSITY 0.56),0.020,0,0.016,,,18322
 place_06_density,881bc53,global route (PLACE_DENSITY 0.56),-0.018,-0.123,0.002,0,,18322
 full_03_third_pass,0eda129,detailed route (killed at 49 GB in iteration 8),,,,,73,17563
 full_03_third_pass,8b14b85,global route (spacing rule; stopped for the 20 um leaves),-0.065,-0.345,-0.020,0,,17563
+full_03_third_pass,667f142,global route (20 um leaves; stopped for the merged run-gate group),-0.064,-0.346,-0.019,0,,17333
+full_03_third_pass,7c27c4d,clock tree (third tree stage),0.034,0,0.010,,,17340
+full_03_third_pass,7c27c4d,global route,-0.015,-0.066,-0.019,0,,17340
