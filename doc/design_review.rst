@@ -258,3 +258,27 @@ What this review did not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 No flow or timing run was made. The figures of this section come from the kit's Liberty tables, from the floorplan scripts and from runs full_02_second_pass and cts_04_own_tree. Skew on extracted parasitics, port skew at TT, hold at the register-file pins, the clock-gating checks, routing of the doubled-width nets and the tree builder's own output were not seen. Whether `insert_buffer` and the tree builder's options behave as the scripts expect rests on run cts_04_own_tree, which stopped during the second hold repair.
+
+Actions on the clock tree review
+--------------------------------
+
+============  ==============================================================================================
+Finding       Action and result
+============  ==============================================================================================
+18            Fixed before the first full run (commit 102780e): a tree that overshoots its target gets no
+              buffer and is never counted as a negative number. The three tree stages of run
+              full_03_third_pass balanced without error.
+19            The specification now counts the gated registers that `rst_n` clears as port registers of
+              `rst_n` (Clocks and clock gating). Their port skew at FF waits for the sign-off of the pass.
+20            The measure compares one netlist, the saved tree before repair, timed with placement and with
+              global-route parasitics (`make tree-shift`, runs/cts_05_tree_shift.rst).
+21            Slew, capacitance and fanout are repaired after the tree (commit 102780e). The first tree stage
+              found 13 slew and 2 capacitance misses there. The clock-gating setup checks were not reviewed
+              on a layout.
+22            Open. The register files of run full_03_third_pass all hang below a tap's local tree, from its
+              own nets, as the tree log names them.
+23            Fixed (commit 7c27c4d): a small group joins a larger one only within 30 um. The global route
+              of the second tree showed the cost, a 46 um leaf 40 ps late.
+24, 25, 26    24 and 26 are open. The comment of finding 25 was corrected (commit 102780e). The layout picture
+              now draws the new tree's buffers, gates and top nets (commit 0eda129).
+============  ==============================================================================================
