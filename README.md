@@ -25,7 +25,7 @@ The third full pass (run full_03_third_pass, that RTL with the flow of commit 7c
 | Register-file power grid | 1.41% VDD and 1.40% VSS static IR drop on the cells and wires of run full_02_second_pass (runs/ir_01_register_file_grid.rst) |
 | Placement density | the empty area north of the register-file row is spare room; a spread made M2 busier and was not kept (runs/place_06_density.rst) |
 | Timing ECO (`make eco`) | written; also repairs slew now; not yet run on the third pass |
-| Hand-off views (`make views`) | written for every view; to be made from the third pass's final database |
+| Hand-off views (`make views`) | written for every view and tried on the third pass's tree database; the committed views and their `[[rebuilt]]` entries wait for its final database |
 
 ## Targets and results
 
@@ -91,7 +91,7 @@ The repository builds from its own checkout with the installed tools: OpenROAD-f
 | `make synth`, `make floorplan`, `make place` | Flow stages, results under build/flow |
 | `make model` | The two Murphi models (outside CI) |
 | `make eco` | The timing ECO on the routed database, as the flow variant `eco` with its own final report and GDS |
-| `make views` | The hand-off views in build/views: timing models at SS and FF (each written in a session of its own), abstract LEF, netlist, GDS, SPEF and constraints |
+| `make views` | The hand-off views in build/views: timing models at SS and FF (each written in a session of its own and compared with the block's own timing), abstract LEF, pin order, netlists with and without physical cells, GDS, SPEF, and plain SDC for func and shift that needs no sign-off helper |
 | `make signoff` | Every stage to GDS, then `signoff run signoff/earwig_vpf.toml` and the project's own checks |
 
 `build/` may be a link to a folder elsewhere. Every result in runs/ was made from committed files.
