@@ -10,7 +10,7 @@ global routing used 8 threads and detailed routing 12.
 
 .. image:: full_03_third_pass.png
 
-The picture shows clock buffers in magenta and clock gates in purple,
+The picture is of the third tree stage's database (``4_cts.odb``). It shows clock buffers in magenta and clock gates in purple,
 both drawn larger than they are, and the tree above the taps as dark
 purple lines from each BUFx24 to its loads.
 
