@@ -243,3 +243,24 @@ and the worst hold path ends there. Layer usage is within a point of the
 first global route (M2 51.55%, M3 41.78%, M4 32.46%), and the wire is
 793,534 um. Detailed routing started from it on 11 threads, with the
 timing ECO to take the rest.
+
+Detailed route
+--------------
+
+Detailed routing took 1 h 08 min on 11 threads with a peak of 35.4 GB,
+against 1 h 55 min on 12 threads in the second pass, and ended with no
+violation.
+
+==========  ==========  ============  ==========
+Iteration   Violations  Wire length   Time
+==========  ==========  ============  ==========
+0           24,967      619,525 um    18.5 min
+1           2,643       616,703 um    23.3 min
+2           1,562       616,316 um    12.3 min
+3           29          616,306 um    6.9 min
+4 to 7      9, 6, 4, 4  616,307 um    0.8 min
+8           0           616,307 um    1.4 min
+==========  ==========  ============  ==========
+
+The route has 616,307 um of wire and 1,028,722 vias (619,237 um and
+1,101,340 in the second pass).

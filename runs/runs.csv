@@ -32,3 +32,4 @@ full_03_third_pass,8b14b85,global route (spacing rule; stopped for the 20 um lea
 full_03_third_pass,667f142,global route (20 um leaves; stopped for the merged run-gate group),-0.064,-0.346,-0.019,0,,17333
 full_03_third_pass,7c27c4d,clock tree (third tree stage),0.034,0,0.010,,,17340
 full_03_third_pass,7c27c4d,global route,-0.015,-0.066,-0.019,0,,17340
+full_03_third_pass,7c27c4d,detailed route,,,,,0,17340

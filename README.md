@@ -8,7 +8,7 @@ Earwig-VPF is the dual-pipe HDR video plane fetch of a television display SoC. O
 
 The design is not signed off. The RTL was frozen at commit 62ed091 and revised once after the second full pass, by commits d1b9e76 to 75538cc (runs/rtl_changes.rst): the colour matrix registers only the product bits that carry information, and a pipe counts a pixel in its histogram only if its line started after the last frame start. The second full pass (run full_02_second_pass) routed clean and passed 23 sign-off checks, and its misses led to the work since: a clock tree of the project's own along the die's long axis, a power grid with M7 straps over each register file, repair margins measured on the tree, and the slew repair after the tree.
 
-The third full pass (run full_03_third_pass, that RTL with the flow of commit 7c27c4d) is at detailed routing. Its tree stage ran three times: the first tree's double-width rule on the top nets stopped detailed routing, and two global routes showed leaves of the tree builder up to 65 um long and a merged group of gated registers 46 um from its gate. At the third tree stage the register skew is 35.9 ps at SS and 24.6 ps at FF, with 2,050 hold buffers against 19,432 in the second pass, and the global route has no overflow, -14.7 ps setup and -18.6 ps hold (runs/full_03_third_pass.rst). Until this pass is finished and signed off, the figures in the targets table below are those of run full_02_second_pass.
+The third full pass (run full_03_third_pass, that RTL with the flow of commit 7c27c4d) is routed with no router violation in 1 h 08 min (1 h 55 min in the second pass), and its final report and sign-off run follow. Its tree stage ran three times: the first tree's double-width rule on the top nets stopped detailed routing, and two global routes showed leaves of the tree builder up to 65 um long and a merged group of gated registers 46 um from its gate. At the third tree stage the register skew is 35.9 ps at SS and 24.6 ps at FF, with 2,050 hold buffers against 19,432 in the second pass, and the global route has no overflow, -14.7 ps setup and -18.6 ps hold (runs/full_03_third_pass.rst). Until this pass is finished and signed off, the figures in the targets table below are those of run full_02_second_pass.
 
 | Item | State |
 |---|---|
@@ -19,7 +19,7 @@ The third full pass (run full_03_third_pass, that RTL with the flow of commit 7c
 | Coverage | lines 100% (1,389 of 1,389), branches 99.6% (513 of 515) at commit 9e135e4 |
 | Mutants | 30 of 30 over all modules, 16 of 20 in control logic, 4 survivors listed in doc/verification.rst (commit 9e135e4) |
 | Murphi models (`make model`) | both pass, see doc/models.rst |
-| Flow to GDS | done twice, last in run full_02_second_pass; the third pass is at detailed routing |
+| Flow to GDS | done twice, last in run full_02_second_pass; the third pass is routed with no violation |
 | Whole `signoff run` | last on run full_02_second_pass: 23 pass, rtl and ir open, slack, clocks and electrical failed (runs/full_02_second_pass.rst) |
 | Clock tree of the project's own | built in run full_03_third_pass: 35.9 ps register skew at SS and 24.6 ps at FF at the tree stage, with placement parasitics (runs/cts_04_own_tree.rst, runs/full_03_third_pass.rst); repair margins from the measured slack shift (runs/cts_05_tree_shift.rst) |
 | Register-file power grid | 1.41% VDD and 1.40% VSS static IR drop on the cells and wires of run full_02_second_pass (runs/ir_01_register_file_grid.rst) |
