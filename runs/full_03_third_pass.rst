@@ -264,3 +264,45 @@ Iteration   Violations  Wire length   Time
 
 The route has 616,307 um of wire and 1,028,722 vias (619,237 um and
 1,101,340 in the second pass).
+
+Final report
+------------
+
+Fill, extraction and the final report took about 12 min. The flow's own
+report (``6_final_corners.rpt``, extracted parasitics read for each
+corner):
+
+.. code-block:: text
+
+   slow  setup  worst slack      7.1 ps  total negative slack        0.0 ps
+   slow  hold   worst slack      7.4 ps  total negative slack        0.0 ps
+   fast  setup  worst slack    192.3 ps  total negative slack        0.0 ps
+   fast  hold   worst slack    -15.1 ps  total negative slack     -101.9 ps
+
+Setup at SS is met for the first time (-11.0 ps in the second pass).
+Hold at FF misses by 15.1 ps, which is the timing ECO's work.
+``scripts/check_physical.tcl`` on ``6_final.odb``:
+
+.. code-block:: text
+
+   PASS utilization: 53.88% of the core, bound 75.0%
+   PASS slvt_share: 16133 of 103727 cells, 15.55%, bound 35.0%
+   PASS slice: 3046 of 3046 registers within 1.5 um of their sites in slice_sites.txt, 100.00%, bound 98.0%
+   FAIL clk_slow_skew: 52.5 ps over 12421 register clock pins, bound 44.4 ps (5% of 888.8 ps)
+   PASS hclk_slow_skew: 20.6 ps over 1480 register clock pins, bound 125.0 ps (5% of 2500.0 ps)
+
+The clk registers arrive at 265.1 to 317.5 ps at SS and 156.6 to 187.4 ps
+(30.9 ps of skew) at FF. The register skew at SS fell from 77.5 ps but
+still fails. The insertion is far below the tree stage's 446.7 to 482.7
+ps, because placement parasitics estimate every clock wire on M5 and the
+balance was made on that estimate. The spread that the balance could not
+see comes back on extraction.
+
+What was not run
+----------------
+
+The GDS, the timing ECO, the views and the whole sign-off run were not
+run on this database in this session, so port skew, IR drop, DRC, LVS,
+rtl and equiv of the new layout are not known. The next steps are the
+ECO for the FF hold miss, a leaf split for the long first-level leaves,
+and a balance measured on global-route parasitics of the clock nets.

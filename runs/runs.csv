@@ -33,3 +33,4 @@ full_03_third_pass,667f142,global route (20 um leaves; stopped for the merged ru
 full_03_third_pass,7c27c4d,clock tree (third tree stage),0.034,0,0.010,,,17340
 full_03_third_pass,7c27c4d,global route,-0.015,-0.066,-0.019,0,,17340
 full_03_third_pass,7c27c4d,detailed route,,,,,0,17340
+full_03_third_pass,7c27c4d,final report,0.007,0,-0.015,,0,17340
