@@ -8,7 +8,7 @@ Earwig-VPF is the dual-pipe HDR video plane fetch of a television display SoC. O
 
 The design is not signed off. The RTL was frozen at commit 62ed091 and revised once after the second full pass, by commits d1b9e76 to 75538cc (runs/rtl_changes.rst): the colour matrix registers only the product bits that carry information, and a pipe counts a pixel in its histogram only if its line started after the last frame start. The second full pass (run full_02_second_pass) routed clean and passed 23 sign-off checks, and its misses led to the work since: a clock tree of the project's own along the die's long axis, a power grid with M7 straps over each register file, repair margins measured on the tree, and the slew repair after the tree.
 
-The third full pass (run full_03_third_pass, that RTL with the flow of commit 7c27c4d) is routed with no router violation in 1 h 08 min (1 h 55 min in the second pass), and its final report and sign-off run follow. Its tree stage ran three times: the first tree's double-width rule on the top nets stopped detailed routing, and two global routes showed leaves of the tree builder up to 65 um long and a merged group of gated registers 46 um from its gate. At the third tree stage the register skew is 35.9 ps at SS and 24.6 ps at FF, with 2,050 hold buffers against 19,432 in the second pass, and the global route has no overflow, -14.7 ps setup and -18.6 ps hold (runs/full_03_third_pass.rst). Until this pass is finished and signed off, the figures in the targets table below are those of run full_02_second_pass.
+The third full pass (run full_03_third_pass, that RTL with the flow of commit 7c27c4d) is routed with no router violation in 1 h 08 min (1 h 55 min in the second pass). Its final report, on extracted parasitics, gives +7.1 ps setup at SS and -15.1 ps hold at FF, and the register skew is 52.5 ps at SS and 30.9 ps at FF against the bound of 44.4 ps (77.5 ps in the second pass). The timing ECO, the views and the sign-off run have not yet been run on it. Its tree stage ran three times: the first tree's double-width rule on the top nets stopped detailed routing, and two global routes showed leaves of the tree builder up to 65 um long and a merged group of gated registers 46 um from its gate. At the third tree stage the register skew is 35.9 ps at SS and 24.6 ps at FF, with 2,050 hold buffers against 19,432 in the second pass, and the global route has no overflow, -14.7 ps setup and -18.6 ps hold (runs/full_03_third_pass.rst). Until this pass is finished and signed off, the figures in the targets table below are those of run full_02_second_pass.
 
 | Item | State |
 |---|---|
@@ -72,8 +72,8 @@ The requirements estimate about 52,000 cells. The first synthesis gave 108,168 c
 
 Each sign-off miss stands in signoff/pending with its figure, from run full_02_second_pass until the third pass is signed off. In short:
 
-- Timing: setup -11.0 ps at SS and hold -1.9 ps at FF in the second pass. The third pass's global route reads -14.7 ps setup and -18.6 ps hold with global-route parasitics; the timing ECO (`make eco`) takes what remains after extraction.
-- Clocks: port skew 60.6 ps and register skew 77.5 ps against 44.4 ps in the second pass. The own tree gives 35.9 ps register skew at the tree stage of the third pass; port skew and the skew on extracted parasitics wait for its final database. Two leaves of small local trees still span 46 and 56 um, which the tree builder's cluster limit does not bound.
+- Timing: setup -11.0 ps at SS and hold -1.9 ps at FF in the second pass. The third pass's final report reads +7.1 ps setup at SS and -15.1 ps hold at FF (TNS -0.10 ns), which the timing ECO (`make eco`) is to take; it has not yet run on that database.
+- Clocks: port skew 60.6 ps and register skew 77.5 ps against 44.4 ps in the second pass. The own tree gives 35.9 ps at the tree stage of the third pass with placement parasitics, but 52.5 ps at SS on its final database, because the balance works on clock wires estimated on M5. Two first-level leaves of small local trees still span 46 and 56 um, which the tree builder's cluster limit does not bound. Port skew of the third pass is not yet measured.
 - IR drop was 2.8% at a register file in the second pass. The grid over the register-file row gave 1.41% and 1.40% on that pass's cells, counting the kit Liberty's 6.2 mW of internal power for each register file on top of the 2 mW that the requirements give.
 - The `rtl` check reported the colour matrices' outputs through product bits that synthesis removed. The matrix now registers only the bits that carry information; the check waits for the third pass.
 - A frame start earlier than the window width plus 13 cycles after the last line start, which loads another matrix, can mix two matrices in up to three pixels of that line. The integration notes' frame timing never allows it, and the RTL is not changed for it (doc/verification.rst).
