@@ -1,7 +1,7 @@
 # Physical figures
 
 # Run as: PHYSICAL_ODB=db.odb PHYSICAL_STAGE=place|cts|final openroad -exit -no_init scripts/check_physical.tcl
-# PHYSICAL_SITES names the slice site file (default: slice_sites.txt beside the database) and PHYSICAL_SDC the clocks (default: the functional constraints).
+# PHYSICAL_SITES names the slice site file (default: slice_sites.txt beside the database), PHYSICAL_SDC the clocks (default: the functional constraints) and PHYSICAL_SPEF the extracted parasitics at stage final (default: 6_final.spef beside the database).
 set root [file dirname [file dirname [file normalize [info script]]]]
 set odb_file $::env(PHYSICAL_ODB)
 set stage [expr {[info exists ::env(PHYSICAL_STAGE)] ? $::env(PHYSICAL_STAGE) : "final"}]
@@ -146,8 +146,18 @@ if {$stage eq "final"} {
     }
   }
   judge [expr {$routed > 0}] routing "$routed nets with routed wires to extract"
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+
+  # Time the flow's extracted parasitics, one annotation for each corner. An extraction inside this session timed the same layout about 160 ps faster at SS than the flow's SPEF of the same extraction rules did (286.2 against 447.5 ps of mean insertion on run full_03_third_pass), while the sign-off's reference register read 439.1 ps.
+  set spef_file [expr {[info exists ::env(PHYSICAL_SPEF)] ? $::env(PHYSICAL_SPEF) : [file join [file dirname $odb_file] 6_final.spef]}]
+  if {![file exists $spef_file]} {
+    judge 0 parasitics "no extracted parasitics at $spef_file"
+    puts "PHYSICAL CHECK FAIL"
+    exit 1
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef_file
+  }
+  judge 1 parasitics "extracted parasitics read from [file tail $spef_file] for both corners"
 } else {
   estimate_parasitics -placement
 }

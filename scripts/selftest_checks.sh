@@ -55,7 +55,7 @@ PHYSICAL_ODB=$odb PHYSICAL_SITES=$results/slice_sites.txt \
     PHYSICAL_BAD_ODB=$work/physical_bad.odb PHYSICAL_BAD_SITES=$work/physical_bad_sites.txt \
     openroad -exit -no_init -no_splash -threads 2 tests/cases/physical_bad_database.tcl > "$work/physical_bad.log" 2>&1
 if [ -s "$work/physical_bad.odb" ] && [ -s "$work/physical_bad_sites.txt" ]; then
-    PHYSICAL_ODB=$work/physical_bad.odb PHYSICAL_SITES=$work/physical_bad_sites.txt PHYSICAL_STAGE=$stage \
+    PHYSICAL_ODB=$work/physical_bad.odb PHYSICAL_SITES=$work/physical_bad_sites.txt PHYSICAL_STAGE=$stage PHYSICAL_SPEF=$results/6_final.spef \
         openroad -exit -no_init -no_splash -threads 2 scripts/check_physical.tcl > "$work/physical.log" 2>&1
     status=$?
     expect_failure utilization $status "$work/physical.log" "^FAIL utilization" "^PHYSICAL CHECK FAIL$"
@@ -70,6 +70,14 @@ if [ -s "$work/physical_bad.odb" ] && [ -s "$work/physical_bad_sites.txt" ]; the
 else
     echo "selftest: FAIL the damaged database could not be made (see $work/physical_bad.log)"
     failed=$((failed + 1))
+fi
+
+# Physical check at the final stage without extracted parasitics
+if [ "$stage" = "final" ]; then
+    echo "selftest: physical check on $odb with no extracted parasitics"
+    PHYSICAL_ODB=$odb PHYSICAL_SITES=$results/slice_sites.txt PHYSICAL_STAGE=final PHYSICAL_SPEF=$work/missing.spef \
+        openroad -exit -no_init -no_splash -threads 2 scripts/check_physical.tcl > "$work/physical_no_spef.log" 2>&1
+    expect_failure parasitics $? "$work/physical_no_spef.log" "^FAIL parasitics: no extracted parasitics" "^PHYSICAL CHECK FAIL$"
 fi
 
 echo "selftest: $passed passed, $failed failed"
