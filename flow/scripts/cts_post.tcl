@@ -1,5 +1,8 @@
 # After the clock tree
 
+# Split the widest leaves
+source $::env(FLOW_SCRIPTS)/clock_leaves.tcl
+
 # Collect the buffered nets below a clock net, stopping at clock gates
 proc clock_tree_nets {root} {
   set nets [list $root]

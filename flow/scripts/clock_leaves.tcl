@@ -1,0 +1,90 @@
+# Clock leaf split
+# The tree builder's sink clustering bounds its lower leaves, but a first-level net of a small local tree can still drive registers over 45 to 56 um. On the flow's SPEF of run full_03_third_pass the two worst such leaves spread their registers over 15.2 and 25.3 ps and came 16 ps after their sibling leaves, while every leaf under 30 um spread its registers over 5.4 ps at most. Each leaf wider than the limit is cut into runs along the die's long axis, no wider than the limit, and every run after the first gets a buffer of the leaf's own kind fed from the leaf's parent net, so that the stage count stays the same. The width is the half-perimeter of the registers' clock pins.
+set leaf_limit 30.0
+
+proc leaf_span {points} {
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+set block [ord::get_db_block]
+set split_leaves 0
+set new_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+
+  # Take leaves whose driver is a buffer and whose loads are all register clock pins
+  set driver ""
+  set sinks {}
+  set other 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $iterm]
+    } else {
+      incr other
+    }
+  }
+  if {$driver eq "" || $other || [llength $sinks] < 2 || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  if {[leaf_span $sinks] <= $leaf_limit} {
+    continue
+  }
+  set parent [[$driver findITerm A] getNet]
+
+  # Cut the sinks into runs along the die's long axis, each within the limit
+  set parts {}
+  set part {}
+  foreach sink [lsort -real -index 0 $sinks] {
+    if {[llength $part] && [leaf_span [concat $part [list $sink]]] > $leaf_limit} {
+      lappend parts $part
+      set part {}
+    }
+    lappend part $sink
+  }
+  lappend parts $part
+
+  # Keep the first run on the leaf's own buffer, and give each other run a new one at its centre
+  set index 0
+  foreach part $parts {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $part {
+      set sum_x [expr {$sum_x + [lindex $sink 0]}]
+      set sum_y [expr {$sum_y + [lindex $sink 1]}]
+    }
+    set centre_x [ord::microns_to_dbu [expr {$sum_x / [llength $part]}]]
+    set centre_y [ord::microns_to_dbu [expr {$sum_y / [llength $part]}]]
+    if {$index == 0} {
+      $driver setLocation $centre_x $centre_y
+    } else {
+      set name "[$driver getName]_part$index"
+      set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+      set part_net [odb::dbNet_create $block "${name}_net"]
+      $part_net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $part_net
+      $buffer setLocation $centre_x $centre_y
+      $buffer setPlacementStatus PLACED
+      foreach sink $part {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $part_net
+      }
+      incr new_buffers
+    }
+    incr index
+  }
+  incr split_leaves
+}
+puts "Clock tree: $split_leaves leaves wider than $leaf_limit um split, $new_buffers buffers added"
