@@ -111,24 +111,24 @@ views: $(if $(filter command line,$(origin RESULTS)),,gds)
 	$(if $(VIEWS_UPDATE),mkdir -p views && cd $(VIEWS) && cp $(VIEWS_COMMITTED) $(CURDIR)/views/)
 	@echo "views: written to $(VIEWS)"; ls -l $(VIEWS)
 
-# Sign-off: every stage to GDS, then the views, the sign-off run and the own checks. Every check runs, and the target fails if any one failed.
-signoff: gds
+# Sign-off: every stage to GDS and the timing ECO, then the views, the sign-off run and the own checks. Every check runs, and the target fails if any one failed.
+signoff: eco
 	@status=0; \
 	echo "signoff: views"; \
-	$(MAKE) --no-print-directory views RESULTS=$(RESULTS) || status=1; \
+	$(MAKE) --no-print-directory views RESULTS=$(ECO_RESULTS) || status=1; \
 	echo "signoff: sign-off run"; \
-	signoff run signoff/earwig_vpf.toml --out build/signoff/earwig_vpf || status=1; \
+	signoff run signoff/earwig_vpf.toml --out build/signoff/earwig_vpf $(SIGNOFF_ARGS) || status=1; \
 	echo "signoff: reset check"; \
 	scripts/check_reset_x.sh || status=1; \
 	echo "signoff: scan shift check"; \
-	scripts/check_scan_shift.sh $(RESULTS)/6_final.odb || status=1; \
+	scripts/check_scan_shift.sh $(ECO_RESULTS)/6_final.odb || status=1; \
 	for stage in cts final; do \
-	  odb=$(RESULTS)/4_cts.odb; [ $$stage = final ] && odb=$(RESULTS)/6_final.odb; \
+	  odb=$(RESULTS)/4_cts.odb; [ $$stage = final ] && odb=$(ECO_RESULTS)/6_final.odb; \
 	  echo "signoff: physical check at $$stage"; \
 	  PHYSICAL_ODB=$$odb PHYSICAL_STAGE=$$stage openroad -exit -no_init -no_splash -threads 2 scripts/check_physical.tcl || status=1; \
 	done; \
 	echo "signoff: check self-test"; \
-	scripts/selftest_checks.sh $(RESULTS)/6_final.odb final || status=1; \
+	scripts/selftest_checks.sh $(ECO_RESULTS)/6_final.odb final || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: PASS"; fi; \
 	exit $$status
 

@@ -26,10 +26,11 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
-# Repair slew and capacitance, then hold, then setup, on the routed parasitics
+# Balance the local clock trees, then repair slew and capacitance, hold and setup, on the routed parasitics
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_SCRIPTS)/eco_clock_balance.tcl
 repair_design -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose

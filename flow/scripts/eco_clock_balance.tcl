@@ -1,0 +1,235 @@
+# Clock balance on the routed database, on extracted parasitics
+# The tree stage balances its local trees on placement parasitics, which estimate every clock wire on one layer. On the routed layout of run full_03_third_pass the local trees' mean arrivals at SS then spread over 30 ps (433.8 to 464.3 ps on the flow's SPEF), against 21 ps on placement parasitics: the extracted top-level branches differ by up to 12 ps where the estimate saw none, and global-route parasitics showed the same spread (14.6 ps). So the routed database is balanced once more here, on the SPEF that the ECO has read, before any timing repair.
+# Each local tree (a tap buffer or a clock-gate copy, with every register below it) is moved towards the median register arrival of its clock at the slow corner: an early tree gets delay buffers ahead of its head, and a late tree loses delay buffers that the tree stage put there. Only whole trees move, so the registers of one tree keep their spread.
+
+set ::eco_delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set ::eco_delay_count 0
+
+proc eco_registers_below {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      } elseif {[string match *DF* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc eco_slow_arrival {pin_name} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set arrival ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ slow \S+ \S+ \^ \(clock prop\)} [$path tag]]} {
+      set arrival [expr {[$path arrival] * 1e12}]
+    }
+  }
+  $paths finish
+  return $arrival
+}
+
+# Every local tree: its clock, the head pin that the top levels drive, and the net below the head
+proc eco_local_trees {} {
+  set trees {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(h?clk)_tap_\d+_\d+$} [$inst getName] -> clock]} {
+      lappend trees [list $clock $inst A [[$inst findITerm Y] getNet]]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      set clock [expr {[string match *u_hold_gate* [$inst getName]] ? "hclk" : "clk"}]
+      lappend trees [list $clock $inst CLK [[$inst findITerm GCLK] getNet]]
+    }
+  }
+  return $trees
+}
+
+# Mean, earliest and latest register arrival of each tree at the slow corner, and every register arrival by clock
+proc eco_tree_arrivals {trees} {
+  sta::find_timing -full_update
+  set result {}
+  array unset ::eco_all
+  foreach tree $trees {
+    lassign $tree clock inst pin net
+    set values {}
+    foreach sink [eco_registers_below $net] {
+      set arrival [eco_slow_arrival $sink]
+      if {$arrival ne ""} {
+        lappend values $arrival
+        lappend ::eco_all($clock) $arrival
+      }
+    }
+    if {[llength $values]} {
+      lappend result [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+    } else {
+      lappend result ""
+    }
+  }
+  return $result
+}
+
+proc eco_report {label trees arrivals} {
+  foreach clock {clk hclk} {
+    if {![info exists ::eco_all($clock)]} {
+      utl::error FLW 60 "ECO clock balance: no register arrival found for $clock."
+    }
+    set values [lsort -real $::eco_all($clock)]
+    set count [llength $values]
+    puts [format "ECO clock balance: %s, %s: %d registers, arrival %.1f to %.1f ps at SS, skew %.1f ps, median %.1f ps" \
+      $label $clock $count [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}] [lindex $values [expr {$count / 2}]]]
+  }
+}
+
+# The delay buffers that drive a head pin alone, nearest the head first
+proc eco_delay_chain {inst pin} {
+  set chain {}
+  set iterm [$inst findITerm $pin]
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+      break
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(eco_)?clock_delay_\d+$} [$driver getName]]} {
+      break
+    }
+    lappend chain $driver
+    set iterm [$driver findITerm A]
+  }
+  return $chain
+}
+
+# Take a delay buffer out: its loads go back on its input net, whose wire is stripped so that the router draws it again
+proc eco_remove_delay {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  if {[$input getWire] ne "NULL"} {
+    odb::dbWire_destroy [$input getWire]
+  }
+  lappend ::eco_removed_delay_nets [$input getName]
+}
+
+proc eco_add_delay {inst pin} {
+  lassign [$inst getLocation] x y
+  set name "eco_clock_delay_$::eco_delay_count"
+  insert_buffer -buffer_cell [$::eco_delay_master getName] -load_pins [list "[$inst getName]/$pin"] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name $name -net_name "eco_clock_delay_net_$::eco_delay_count"
+  incr ::eco_delay_count
+}
+
+# Split any clock leaf still wider than the tree stage's limit, in a procedure so that the split's variables stay clear of the ECO script's. On a tree stage that split its leaves this finds none; on run full_03_third_pass, built before the split, a 44.6 um leaf reached its registers with an 85 ps edge at TT against the 60 ps limit.
+proc eco_leaf_split {} {
+  source $::env(FLOW_SCRIPTS)/clock_leaves.tcl
+}
+eco_leaf_split
+
+# The balance runs in a procedure of its own, so that its variables stay clear of the ECO script's
+proc eco_clock_balance {} {
+  set ::eco_removed_delay_nets {}
+  set trees [eco_local_trees]
+  set arrivals [eco_tree_arrivals $trees]
+  eco_report "before" $trees $arrivals
+
+  # Two rounds: the first with the delay that one buffer is assumed to add, the second with the delay that the first round measured
+  set step(add) 15.0
+  set step(remove) 26.0
+  for {set round 1} {$round <= 2} {incr round} {
+    foreach clock {clk hclk} {
+      set values [lsort -real $::eco_all($clock)]
+      set target($clock) [lindex $values [expr {[llength $values] / 2}]]
+    }
+    set moves {}
+    set added 0
+    set removed 0
+    foreach tree $trees figures $arrivals {
+      lassign $tree clock inst pin net
+      set move 0
+      if {$figures ne ""} {
+        set mean [lindex $figures 0]
+        set error [expr {$target($clock) - $mean}]
+        if {$error > 0} {
+          set move [expr {int(round($error / $step(add)))}]
+        } else {
+          set move [expr {-min([llength [eco_delay_chain $inst $pin]], int(round(-$error / $step(remove))))}]
+        }
+      }
+      for {set index 0} {$index < $move} {incr index} {
+        eco_add_delay $inst $pin
+        incr added
+      }
+      foreach buffer [lrange [eco_delay_chain $inst $pin] 0 [expr {-$move - 1}]] {
+        eco_remove_delay $buffer
+        incr removed
+      }
+      lappend moves $move
+    }
+    set before $arrivals
+    set arrivals [eco_tree_arrivals $trees]
+    eco_report "round $round, $added delay buffers added and $removed removed" $trees $arrivals
+
+    # Measure what one buffer added or took away
+    foreach kind {add remove} {
+      set total($kind) 0.0
+      set count($kind) 0
+    }
+    foreach old $before new $arrivals move $moves {
+      if {$move == 0 || $old eq "" || $new eq ""} {
+        continue
+      }
+      set kind [expr {$move > 0 ? "add" : "remove"}]
+      set total($kind) [expr {$total($kind) + abs([lindex $new 0] - [lindex $old 0])}]
+      incr count($kind) [expr {abs($move)}]
+    }
+    foreach kind {add remove} {
+      if {$count($kind)} {
+        set step($kind) [expr {$total($kind) / $count($kind)}]
+      }
+    }
+    puts [format "ECO clock balance: round %d measured %.1f ps for each buffer added and %.1f ps for each removed" $round $step(add) $step(remove)]
+    if {$added + $removed == 0} {
+      break
+    }
+  }
+
+  foreach tree $trees figures $arrivals {
+    lassign $tree clock inst pin net
+    if {$figures ne ""} {
+      puts [format "ECO clock balance: %-4s %-44s mean %.1f ps, %.1f to %.1f ps, %d registers" $clock [$inst getName] {*}$figures]
+    }
+  }
+}
+eco_clock_balance
