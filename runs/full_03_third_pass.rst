@@ -298,11 +298,86 @@ ps, because placement parasitics estimate every clock wire on M5 and the
 balance was made on that estimate. The spread that the balance could not
 see comes back on extraction.
 
+Sign-off run
+------------
+
+``signoff run signoff/earwig_vpf.toml -j 8`` on ``6_final.odb`` and
+``6_final.gds`` of this run (flow commit 7c27c4d, records commit 49d3d07)
+took 37 min:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+         slew/func/SS: 61 pins over; worst u_curve_gen/u_run_gate/u_icg_tap10/SE 0.3921 ns (at most 0.32)
+         slew/func/TT: 24 pins over; worst u_pipe0/u_detile/far_cr[0]$_DFF_P_/SE 0.3457 ns
+         slew/func/FF: 24 pins over; worst u_pipe0/u_detile/far_cr[0]$_DFF_P_/SE 0.3499 ns
+   FAIL  slack        32 of 37 items passed
+         hold/func/TT: -0.004097 ns, u_pipe1/u_histogram/read_data[1]$_SDFFCE_PN0P_/QN to u_curve_gen/data1[1]$_DFF_P_/D; 4 of 28614 endpoints miss
+         hold/func/FF: -0.015084 ns, the same path; 19 of 28614 endpoints miss, by 0.09372 ns in all
+   FAIL  clocks       14 of 19 items passed
+         slew/func/TT: 85.12 ps (at most 60), u_curve_gen/data1[1]$_DFF_P_/CLK; 25 of 13901 pins over
+   FAIL  ir           2 of 4 items passed    (only the stale pending rows: the drop passes on both rails)
+   FAIL  rtl          7 of 8 items passed    (only the stale pending row: the registers now pair)
+   PASS  lock, placement, size, design, macros, lvs, crossings, parasitics, corners,
+         bench, coverage, power, exceptions, constrained, sdc, gatesim, drc,
+         routing, mutants, goals
+   SIGNOFF FAIL earwig_vpf (not signed off): 23 passed; failed: rtl, ir, slack, clocks, electrical, record
+
+The shift-mode items fail with the same pins and paths. Port skew,
+setup at SS, IR drop and the register comparison pass, and their pending
+rows were removed (commit b143c20). ``record`` fails only against the
+figures of run full_02_second_pass in runs/signoff.csv. Power is
+100.81 mW in the workload.
+
+Causes:
+
+- The hold misses at TT and FF all end on ``u_curve_gen/data1[*]``,
+  the registers of one first-level leaf of the run-gate copy on tap 8,
+  ``clknet_1_1__leaf_u_curve_gen/run_clk_tap8``, which spans 44.6 um.
+  On the flow's SPEF its registers arrive at up to 475.3 ps at SS, 16 ps
+  after its sibling leaf, with the 85 ps edge at TT that fails the clock
+  slew limit. The tree builder's cluster limit bounds its lower leaves,
+  not the first level of a small local tree.
+- The data slews are on scan-enable nets (a BUFx5 driving 43 pins,
+  ``net11011``, and the enables of the clock-gate copies). Placement
+  parasitics estimate them within the limit; routed on M2 and M3 their
+  resistance gives 0.35 ns even at FF.
+
+Register skew on the flow's SPEF
+--------------------------------
+
+``scripts/check_physical.tcl`` read 52.5 ps from an extraction inside its
+own session, which timed the layout about 160 ps faster than the flow's
+SPEF of the same rules (mean insertion 286.2 against 447.5 ps at SS); the
+sign-off's reference register reads 439.1 ps, so the check now reads the
+SPEF (commit 4497508). Read that way, for every clk register without
+derates, the arrival at SS is 421.8 to 475.3 ps (53.5 ps), 1st to 99th
+percentile 431.8 to 467.5 ps, and at FF 259.7 to 301.7 ps.
+
+The same registers on placement parasitics (the tree stage's view) read
+446.8 to 482.7 ps. The difference per register is -19.3 ps on average
+with a standard deviation of 3.8 ps, but it differs by local tree, from
+-28.1 to -10.8 ps: the balance aimed every tree's mean at one target on
+placement parasitics, and the trees land 17 ps apart on the routed wires.
+At the top levels of the tree the estimate and the SPEF part by 4 ps
+between the east and west halves, and the taps of column 3 north, with
+the clock-gate copies hung on the same branch net, come 8 to 12 ps later
+relative to the other taps than the estimate says. Other clock wire
+models did not remove the per-tree error: M4, M3 or scaled resistance and
+capacitance moved the mean error from +71 to -58 ps but left the per-tree
+spread at 17 to 19 ps, and global-route parasitics (the third tree stage
+routed again) left it at 14.6 ps.
+
+So the local trees are balanced once more on the routed database, where
+the wires are known: the ECO moves each tree's mean towards the median
+register arrival with BUFx2 delay buffers ahead of an early tree's head
+and by taking out delay buffers of the tree stage ahead of a late one
+(flow/scripts/eco_clock_balance.tcl, commit eb1327f). Leaves wider than
+30 um are split at the tree stage (commit 1e18cc4; three leaves on this
+placement) and, where a database still has one, in the ECO.
+
 What was not run
 ----------------
 
-The GDS, the timing ECO, the views and the whole sign-off run were not
-run on this database in this session, so port skew, IR drop, DRC, LVS,
-rtl and equiv of the new layout are not known. The next steps are the
-ECO for the FF hold miss, a leaf split for the long first-level leaves,
-and a balance measured on global-route parasitics of the clock nets.
+The views were not made from this database. The ECO with the clock
+balance is tried on it (runs/eco_01_clock_balance.rst).

@@ -34,3 +34,4 @@ full_03_third_pass,7c27c4d,clock tree (third tree stage),0.034,0,0.010,,,17340
 full_03_third_pass,7c27c4d,global route,-0.015,-0.066,-0.019,0,,17340
 full_03_third_pass,7c27c4d,detailed route,,,,,0,17340
 full_03_third_pass,7c27c4d,final report,0.007,0,-0.015,,0,17340
+full_03_third_pass,49d3d07,sign-off run (setup SS met; hold FF -15.1 ps; slew and clock slew misses),0.007,0,-0.015,,0,17340
