@@ -157,6 +157,49 @@ proc eco_leaf_split {} {
 }
 eco_leaf_split
 
+# Move a leaf driver that stands far from its registers to their centre. The tree builder can leave the buffer of a sparse leaf at a branch point of its tree: on the tree stage of the release run of commit b143c20 four leaves had their driver 20 to 40 um from the centre of their 7 to 11 registers, and at global route one of them (u_curve_gen/run_clk_tap8) reached its registers with a 129 ps edge and 42 ps of wire delay. Moved, the buffer drives a short leaf, and the long wire is on its input, driven by the stronger buffer above it. Its nets are routed again by the ECO, and until then they keep their old parasitics, so the balance below still sees the old wire.
+proc eco_leaf_drivers {} {
+  set limit 10.0
+  set moved 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    set other 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      } else {
+        incr other
+      }
+    }
+    if {$driver eq "" || $other || $count == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set centre_x [expr {int($sum_x / $count)}]
+    set centre_y [expr {int($sum_y / $count)}]
+    lassign [$driver getLocation] x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $centre_x) + abs($y - $centre_y)}]]
+    if {$distance <= $limit} {
+      continue
+    }
+    $driver setLocation $centre_x $centre_y
+    puts [format "ECO clock leaves: %s moved %.1f um to the centre of its %d registers" [$driver getName] $distance $count]
+    incr moved
+  }
+  puts "ECO clock leaves: $moved leaf drivers moved"
+}
+eco_leaf_drivers
+
 # The balance runs in a procedure of its own, so that its variables stay clear of the ECO script's
 proc eco_clock_balance {} {
   set ::eco_removed_delay_nets {}
