@@ -46,9 +46,14 @@ final:
 	mkdir -p $(WORK)
 	$(ORFS) $(abspath $(LOGS))/6_report.log
 
+# The GDS writer leaves each pin as a pin marker with the router's wire over its inner end only, so the pins' metal is drawn after it (scripts/gds_pin_metal.py)
+PIN_METAL = $(PYTHON_EXE) scripts/gds_pin_metal.py
+LYT = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
 gds:
 	mkdir -p $(WORK)
 	$(ORFS) gds
+	$(PIN_METAL) $(RESULTS)/6_final.gds $(LYT)
 
 # Slack shift from the tree stage (4_1_tree.odb, before repair) to global routing, from which the tree stage's repair margins are set
 TREE_SHIFT = build/tree_shift
@@ -74,8 +79,9 @@ eco: final
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(PIN_METAL) $(ECO_RESULTS)/6_final.gds $(LYT)
 
-# Views: every hand-off view of the final database in $(VIEWS), with the checks of each. A timing model is written in a session of its own for each corner, because a session with both corners loaded writes the slow clock-to-output into the fast model. With RESULTS given on the command line the views are made from that folder and the flow is not run. VIEWS_SPEF empty times the database with placement parasitics, VIEWS_GDS empty leaves the layout out, and VIEWS_UPDATE=1 copies the committed views into views/.
+# Views: every hand-off view of the final database in $(VIEWS), with the checks of each. A timing model is written in a session of its own for each corner, because a session with both corners loaded writes the slow clock-to-output into the fast model. With RESULTS given on the command line the views are made from that folder and the flow is not run. VIEWS_SPEF empty times the database with placement parasitics, VIEWS_GDS empty leaves the layout out, and VIEWS_UPDATE=1 copies the committed views into views/. The pins' metal is drawn into the GDS here too, which changes nothing where the gds or eco step drew it and completes a GDS written before that step.
 VIEWS = build/views
 VIEWS_ODB = $(RESULTS)/6_final.odb
 VIEWS_SPEF = $(RESULTS)/6_final.spef
@@ -105,8 +111,9 @@ views: $(if $(filter command line,$(origin RESULTS)),,gds)
 	    sta -no_init -no_splash -threads 1 -exit flow/scripts/views_arcs.tcl || exit 1; \
 	done
 	$(if $(VIEWS_SPEF),cp $(VIEWS_SPEF) $(VIEWS)/earwig_vpf.spef)
+	$(if $(VIEWS_GDS),$(PIN_METAL) $(VIEWS_GDS) $(LYT))
 	$(if $(VIEWS_GDS),cp $(VIEWS_GDS) $(VIEWS)/earwig_vpf.gds)
-	$(if $(VIEWS_GDS),$(PYTHON_EXE) scripts/views_gds.py $(VIEWS)/earwig_vpf.gds $(VIEWS)/earwig_vpf.lef $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --abstract fakeregfile_128x64)
+	$(if $(VIEWS_GDS),$(PYTHON_EXE) scripts/views_gds.py $(VIEWS)/earwig_vpf.gds $(VIEWS)/earwig_vpf.lef $(LYT) --abstract fakeregfile_128x64)
 	cd $(VIEWS) && ls earwig_vpf.v earwig_vpf_physical.v earwig_vpf_func.sdc earwig_vpf_shift.sdc $(VIEWS_COMMITTED) > /dev/null
 	$(if $(VIEWS_UPDATE),mkdir -p views && cd $(VIEWS) && cp $(VIEWS_COMMITTED) $(CURDIR)/views/)
 	@echo "views: written to $(VIEWS)"; ls -l $(VIEWS)
