@@ -35,11 +35,12 @@ repair_design -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
-# Legalize only the new and resized cells. Every other cell is locked in place, so that its nets keep their wires.
+# Legalize only the new, moved and resized cells. Every other cell is locked in place, so that its nets keep their wires.
+# A cell that the clock steps moved keeps its master, so its place is compared too: locked, the five leaf buffers that the ECO moved stayed off the site grid and stopped the release run in the placement check (DPL-0033).
 set locked 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 1] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[info exists before($name)] && [lrange $before($name) 0 1] eq [list [$inst getLocation] [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     incr locked
   }
