@@ -11,6 +11,9 @@ proc eco_registers_below {net} {
   while {[llength $queue]} {
     set current [lindex $queue 0]
     set queue [lrange $queue 1 end]
+    if {[info exists ::eco_moved_leaf([$current getName])]} {
+      continue
+    }
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -157,7 +160,9 @@ proc eco_leaf_split {} {
 }
 eco_leaf_split
 
-# Move a leaf driver that stands far from its registers to their centre. The tree builder can leave the buffer of a sparse leaf at a branch point of its tree: on the tree stage of the release run of commit b143c20 four leaves had their driver 20 to 40 um from the centre of their 7 to 11 registers, and at global route one of them (u_curve_gen/run_clk_tap8) reached its registers with a 129 ps edge and 42 ps of wire delay. Moved, the buffer drives a short leaf, and the long wire is on its input, driven by the stronger buffer above it. Its nets are routed again by the ECO, and until then they keep their old parasitics, so the balance below still sees the old wire.
+# Move a leaf driver that stands far from its registers to their centre. The tree builder can leave the buffer of a sparse leaf at a branch point of its tree: on the tree stage of the release run of commit b143c20 four leaves had their driver 20 to 40 um from the centre of their 7 to 11 registers, and at global route one of them (u_curve_gen/run_clk_tap8) reached its registers with a 129 ps edge and 42 ps of wire delay. Moved, the buffer drives a short leaf, and the long wire is on its input, driven by the stronger buffer above it. Its nets are routed again by the ECO, and until then they keep their old parasitics, so the balance below leaves the registers of a moved leaf out of its trees' figures: counted with their old wire, the moved leaf of u_curve_gen/run_clk_tap8 made its tree read 15 ps late, the balance took a delay buffer out ahead of it, and its other registers became the earliest of the die, 9 ps ahead of the next (release run, first ECO).
+array set ::eco_moved_leaf {}
+set ::eco_left_out 0
 proc eco_leaf_drivers {} {
   set limit 10.0
   set moved 0
@@ -193,10 +198,12 @@ proc eco_leaf_drivers {} {
       continue
     }
     $driver setLocation $centre_x $centre_y
+    set ::eco_moved_leaf([$net getName]) 1
+    incr ::eco_left_out $count
     puts [format "ECO clock leaves: %s moved %.1f um to the centre of its %d registers" [$driver getName] $distance $count]
     incr moved
   }
-  puts "ECO clock leaves: $moved leaf drivers moved"
+  puts "ECO clock leaves: $moved leaf drivers moved; their $::eco_left_out registers are left out of the balance's figures"
 }
 eco_leaf_drivers
 
