@@ -4,10 +4,14 @@ design = "design.json"
 # About 120,000 placed cells, so every tool gets twice its default time
 patience = 2
 
+# The database signed off: the ECO's (make signoff), or with -D result=base the flow's own final database
+[vars]
+result = "eco"
+
 [files]
 synth = "build/flow/results/asap7/earwig_vpf/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/earwig_vpf/eco/6_final.odb"
-gds = "build/flow/results/asap7/earwig_vpf/eco/6_final.gds"
+odb = "build/flow/results/asap7/earwig_vpf/$result/6_final.odb"
+gds = "build/flow/results/asap7/earwig_vpf/$result/6_final.gds"
 
 [[mode]]
 name = "func"
