@@ -13,6 +13,23 @@ synth = "build/flow/results/asap7/earwig_vpf/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/earwig_vpf/$result/6_final.odb"
 gds = "build/flow/results/asap7/earwig_vpf/$result/6_final.gds"
 
+# Committed hand-off views, written by make views (flow/scripts/views.tcl) from the signed-off database
+[[rebuilt]]
+committed = "views/earwig_vpf.lef"
+built = "build/views/earwig_vpf.lef"
+
+[[rebuilt]]
+committed = "views/earwig_vpf_ss.lib"
+built = "build/views/earwig_vpf_ss.lib"
+
+[[rebuilt]]
+committed = "views/earwig_vpf_ff.lib"
+built = "build/views/earwig_vpf_ff.lib"
+
+[[rebuilt]]
+committed = "views/earwig_vpf_pins.txt"
+built = "build/views/earwig_vpf_pins.txt"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/earwig_vpf_func.sdc"]
