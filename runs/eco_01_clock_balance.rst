@@ -51,5 +51,9 @@ Repair
 
 The hold repair works with the ECO's 10 ps margin against the balanced
 clock. Detailed routing of the stripped nets passed pin access with no
-DRT-1231 stop; its iteration 0 held 4,468 violations at 70% of the die
-after 25 minutes, at a peak of 34.7 GB on 6 threads.
+DRT-1231 stop and ended iteration 0 with 8,850 violations after about 40
+minutes, at 34.7 GB on 6 threads. The run was stopped by hand in
+iteration 1, because the release run (runs/full_04_release.rst) was
+about to route and both would not have fitted in memory. So this run
+gives no routed ECO database and no final figures; the release run's own
+ECO stopped in its third routing iteration with DRT-1231.

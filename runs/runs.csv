@@ -35,3 +35,10 @@ full_03_third_pass,7c27c4d,global route,-0.015,-0.066,-0.019,0,,17340
 full_03_third_pass,7c27c4d,detailed route,,,,,0,17340
 full_03_third_pass,7c27c4d,final report,0.007,0,-0.015,,0,17340
 full_03_third_pass,49d3d07,sign-off run (setup SS met; hold FF -15.1 ps; slew and clock slew misses),0.007,0,-0.015,,0,17340
+eco_01_clock_balance,eb1327f,ECO on full_03_third_pass (balance and repair; stopped in routing iteration 1 to free memory),0.007,0,-0.015,,,17340
+full_04_release,b143c20,clock tree (clean checkout; 2 leaves split; 2340 hold buffers),0.037,0,0.009,,,17160
+full_04_release,b143c20,global route,-0.052,-0.186,,0,,
+full_04_release,b143c20,detailed route,,,,,0,
+full_04_release,b143c20,final report,-0.022,-0.049,-0.012,,0,17368
+full_04_release,78b6b79,ECO (stopped in detailed routing with DRT-1231),,,,,,
+full_04_release,ef44a08,sign-off run on the final database (SIGNOFF OPEN; slack clocks electrical open),-0.022,-0.049,-0.012,,0,17368
