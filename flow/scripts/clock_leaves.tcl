@@ -1,6 +1,7 @@
 # Clock leaf split
 # The tree builder's sink clustering bounds its lower leaves, but a first-level net of a small local tree can still drive registers over 45 to 56 um. On the flow's SPEF of run full_03_third_pass the two worst such leaves spread their registers over 15.2 and 25.3 ps and came 16 ps after their sibling leaves, while every leaf under 30 um spread its registers over 5.4 ps at most. Each leaf wider than the limit is cut into runs along the die's long axis, no wider than the limit, and every run after the first gets a buffer of the leaf's own kind fed from the leaf's parent net, so that the stage count stays the same. The width is the half-perimeter of the registers' clock pins.
 set leaf_limit 30.0
+set driver_limit 10.0
 
 proc leaf_span {points} {
   set xs {}
@@ -14,6 +15,7 @@ proc leaf_span {points} {
 
 set block [ord::get_db_block]
 set split_leaves 0
+set moved_drivers 0
 set new_buffers 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -38,6 +40,21 @@ foreach net [$block getNets] {
     continue
   }
   if {[leaf_span $sinks] <= $leaf_limit} {
+    # A narrow leaf keeps its registers, but its buffer goes to their centre where the tree builder left it over 10 um away at a branch point of a sparse tree. On run full_04_release five leaf buffers stood 11.5 to 39.9 um from their registers, and one of them clocked its eleven registers 28 ps late with a 99 ps edge at TT.
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $sinks {
+      set sum_x [expr {$sum_x + [lindex $sink 0]}]
+      set sum_y [expr {$sum_y + [lindex $sink 1]}]
+    }
+    set centre_x [expr {$sum_x / [llength $sinks]}]
+    set centre_y [expr {$sum_y / [llength $sinks]}]
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs([ord::dbu_to_microns $driver_x] - $centre_x) + abs([ord::dbu_to_microns $driver_y] - $centre_y)}]
+    if {$distance > $driver_limit} {
+      $driver setLocation [ord::microns_to_dbu $centre_x] [ord::microns_to_dbu $centre_y]
+      incr moved_drivers
+    }
     continue
   }
   set parent [[$driver findITerm A] getNet]
@@ -87,4 +104,4 @@ foreach net [$block getNets] {
   }
   incr split_leaves
 }
-puts "Clock tree: $split_leaves leaves wider than $leaf_limit um split, $new_buffers buffers added"
+puts "Clock tree: $split_leaves leaves wider than $leaf_limit um split, $new_buffers buffers added, $moved_drivers leaf buffers moved to the centre of their registers"
