@@ -70,7 +70,7 @@ The requirements estimate about 52,000 cells. The first synthesis gave 108,168 c
 
 Each sign-off miss stands in signoff/pending with its figure from run full_04_release, and so do the project's own open items:
 
-- One clock leaf (`u_curve_gen/run_clk_tap8`, 11 registers): the tree builder left its buffer 28.8 um from them, so they are clocked 28 ps after their sibling leaves with a 99 ps edge at TT. It causes the setup miss at SS (-21.6 ps), the hold misses at TT and FF (-3.6 and -12.1 ps), the clock slew miss at TT and the register skew of 46.0 ps. Four other leaves had their buffer 11.5 to 39.9 um away. The ECO moves such buffers; the tree stage does not yet.
+- One clock leaf (`u_curve_gen/run_clk_tap8`, 11 registers): the tree builder left its buffer 28.8 um from them, so they are clocked 28 ps after their sibling leaves with a 99 ps edge at TT. It causes the setup miss at SS (-21.6 ps), the hold misses at TT and FF (-3.6 and -12.1 ps), the clock slew miss at TT and the register skew of 46.0 ps. Four other leaves had their buffer 11.5 to 39.9 um away. The ECO moves such buffers, and since commit 771fe16, after release 1.0, the tree stage does too: on the release run's placement that took the global-route setup from -52.1 to -23.8 ps and the tree-stage register skew from 34.0 to 31.9 ps (runs/cts_06_leaf_buffers.rst, not yet routed).
 - The timing ECO's detailed routing stopped with DRT-1231 (a scan input without an access point) on the release run, so `make signoff` stops at the ECO. Its cause is not yet found.
 - Five data pins at SS (a scan input and clock-gate enables) are over 320 ps on the extracted layout while placement parasitics had them within it; the ECO's repair finds them.
 - The reset check (scripts/check_reset_x.sh) cannot run: Icarus Verilog 13 rejects the revised colour matrix's part-selects indexed by a loop variable. The RTL passes lint, the bench, `equiv` and gate simulation.
