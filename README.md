@@ -8,7 +8,7 @@ Earwig-VPF is the dual-pipe HDR video plane fetch of a television display SoC. O
 
 Release 1.0 is the commit on main whose message begins "Release 1.0". Its figures come from run full_04_release (runs/full_04_release.rst): the flow of commit b143c20, with the ECO and view steps of commits 10b045c to 78b6b79, built from a clean checkout with `make signoff NUM_CORES=11`, and the RTL of commit 75538cc.
 
-**The block is not signed off.** The sign-off run on the released database ends `SIGNOFF OPEN earwig_vpf (not signed off): 25 passed; open: slack, clocks, electrical` (step 5 of runs/full_04_release.rst, at commit ef44a08), and two of the project's own checks fail: the register clock skew (46.0 ps at SS against 44.4 ps) and the reset check, which Icarus Verilog cannot compile. Every miss goes back to one cause or to the ECO: one clock leaf of the run-gate copy on tap 8, whose buffer the tree builder left 28.8 um from its eleven registers, clocks them 28 ps late with a 99 ps edge, which gives the setup miss at SS, the hold misses at TT and FF and the clock slew miss at TT. The timing ECO moves that buffer, balances the local trees on the extracted parasitics and repairs hold, slew and setup (to +1.3 ps at SS on the old parasitics), but its detailed routing stopped with DRT-1231, so `make signoff` stopped there and the released database is the flow's own final database, without the ECO.
+**The block is not signed off.** The sign-off run on the released database ends `SIGNOFF OPEN earwig_vpf (not signed off): 25 passed; open: slack, clocks, electrical` (step 5 of runs/full_04_release.rst, at commit ef44a08), and two of the project's own checks fail: the register clock skew (46.0 ps at SS against 44.4 ps) and the reset check, which Icarus Verilog cannot compile. The timing and clock misses go back to one cause: one clock leaf of the run-gate copy on tap 8, whose buffer the tree builder left 28.8 um from its eleven registers, clocks them 28 ps late with a 99 ps edge, which gives the setup miss at SS, the hold misses at TT and FF, the clock slew miss at TT and the register skew; five data pins over the slew limit at SS are left to the ECO's repair. The timing ECO moves that buffer, balances the local trees on the extracted parasitics and repairs hold, slew and setup (to +1.3 ps at SS on the old parasitics), but its detailed routing stopped with DRT-1231, so `make signoff` stopped there and the released database is the flow's own final database, without the ECO.
 
 What `make signoff` did in the clean checkout: every flow stage to the final report, with no router violation; then the ECO, which stopped. The rest of make signoff (GDS, views, sign-off run and own checks) was run by its steps on the flow's final database in the same checkout. The views under views/ are those of that database, and the sign-off shows them equal to the ones built (`rebuilt`, 4 of 4).
 
@@ -33,7 +33,7 @@ Figures of run full_04_release on the released database (the flow's final databa
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1.125 GHz (888.8 ps) | setup WNS -21.6 ps, TNS -0.049 ns, 5 endpoints (func); +158.6 ps at TT, +213.6 ps at FF | sign-off `slack` |
 | Hold, every corner and mode | met | +7.2 ps at SS, -3.6 ps at TT (2 endpoints), -12.1 ps at FF (17 endpoints), in func and shift | sign-off `slack` |
-| Fabric clock | 400 MHz | met | sign-off `slack` |
+| Fabric clock | 400 MHz | met: worst hclk setup +389.3 ps at SS (`u_regs/ahb_hrdata[14]`), worst hclk hold +10.0 ps at FF | sign-off `slack` reports |
 | Scan shift | 100 MHz | setup +647.2 ps at SS, hold as in func | sign-off `slack` |
 | Pixels per cycle per pipe | 1.0 sustained | 1.0 | bench `test=workload` |
 | Latency from earliest RRB read | at most 34 cycles | 27 cycles | every bench run |
