@@ -150,8 +150,8 @@ module vpf_csc (
     logic [2:0][WIDTH-2:3] product_sum;
     logic [2:0][WIDTH-1:3] product_carry;
 
-    always_ff @(posedge clk) begin
-        for (int k = 0; k < 3; k++) begin
+    for (genvar k = 0; k < 3; k++) begin : g_product
+        always_ff @(posedge clk) begin
             product_sum[k] <= partial[k][0][WIDTH-2:3];
             product_carry[k] <= partial[k][1][WIDTH-1:3];
         end
@@ -167,8 +167,8 @@ module vpf_csc (
     logic [2:0][12:0] high_sum;
     logic [2:0][13:0] high_carry;
 
-    always_ff @(posedge clk) begin
-        for (int k = 0; k < 3; k++) begin
+    for (genvar k = 0; k < 3; k++) begin : g_half
+        always_ff @(posedge clk) begin
             low[k] <= low_half(product_sum[k][15:3], product_carry[k][15:3], csc_out_offset[k][3:0]);
             high_sum[k] <= product_sum[k][WIDTH-2:16];
             high_carry[k] <= product_carry[k][WIDTH-1:16];
