@@ -55,47 +55,19 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Strip the wires of every net on a new or moved cell, so that the router draws them again
-set changed {}
+# Count the new, moved and resized cells
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && [lrange $before($name) 0 1] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
+  if {![info exists before($name)] || [lrange $before($name) 0 1] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    incr changed
   }
-  lappend changed $inst
 }
 
-# Strip the nets of the cells beside them in the same row too. A new cell can cover the only access point of a neighbour's pin, and the router then stops on that untouched net (DRT-1231).
-set reach [ord::microns_to_dbu 1.0]
-set areas {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  lappend areas [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
-}
-set neighbours {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  foreach area $areas {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      lappend neighbours $inst
-      break
-    }
-  }
-}
-puts "ECO: [llength $changed] new or changed cells, [llength $neighbours] cells within 1 um of them in their rows"
-
-set touched {}
-foreach inst [concat $changed $neighbours] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
+# Strip the wires of every signal and clock net and keep their global-route guides, so that the detailed router draws the whole block again from the guides, with those of the changed nets from the incremental global route.
+# Stripping only the changed nets and those of their neighbours in the same row stopped the release run's routing in its third iteration with DRT-1231, on a pin of an untouched net (runs/full_04_release.rst). A full routing from the guides met no such stop in any full pass, and took about as long as that partial routing did (about 65 against 45 to 60 minutes).
 set stripped 0
-dict for {name net} $touched {
+foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
@@ -105,11 +77,24 @@ dict for {name net} $touched {
     incr stripped
   }
 }
-puts "ECO: wires of $stripped nets stripped for rerouting"
+puts "ECO: $changed new or changed cells; wires of $stripped nets stripped for rerouting from their guides"
 
 # Route the changed nets and fill the rows again
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+# The router takes the flow's own arguments (detail_route.tcl of the flow scripts)
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt {*}$route_args -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 51 "ECO: the design has unrouted nets after detailed routing."
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
