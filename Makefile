@@ -64,10 +64,10 @@ tree-shift:
 	TREE_SHIFT_OUT=$(abspath $(TREE_SHIFT)) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tree_shift.tcl RUN_LOG_NAME_STEM=4_2_tree_shift
 	python3 scripts/tree_shift.py $(TREE_SHIFT)
 
-# Timing ECO on the routed database, written as the flow variant eco with its own final report and GDS. The run target hides the script's exit status, so the database it writes last is checked.
+# Timing ECO on the routed database, written as the flow variant eco with its own final report and GDS. Setup is repaired to 10 ps, because the ECO routes the block again and its slack moves with the new wires. The run target hides the script's exit status, so the database it writes last is checked.
 ECO_RESULTS = $(WORK)/results/asap7/earwig_vpf/eco
 ECO_HOLD_MARGIN ?= 10
-ECO_SETUP_MARGIN ?= 0
+ECO_SETUP_MARGIN ?= 10
 
 eco: final
 	mkdir -p $(ECO_RESULTS)

@@ -60,6 +60,8 @@ export PLACE_DENSITY = 0.62
 # The margins come from make tree-shift on the saved tree of run full_03_third_pass: from placement to global-route parasitics, the 1,130 setup endpoints within 50 ps lost 31.9 ps at the median and 45.0 ps at the 90th percentile, and the 23,433 hold endpoints within 50 ps lost 4.1 ps at the 99th percentile. Run full_02_second_pass gained 7 ps of setup and lost 5 ps of hold from global route to the extracted layout. The ECO takes the tail.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 40
+# Repair the edges to 30% inside the 320 ps limit. On run full_04_release five data pins passed repair on placement parasitics and broke the limit at SS once routed: a scan input reached over the die from pipe 0 to the curve generator (256.5 ps estimated after the tree, 348.3 ps extracted), the test enable of a clock gate at the end of a 52-load buffer (277.8 against 338.7 ps) and the flop output that drives that scan hop (243.6 against 333.3 ps). The extracted edges were 1.22 to 1.37 times the estimates.
+export SLEW_MARGIN = 30
 
 # Clock tree
 # The register-file clocks come off the tree before it is built and go back on a register leaf after it. Repair runs in the post hook, once the constraints have been read again against the built tree.
