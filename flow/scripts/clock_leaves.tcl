@@ -105,3 +105,55 @@ foreach net [$block getNets] {
   incr split_leaves
 }
 puts "Clock tree: $split_leaves leaves wider than $leaf_limit um split, $new_buffers buffers added, $moved_drivers leaf buffers moved to the centre of their registers"
+
+# A register that the tree builder hung on a branch net, one that drives clock buffers or gates too, gets a buffer of its own beside it, so that it has as many stages as the registers of the leaves beside it. On the tree stage of run full_05 one register (u_pipe0/u_chroma_up/cb[5]) hung on the first level below a clock-gate copy, 29.8 um from that level's buffer, and was clocked 20.7 ps before every other register at SS (425.9 against 446.6 ps on placement parasitics), which alone made the register skew 56.9 ps instead of 36.2 ps. A BUFx2 with that one load adds 22.6 ps at SS, about one leaf stage. The new nets are listed in ::clock_branch_nets for the ECO's balance.
+set ::clock_branch_nets {}
+set branch_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set branch_registers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers {}
+  set branches 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      incr branches
+    } elseif {[string match *DF* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    }
+  }
+  if {$branches} {
+    foreach iterm $registers {
+      lappend branch_registers [list $iterm $net]
+    }
+  }
+}
+set index 0
+foreach entry $branch_registers {
+  lassign $entry iterm net
+  set register [$iterm getInst]
+  set name "clock_branch_$index"
+  while {[$block findInst $name] ne "NULL" || [$block findNet "${name}_net"] ne "NULL"} {
+    incr index
+    set name "clock_branch_$index"
+  }
+  set buffer [odb::dbInst_create $block $branch_master $name]
+  set branch_net [odb::dbNet_create $block "${name}_net"]
+  $branch_net setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch_net
+  $iterm connect $branch_net
+  lassign [$register getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend ::clock_branch_nets "${name}_net"
+  puts "Clock tree: [$register getName] hung on branch [$net getName], now behind $name beside it"
+  incr index
+}
+puts "Clock tree: [llength $branch_registers] registers on branch nets given a buffer of their own"

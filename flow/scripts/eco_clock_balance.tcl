@@ -207,53 +207,11 @@ proc eco_leaf_drivers {} {
 }
 eco_leaf_drivers
 
-# Give a register that the tree builder hung on a branch net, one that drives clock buffers or gates too, a buffer of its own beside it, so that it has as many stages as the registers of the leaves beside it. On the tree stage of run full_05 one register (u_pipe0/u_chroma_up/cb[5]) hung on the first level below a clock-gate copy, 29.8 um from that level's buffer, and was clocked 20.7 ps before every other register at SS (425.9 against 446.6 ps on placement parasitics), which alone took the register skew from 36.2 to 56.9 ps. Its new net is left out of the balance's figures like a moved leaf.
-proc eco_branch_registers {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set registers {}
-    set branches 0
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-        continue
-      }
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match ICG* $master]} {
-        incr branches
-      } elseif {[string match *DF* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend registers $inst
-      }
-    }
-    if {!$branches || $driver eq ""} {
-      continue
-    }
-    lassign [$driver getLocation] dx dy
-    foreach inst $registers {
-      lassign [$inst getLocation] x y
-      set name "eco_clock_branch_$count"
-      insert_buffer -buffer_cell [$::eco_delay_master getName] -load_pins [list "[$inst getName]/CLK"] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name $name -net_name "eco_clock_branch_net_$count"
-      set leaf [[$inst findITerm CLK] getNet]
-      set ::eco_moved_leaf([$leaf getName]) 1
-      incr ::eco_left_out
-      puts [format "ECO clock branches: %s hung on branch %s, %.1f um from its driver, now on %s beside it" \
-        [$inst getName] [$net getName] [ord::dbu_to_microns [expr {abs($dx - $x) + abs($dy - $y)}]] [$leaf getName]]
-      incr count
-    }
-  }
-  puts "ECO clock branches: $count registers on branch nets given a buffer of their own"
+# The leaf split above also gives a register that hangs on a branch net a buffer of its own (flow/scripts/clock_leaves.tcl). Such a new net has no extracted parasitics yet, so its register is left out of the balance's figures like that of a moved leaf.
+foreach name $::clock_branch_nets {
+  set ::eco_moved_leaf($name) 1
+  incr ::eco_left_out
 }
-eco_branch_registers
 
 # The balance runs in a procedure of its own, so that its variables stay clear of the ECO script's
 proc eco_clock_balance {} {
