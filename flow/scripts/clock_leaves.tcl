@@ -23,8 +23,10 @@ foreach net [$block getNets] {
   }
 
   # Take leaves whose driver is a buffer and whose loads are all register clock pins
+  # The tree builder's dummy loads (clkload*) balance a leaf and go with its buffer. On run full_05_clean_pass a leaf with one dummy load was passed by, and its buffer, 27 to 41 um from its 12 registers, gave them a 71.5 ps edge at TT.
   set driver ""
   set sinks {}
+  set dummies {}
   set other 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -32,6 +34,8 @@ foreach net [$block getNets] {
     } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
       lassign [[$iterm getInst] getLocation] x y
       lappend sinks [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $iterm]
+    } elseif {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
     } else {
       incr other
     }
@@ -53,6 +57,9 @@ foreach net [$block getNets] {
     set distance [expr {abs([ord::dbu_to_microns $driver_x] - $centre_x) + abs([ord::dbu_to_microns $driver_y] - $centre_y)}]
     if {$distance > $driver_limit} {
       $driver setLocation [ord::microns_to_dbu $centre_x] [ord::microns_to_dbu $centre_y]
+      foreach dummy $dummies {
+        $dummy setLocation [ord::microns_to_dbu $centre_x] [ord::microns_to_dbu $centre_y]
+      }
       incr moved_drivers
     }
     continue
@@ -84,6 +91,9 @@ foreach net [$block getNets] {
     set centre_y [ord::microns_to_dbu [expr {$sum_y / [llength $part]}]]
     if {$index == 0} {
       $driver setLocation $centre_x $centre_y
+      foreach dummy $dummies {
+        $dummy setLocation $centre_x $centre_y
+      }
     } else {
       set name "[$driver getName]_part$index"
       set buffer [odb::dbInst_create $block [$driver getMaster] $name]

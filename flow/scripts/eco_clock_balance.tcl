@@ -175,6 +175,7 @@ proc eco_leaf_drivers {} {
     set sum_y 0.0
     set count 0
     set other 0
+    set dummies {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
@@ -183,6 +184,9 @@ proc eco_leaf_drivers {} {
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
         incr count
+      } elseif {[string match clkload* [[$iterm getInst] getName]]} {
+        # the tree builder's dummy loads go with the buffer, as at the tree stage (flow/scripts/clock_leaves.tcl)
+        lappend dummies [$iterm getInst]
       } else {
         incr other
       }
@@ -198,6 +202,9 @@ proc eco_leaf_drivers {} {
       continue
     }
     $driver setLocation $centre_x $centre_y
+    foreach dummy $dummies {
+      $dummy setLocation $centre_x $centre_y
+    }
     set ::eco_moved_leaf([$net getName]) 1
     incr ::eco_left_out $count
     puts [format "ECO clock leaves: %s moved %.1f um to the centre of its %d registers" [$driver getName] $distance $count]
