@@ -42,3 +42,11 @@ full_04_release,b143c20,detailed route,,,,,0,
 full_04_release,b143c20,final report,-0.022,-0.049,-0.012,,0,17368
 full_04_release,78b6b79,ECO (stopped in detailed routing with DRT-1231),,,,,,
 full_04_release,ef44a08,sign-off run on the final database (SIGNOFF OPEN; slack clocks electrical open),-0.022,-0.049,-0.012,,0,17368
+full_05_clean_pass,27125f6,clock tree (first attempt; one register on a branch net; register skew 56.9 ps; stopped in detailed routing),0.039,0,0.009,,,
+full_05_clean_pass,b2a7c97,clock tree (clean checkout; 6 leaves split; 5 leaf buffers moved; 2252 hold buffers),0.039,0,0.009,,,17163
+full_05_clean_pass,b2a7c97,global route,0.004,0,,0,,
+full_05_clean_pass,b2a7c97,detailed route,,,,,0,
+full_05_clean_pass,b2a7c97,final report,0.015,0,-0.008,,0,17372
+full_05_clean_pass,b2a7c97,ECO (366 hold buffers; whole block routed again from the guides),0.0155,0,0.0044,,0,17399
+full_05_clean_pass,b787760,sign-off run on the ECO database with --record (SIGNOFF OPEN; clocks open: TT clock slew of one leaf),0.015,0,0.004,,0,17399
+cts_07_dummy_loads,e86a691,clock tree (trial on the placement of full_05_clean_pass; leaves with dummy loads moved; 2355 hold buffers),0.039,0,0.010,,,
