@@ -31,10 +31,19 @@ d1b9e76    The colour matrix registers only the product bits that carry
 75538cc    The count stages added by 5c9c258 clear at a frame start alone.
            Every flush of a displayed frame comes with a frame start, so a
            clear at the flush served nothing.
+990c2fb    The colour matrix's two register loops are written as generate
+           blocks, one always_ff for each of the three products. Icarus
+           Verilog 13, which the reset check compiles with, rejects the
+           part-selects of a packed array element indexed by a loop variable
+           inside always_ff, so the reset check could not run on the
+           revision above. The registers and their next states are the same:
+           run full_05_clean_pass's `rtl` and `equiv` pass on it, and its
+           bench, reset check and gate simulation pass.
 =========  ==================================================================
 
 The RTL was frozen at commit 62ed091 and revised once after run
-full_02_second_pass, by commits d1b9e76 to 75538cc. The layout of run
+full_02_second_pass, by commits d1b9e76 to 75538cc, and once in form after
+run full_04_release, by commit 990c2fb. The layout of run
 full_01_first_pass was made from commit c499a2a and differs from the frozen RTL
 by that one gate.
 
