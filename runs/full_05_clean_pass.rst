@@ -184,6 +184,15 @@ same build, in the same checkout advanced to b787760,
    N/A   frozen, antenna, levels, faults, record (16 figures written to runs/signoff.csv)
    SIGNOFF OPEN earwig_vpf (not signed off): 28 passed; open: clocks
 
+At the release commit 736cb88, which changes only records and documents
+after b787760, the whole sign-off run was made once more on the same build
+(``signoff run signoff/earwig_vpf.toml -j 14``, 15 min), and ``record``
+passed against the recorded figures:
+
+.. code-block:: text
+
+   SIGNOFF OPEN earwig_vpf (not signed off): 29 passed; open: clocks; not applicable: frozen, antenna, levels, faults
+
 Slack (worst in ps; every endpoint meets):
 
 .. list-table::

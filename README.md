@@ -8,7 +8,7 @@ Earwig-VPF is the dual-pipe HDR video plane fetch of a television display SoC. O
 
 Release 1.1 is the commit on main whose message begins "Release 1.1". Its figures come from run full_05_clean_pass (runs/full_05_clean_pass.rst): one `make signoff NUM_CORES=11` from a clean checkout of commit b2a7c97 (RTL of commit 990c2fb), which ran every flow stage, the timing ECO, the views, the sign-off run and the project's own checks with no step run by hand. The sign-off was then run again on the same build at commit b787760, which puts that run's timing models under views/ and removes the pending rows that had nothing left under them, with `--record`. Release 1.0 (run full_04_release, commit e53586a) is superseded.
 
-**The block is not signed off.** The sign-off run ends `SIGNOFF OPEN earwig_vpf (not signed off): 28 passed; open: clocks`. The one open item is the clock slew at TT on the 11 registers of one clock leaf (71.5 ps against 60 ps), whose buffer the tree builder left 27 to 41 um from them beside a dummy load; the tree stage's move of far leaf buffers passed that leaf by because of the dummy load. Commit e86a691, after the run, lets the move take such leaves; it was tried at the tree stage (runs/cts_07_dummy_loads.rst) and is not yet routed. Every timing, data slew, port skew, IR drop, power, DRC, LVS and equivalence check passes, and so does every own check: the reset check, the scan shift check, the physical checks at the tree stage and on the final database (register skew 41.8 ps at SS against 44.4 ps) and the checks' self-test.
+**The block is not signed off.** The sign-off run ends `SIGNOFF OPEN earwig_vpf (not signed off): 28 passed; open: clocks` at commit b787760, and `29 passed; open: clocks` at the release commit 736cb88, where `record` compares the recorded figures. The one open item is the clock slew at TT on the 11 registers of one clock leaf (71.5 ps against 60 ps), whose buffer the tree builder left 27 to 41 um from them beside a dummy load; the tree stage's move of far leaf buffers passed that leaf by because of the dummy load. Commit e86a691, after the run, lets the move take such leaves; it was tried at the tree stage (runs/cts_07_dummy_loads.rst) and is not yet routed. Every timing, data slew, port skew, IR drop, power, DRC, LVS and equivalence check passes, and so does every own check: the reset check, the scan shift check, the physical checks at the tree stage and on the final database (register skew 41.8 ps at SS against 44.4 ps) and the checks' self-test.
 
 | Item | State |
 |---|---|
