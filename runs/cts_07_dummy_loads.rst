@@ -18,7 +18,8 @@ as the tree builder balanced it.
 
 This trial ran the tree stage alone (ORFS ``do-cts``, 4 threads) at commit
 e86a691 on a copy of the placement of run full_05_clean_pass, with this
-change and nothing else. It is neither globally nor detail routed.
+change and nothing else, and then global routing (``do-5_1_grt``, 8
+threads). It is not detail routed.
 
 .. code-block:: text
 
@@ -64,8 +65,11 @@ um.)
    * - Farthest register from its leaf buffer
      - 44.3 um
      - 22.6 um
+   * - Global route: overflow, wire, setup at SS
+     - 0, 782,830 um, +4.5 ps
+     - 0, 789,440 um, +4.7 ps
 
 The register skew stays within the bound, and the leaf that broke the TT
 clock slew limit now has its buffer at the centre of its registers,
 21.1 um from the farthest. Whether the routed leaf meets 60 ps at TT is
-not shown: the flow has no TT corner, and this trial is not routed.
+not shown: the flow has no TT corner, and this trial is not detail routed.

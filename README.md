@@ -48,7 +48,7 @@ Figures of run full_05_clean_pass on the released database (the ECO's final data
 | Power | | 101.0 mW in the workload, 82.0 mW of it in the register files (estimate, see doc/integration.rst) | sign-off `power` |
 | Router violations, DRC, LVS | none | 0 router violations; DRC passes (49,314 markers in rules that stock blocks break, not judged); LVS passes | sign-off `routing`, `drc`, `lvs` |
 | Signal routing | M1 to M7, M8 and M9 for power | routing layers M2 to M7, grid to M9 | flow/config.mk |
-| CI time | about 20 minutes | 8 min 12 s in a fresh clone of commit b2a7c97 | scripts/ci.sh |
+| CI time | about 20 minutes | 7 min 3 s (3 of 3 jobs pass) in a fresh clone of the release commit 736cb88 with an empty HOME, 8 min 12 s at commit b2a7c97 | scripts/ci.sh |
 
 The block holds 2,618 hold buffers (2,252 from the tree stage and 366 from the ECO), 2.5% of its cells, against 19,432 on run full_02_second_pass, whose stock clock tree had 77.5 ps of register skew.
 
