@@ -15,6 +15,8 @@ proc leaf_span {points} {
 
 set block [ord::get_db_block]
 set split_leaves 0
+# Every leaf net that this step moves or splits, for the ECO's balance, which leaves their registers out until they are routed again
+set ::clock_changed_leaves {}
 set moved_drivers 0
 set new_buffers 0
 foreach net [$block getNets] {
@@ -60,6 +62,7 @@ foreach net [$block getNets] {
       foreach dummy $dummies {
         $dummy setLocation [ord::microns_to_dbu $centre_x] [ord::microns_to_dbu $centre_y]
       }
+      lappend ::clock_changed_leaves [$net getName]
       incr moved_drivers
     }
     continue
@@ -108,10 +111,12 @@ foreach net [$block getNets] {
         $iterm disconnect
         $iterm connect $part_net
       }
+      lappend ::clock_changed_leaves [$part_net getName]
       incr new_buffers
     }
     incr index
   }
+  lappend ::clock_changed_leaves [$net getName]
   incr split_leaves
 }
 puts "Clock tree: $split_leaves leaves wider than $leaf_limit um split, $new_buffers buffers added, $moved_drivers leaf buffers moved to the centre of their registers"

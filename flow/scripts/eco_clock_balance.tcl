@@ -163,6 +163,16 @@ eco_leaf_split
 # Move a leaf driver that stands far from its registers to their centre. The tree builder can leave the buffer of a sparse leaf at a branch point of its tree: on the tree stage of the release run of commit b143c20 four leaves had their driver 20 to 40 um from the centre of their 7 to 11 registers, and at global route one of them (u_curve_gen/run_clk_tap8) reached its registers with a 129 ps edge and 42 ps of wire delay. Moved, the buffer drives a short leaf, and the long wire is on its input, driven by the stronger buffer above it. Its nets are routed again by the ECO, and until then they keep their old parasitics, so the balance below leaves the registers of a moved leaf out of its trees' figures: counted with their old wire, the moved leaf of u_curve_gen/run_clk_tap8 made its tree read 15 ps late, the balance took a delay buffer out ahead of it, and its other registers became the earliest of the die, 9 ps ahead of the next (release run, first ECO).
 array set ::eco_moved_leaf {}
 set ::eco_left_out 0
+# The leaves that the leaf step above moved or split have no extracted parasitics for their new wires, so their registers are left out of the balance's figures too. On a database whose tree stage already ran that step it finds none; on the base database of run full_05_clean_pass, built before commit e86a691, it moves the leaves that carry dummy loads.
+foreach name $::clock_changed_leaves {
+  set ::eco_moved_leaf($name) 1
+  foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+      incr ::eco_left_out
+    }
+  }
+}
+puts "ECO clock leaves: [llength $::clock_changed_leaves] leaves moved or split by the leaf step; their $::eco_left_out registers are left out of the balance's figures"
 proc eco_leaf_drivers {} {
   set limit 10.0
   set moved 0
