@@ -265,5 +265,12 @@ Still open
 - The ECO's clock balance aims each tree at the median in whole-buffer
   steps of 20 to 26 ps, which overshoots trees that are 8 to 15 ps off;
   on this run it ended where it began (45.3 to 45.4 ps derated). The
-  register skew passes without it.
+  register skew passes without it. A balance that instead moves the trees
+  at both ends inwards, one buffer a round, was tried by replay on this
+  run's base database and not kept: its first round widened the spread
+  (46.7 to 49.1 ps derated). That replay, run with commit e86a691, also
+  showed that the ECO's leaf step now moves the leaves with dummy loads
+  on a database built before that commit (49 leaves) without leaving
+  their registers out of the balance's figures; commit e13a24b leaves them
+  out (291 registers on that database).
 - The matrix drain defect (signoff/pending, ``frame_start_drain_matrix``).
