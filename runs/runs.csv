@@ -50,3 +50,9 @@ full_05_clean_pass,b2a7c97,final report,0.015,0,-0.008,,0,17372
 full_05_clean_pass,b2a7c97,ECO (366 hold buffers; whole block routed again from the guides),0.0155,0,0.0044,,0,17399
 full_05_clean_pass,b787760,sign-off run on the ECO database with --record (SIGNOFF OPEN; clocks open: TT clock slew of one leaf),0.015,0,0.004,,0,17399
 cts_07_dummy_loads,e86a691,clock tree (trial on the placement of full_05_clean_pass; leaves with dummy loads moved; 2355 hold buffers),0.039,0,0.010,,,
+full_06_clean_pass,41ed373,clock tree (clean checkout; 23 leaves split; 19 leaf buffers moved with their dummy loads; 2359 hold buffers),0.039,0,0.010,,,17163
+full_06_clean_pass,41ed373,global route,0.010,0,,0,,
+full_06_clean_pass,41ed373,detailed route,,,,,0,
+full_06_clean_pass,41ed373,final report,0.026,0,-0.004,,0,17384
+full_06_clean_pass,41ed373,ECO (whole-tree balance; 340 hold buffers; register skew 45.6 ps over 44.4),0.024,0,0.0045,,0,17409
+full_06_clean_pass,41ed373,sign-off step of make signoff (SIGNOFF FAIL: stale clock slew rows and old timing models; TT clock slew 34.7 ps),0.024,0,0.0045,,0,17409
