@@ -56,3 +56,5 @@ full_06_clean_pass,41ed373,detailed route,,,,,0,
 full_06_clean_pass,41ed373,final report,0.026,0,-0.004,,0,17384
 full_06_clean_pass,41ed373,ECO (whole-tree balance; 340 hold buffers; register skew 45.6 ps over 44.4),0.024,0,0.0045,,0,17409
 full_06_clean_pass,41ed373,sign-off step of make signoff (SIGNOFF FAIL: stale clock slew rows and old timing models; TT clock slew 34.7 ps),0.024,0,0.0045,,0,17409
+eco_02_leaf_balance,c7e54c5,ECO on the base database of full_06_clean_pass (leaf balance; 46 leaf delay buffers; 338 hold buffers; register skew 48.2 ps over 44.4; hold -0.9 ps at FF),0.020,0,-0.0009,,0,
+eco_02_leaf_balance,c7e54c5,sign-off step of make signoff (SIGNOFF FAIL: hold/FF -0.9 ps; stale clock slew rows; old timing models),0.020,0,-0.0009,,0,
