@@ -1,6 +1,6 @@
 # Clock balance on the routed database, on extracted parasitics
 # The tree stage balances its local trees on placement parasitics, which estimate every clock wire on one layer. On the routed layout of run full_03_third_pass the local trees' mean arrivals at SS then spread over 30 ps (433.8 to 464.3 ps on the flow's SPEF), against 21 ps on placement parasitics: the extracted top-level branches differ by up to 12 ps where the estimate saw none, and global-route parasitics showed the same spread (14.6 ps). So the routed database is balanced once more here, on the SPEF that the ECO has read, before any timing repair.
-# A late local tree (a tap buffer or a clock-gate copy, with every register below it) loses delay buffers that the tree stage put ahead of its head, and an early leaf gets delay buffers ahead of its driver, each towards the median register arrival of its clock at the slow corner (the procedure eco_clock_balance below says why leaves and not whole trees).
+# Each local tree (a tap buffer or a clock-gate copy, with every register below it) is moved towards the median register arrival of its clock at the slow corner: an early tree gets delay buffers ahead of its head, and a late tree loses delay buffers that the tree stage put there. Only whole trees move, so the registers of one tree keep their spread.
 
 set ::eco_delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set ::eco_delay_count 0
@@ -66,7 +66,6 @@ proc eco_tree_arrivals {trees} {
   sta::find_timing -full_update
   set result {}
   array unset ::eco_all
-  array unset ::eco_arrival
   foreach tree $trees {
     lassign $tree clock inst pin net
     set values {}
@@ -75,7 +74,6 @@ proc eco_tree_arrivals {trees} {
       if {$arrival ne ""} {
         lappend values $arrival
         lappend ::eco_all($clock) $arrival
-        set ::eco_arrival($sink) $arrival
       }
     }
     if {[llength $values]} {
@@ -232,176 +230,74 @@ foreach name $::clock_branch_nets {
   incr ::eco_left_out
 }
 
-# The registers of each leaf: a clock net driven by a buffer or a clock gate whose loads are registers alone (and the tree builder's dummy loads). A net that drives registers and clock buffers too is not a leaf, and its registers are counted with their tree only.
-proc eco_leaves {} {
-  set leaves {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || [info exists ::eco_moved_leaf([$net getName])]} {
-      continue
-    }
-    set driver ""
-    set pin ""
-    set sinks {}
-    set other 0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[$iterm isOutputSignal]} {
-        if {[string match BUF* $master]} {
-          set driver $inst
-          set pin A
-        } elseif {[string match ICG* $master]} {
-          set driver $inst
-          set pin CLK
-        }
-      } elseif {[string match *DF* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend sinks "[$inst getName]/CLK"
-      } elseif {![string match clkload* [$inst getName]]} {
-        incr other
-      }
-    }
-    if {$driver ne "" && !$other && [llength $sinks]} {
-      lappend leaves [list $driver $pin $sinks]
-    }
-  }
-  return $leaves
-}
-
-# Mean register arrival of each leaf at the slow corner, on the timing last found
-proc eco_leaf_means {leaves} {
-  set means {}
-  foreach leaf $leaves {
-    set values {}
-    foreach sink [lindex $leaf 2] {
-      set arrival [eco_slow_arrival $sink]
-      if {$arrival ne ""} {
-        lappend values $arrival
-      }
-    }
-    lappend means [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : ""}]
-  }
-  return $means
-}
-
-# The balance runs in a procedure of its own, so that its variables stay clear of the ECO script's.
-# Every move is chosen in one pass from the arrivals on the extracted parasitics, before any cell changes. The balance of commit e13a24b moved whole trees in two rounds and measured the first round on a netlist whose changed nets had lost their extracted wires; on run full_05_clean_pass its second round undid its first (45.3 to 45.4 ps, derated), and on run full_06_clean_pass the tree of u_pipe0/u_pixel_gate/u_icg_tap6 spread over 33 ps inside itself (411.6 to 445.0 ps at SS, without derates, on the base SPEF), since the tree stage had moved six of its nineteen leaf buffers 25 um west to their registers, so no move of the whole tree could bring it in; the whole-tree balance made it the latest tree of the die, and the skew went from 55.1 to 48.3 ps (derated).
-# So the balance works on leaves. First a tree whose earliest leaf is later than the median by more than half a buffer loses delay buffers that the tree stage put ahead of its head, as many as keep that leaf no earlier than half a buffer before the median. Then each leaf whose mean arrival, after that, is earlier than the median by more than half a buffer gets delay buffers ahead of its driver, as many as bring its mean nearest the median. A late leaf in a tree with earlier leaves keeps its arrival, and the earlier leaves come up to the median instead.
-# One BUFx2 that drives one leaf buffer adds about 20 ps at SS with derates, and one that the tree stage put ahead of a tree's head about 26 ps (20.1 to 21.6 ps and 25.8 ps measured by the whole-tree balance on the base database of run full_06_clean_pass).
+# The balance runs in a procedure of its own, so that its variables stay clear of the ECO script's
 proc eco_clock_balance {} {
   set ::eco_removed_delay_nets {}
-  set step(add) 20.0
-  set step(remove) 26.0
   set trees [eco_local_trees]
   set arrivals [eco_tree_arrivals $trees]
   eco_report "before" $trees $arrivals
-  foreach clock {clk hclk} {
-    set values [lsort -real $::eco_all($clock)]
-    set target($clock) [lindex $values [expr {[llength $values] / 2}]]
+
+  # Two rounds: the first with the delay that one buffer is assumed to add, the second with the delay that the first round measured
+  set step(add) 15.0
+  set step(remove) 26.0
+  for {set round 1} {$round <= 2} {incr round} {
+    foreach clock {clk hclk} {
+      set values [lsort -real $::eco_all($clock)]
+      set target($clock) [lindex $values [expr {[llength $values] / 2}]]
+    }
+    set moves {}
+    set added 0
+    set removed 0
+    foreach tree $trees figures $arrivals {
+      lassign $tree clock inst pin net
+      set move 0
+      if {$figures ne ""} {
+        set mean [lindex $figures 0]
+        set error [expr {$target($clock) - $mean}]
+        if {$error > 0} {
+          set move [expr {int(round($error / $step(add)))}]
+        } else {
+          set move [expr {-min([llength [eco_delay_chain $inst $pin]], int(round(-$error / $step(remove))))}]
+        }
+      }
+      for {set index 0} {$index < $move} {incr index} {
+        eco_add_delay $inst $pin
+        incr added
+      }
+      foreach buffer [lrange [eco_delay_chain $inst $pin] 0 [expr {-$move - 1}]] {
+        eco_remove_delay $buffer
+        incr removed
+      }
+      lappend moves $move
+    }
+    set before $arrivals
+    set arrivals [eco_tree_arrivals $trees]
+    eco_report "round $round, $added delay buffers added and $removed removed" $trees $arrivals
+
+    # Measure what one buffer added or took away
+    foreach kind {add remove} {
+      set total($kind) 0.0
+      set count($kind) 0
+    }
+    foreach old $before new $arrivals move $moves {
+      if {$move == 0 || $old eq "" || $new eq ""} {
+        continue
+      }
+      set kind [expr {$move > 0 ? "add" : "remove"}]
+      set total($kind) [expr {$total($kind) + abs([lindex $new 0] - [lindex $old 0])}]
+      incr count($kind) [expr {abs($move)}]
+    }
+    foreach kind {add remove} {
+      if {$count($kind)} {
+        set step($kind) [expr {$total($kind) / $count($kind)}]
+      }
+    }
+    puts [format "ECO clock balance: round %d measured %.1f ps for each buffer added and %.1f ps for each removed" $round $step(add) $step(remove)]
+    if {$added + $removed == 0} {
+      break
+    }
   }
 
-  # The leaves below each tree, and their means before any move
-  set leaves [eco_leaves]
-  set means [eco_leaf_means $leaves]
-  array set tree_of {}
-  foreach tree $trees {
-    lassign $tree clock inst pin net
-    foreach sink [eco_registers_below $net] {
-      set tree_of($sink) [list $clock [$inst getName]]
-    }
-  }
-  array set earliest {}
-  set kept_leaves {}
-  set kept_means {}
-  set kept_trees {}
-  foreach leaf $leaves mean $means {
-    set sink [lindex [lindex $leaf 2] 0]
-    if {$mean eq "" || ![info exists tree_of($sink)]} {
-      continue
-    }
-    set key $tree_of($sink)
-    lappend kept_leaves $leaf
-    lappend kept_means $mean
-    lappend kept_trees $key
-    if {![info exists earliest($key)] || $mean < $earliest($key)} {
-      set earliest($key) $mean
-    }
-  }
-
-  # Whole trees that are late in every leaf
-  set removed 0
-  array set taken {}
-  foreach tree $trees {
-    lassign $tree clock inst pin net
-    set key [list $clock [$inst getName]]
-    set taken($key) 0
-    if {![info exists earliest($key)]} {
-      continue
-    }
-    set late [expr {$earliest($key) - $target($clock) - $step(add) / 2.0}]
-    if {$late <= 0} {
-      continue
-    }
-    set chain [eco_delay_chain $inst $pin]
-    set count [expr {min([llength $chain], int($late / $step(remove)) + (fmod($late, $step(remove)) > 0 ? 1 : 0))}]
-    # never so many that the earliest leaf falls more than half a buffer before the median
-    while {$count > 0 && $earliest($key) - $count * $step(remove) < $target($clock) - $step(add) / 2.0} {
-      incr count -1
-    }
-    foreach buffer [lrange $chain 0 [expr {$count - 1}]] {
-      eco_remove_delay $buffer
-      incr removed
-    }
-    set taken($key) $count
-  }
-
-  # Leaves that are early, after the trees' moves
-  set added 0
-  set leaves_moved 0
-  foreach leaf $kept_leaves mean $kept_means key $kept_trees {
-    lassign $leaf driver pin sinks
-    set clock [lindex $key 0]
-    set expected [expr {$mean - $taken($key) * $step(remove)}]
-    set early [expr {$target($clock) - $expected}]
-    if {$early <= $step(add) / 2.0} {
-      continue
-    }
-    set count [expr {int(round($early / $step(add)))}]
-    for {set index 0} {$index < $count} {incr index} {
-      eco_add_delay $driver $pin
-      incr added
-    }
-    incr leaves_moved
-    foreach sink $sinks {
-      set added_to($sink) $count
-    }
-    puts [format "ECO clock balance: leaf of %s (%s), %d registers, mean %.1f ps, %d delay buffers ahead of it" [$driver getName] [lindex $key 1] [llength $sinks] $expected $count]
-  }
-  puts "ECO clock balance: $removed delay buffers taken from the heads of late trees; $added delay buffers ahead of $leaves_moved early leaves, of [llength $kept_leaves] leaves"
-
-  # The arrivals that the moves should give: each register's extracted arrival, less the buffers taken from its tree, plus those added ahead of its leaf
-  foreach clock {clk hclk} {
-    set predicted($clock) {}
-  }
-  foreach sink [array names tree_of] {
-    if {![info exists ::eco_arrival($sink)]} {
-      continue
-    }
-    lassign $tree_of($sink) clock name
-    set value [expr {$::eco_arrival($sink) - $taken($tree_of($sink)) * $step(remove)}]
-    if {[info exists added_to($sink)]} {
-      set value [expr {$value + $added_to($sink) * $step(add)}]
-    }
-    lappend predicted($clock) $value
-  }
-  foreach clock {clk hclk} {
-    set values [lsort -real $predicted($clock)]
-    puts [format "ECO clock balance: predicted, %s: %d registers, arrival %.1f to %.1f ps at SS, skew %.1f ps" \
-      $clock [llength $values] [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
-  }
-
-  # The figures after the moves. The nets that the moves changed have no extracted wires until they are routed again, so these are estimates.
-  set arrivals [eco_tree_arrivals $trees]
-  eco_report "after (estimate: changed nets without wires)" $trees $arrivals
   foreach tree $trees figures $arrivals {
     lassign $tree clock inst pin net
     if {$figures ne ""} {
