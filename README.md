@@ -10,6 +10,10 @@ Release 1.1 is the commit on main whose message begins "Release 1.1". Its figure
 
 **The block is not signed off.** The sign-off run ends `SIGNOFF OPEN earwig_vpf (not signed off): 28 passed; open: clocks` at commit b787760, and `29 passed; open: clocks` at the release commit 736cb88, where `record` compares the recorded figures. The one open item is the clock slew at TT on the 11 registers of one clock leaf (71.5 ps against 60 ps), whose buffer the tree builder left 27 to 41 um from them beside a dummy load; the tree stage's move of far leaf buffers passed that leaf by because of the dummy load. Commit e86a691, after the run, lets the move take such leaves; it was tried at the tree stage (runs/cts_07_dummy_loads.rst) and is not yet routed. Every timing, data slew, port skew, IR drop, power, DRC, LVS and equivalence check passes, and so does every own check: the reset check, the scan shift check, the physical checks at the tree stage and on the final database (register skew 41.8 ps at SS against 44.4 ps) and the checks' self-test.
 
+## Since release 1.1
+
+Run full_06_clean_pass (runs/full_06_clean_pass.rst): one `make signoff NUM_CORES=11` from a clean checkout of commit 41ed373, whose flow is that of HEAD. It closes the TT clock slew (34.7 ps, 0 of 13,901 clock pins over 60 ps), and every sign-off check of the design passes on it (setup +24.2 ps at SS, hold +4.5 ps at FF, port skew 17.8 ps); its sign-off step failed only on the two clock slew pending rows, which had nothing left under them and are removed since, and on the committed timing models, which are still those of release 1.1. But its own physical check on the final database fails: register skew 45.6 ps at SS against 44.4 ps, because the tree stage's move of far leaf buffers left one local tree (`u_pipe0/u_pixel_gate/u_icg_tap6`) 33 ps wide inside itself on routed parasitics, which the ECO's whole-tree balance cannot narrow. A balance by leaves (commit c7e54c5, run eco_02_leaf_balance on the same base database) gave 48.2 ps and a -0.9 ps hold miss at FF, and is reverted. So no database of this session is released, views/ keep release 1.1's models, and the block is still not signed off.
+
 | Item | State |
 |---|---|
 | Specification, interface, review table, integration notes | written (doc/); integration notes with the released database's figures |
@@ -70,7 +74,7 @@ The requirements estimate about 52,000 cells. The first synthesis gave 108,168 c
 
 Each stands in signoff/pending, with its figure from run full_05_clean_pass:
 
-- The clock slew at TT on one leaf (`clknet_4_3__leaf_u_pipe0/pixel_clk_tap6`, 11 of 13,901 clock pins, 71.5 ps against 60 ps). Its BUFx12 stands 27 to 41 um from its 12 registers beside the tree builder's dummy load, and the move of far leaf buffers (commit 771fe16) took only leaves without dummy loads. Commit e86a691 lets the tree stage and the ECO move such leaves with their dummy loads: at the tree stage on this run's placement the farthest register from its leaf buffer fell from 44.3 to 22.6 um, with register skew 36.6 ps and 2,355 hold buffers (runs/cts_07_dummy_loads.rst). It is not yet routed, and the flow has no TT corner to judge the edge before sign-off.
+- The register skew (own check, final database). Release 1.1 passes it (41.8 ps) but misses the TT clock slew of one leaf (71.5 ps); run full_06_clean_pass closes that slew but reaches 45.6 ps of skew against 44.4 ps, from one local tree that the leaf move widened to 33 ps on routed parasitics. The leaf balance tried against it (run eco_02_leaf_balance) gave 48.2 ps; its per-leaf arrivals are still to be read against its prediction (about 37 ps).
 - The ECO's clock balance moves whole local trees in steps of one delay buffer (20 to 26 ps), which overshoots trees that are 8 to 15 ps off the median; on run full_05_clean_pass its second round undid its first. The register skew passes without it (41.8 ps).
 - A frame start earlier than the window width plus 13 cycles after the last line start, which loads another matrix, can mix two matrices in up to three pixels of that line. The integration notes' frame timing never allows it, and the RTL is not changed for it (doc/verification.rst).
 - Four mutants in control logic survive the bench (doc/verification.rst lists them and why).
