@@ -3,6 +3,9 @@
 # Split the widest leaves
 source $::env(FLOW_SCRIPTS)/clock_leaves.tcl
 
+# Cut the widest first-level nets into groups, each with a buffer of its own beside the first-level buffer
+source $::env(FLOW_SCRIPTS)/clock_groups.tcl
+
 # Collect the buffered nets below a clock net, stopping at clock gates
 proc clock_tree_nets {root} {
   set nets [list $root]
