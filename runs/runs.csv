@@ -58,3 +58,11 @@ full_06_clean_pass,41ed373,ECO (whole-tree balance; 340 hold buffers; register s
 full_06_clean_pass,41ed373,sign-off step of make signoff (SIGNOFF FAIL: stale clock slew rows and old timing models; TT clock slew 34.7 ps),0.024,0,0.0045,,0,17409
 eco_02_leaf_balance,c7e54c5,ECO on the base database of full_06_clean_pass (leaf balance; 46 leaf delay buffers; 338 hold buffers; register skew 48.2 ps over 44.4; hold -0.9 ps at FF),0.020,0,-0.0009,,0,
 eco_02_leaf_balance,c7e54c5,sign-off step of make signoff (SIGNOFF FAIL: hold/FF -0.9 ps; stale clock slew rows; old timing models),0.020,0,-0.0009,,0,
+cts_08_first_level_groups,8dc3b59,tree stage of HEAD on its own placement (base; register skew 36.6 ps tree stage / 53.8 ps global route; worst local tree 37.1 ps; 2359 hold buffers),0.039,0,0.0099,,,
+cts_08_first_level_groups,8dc3b59,tree stage variant A (buffer distance 15 um; not committed; 40.4 / 46.6 ps; worst tree 38.9 ps; 2343 hold buffers),0.026,0,0.0100,,,
+cts_08_first_level_groups,8dc3b59,tree stage variant D40 (branch buffers centred; not committed; 39.2 / 48.3 ps; worst tree 36.3 ps; 2363 hold buffers),0.039,0,0.0087,,,
+cts_08_first_level_groups,8dc3b59,tree stage variant D15 (centred and buffer distance 15 um; not committed; 50.9 / 53.6 ps; worst tree 29.3 ps; 2492 hold buffers),0.031,0,0.0099,,,
+cts_08_first_level_groups,8dc3b59,tree stage variant F1 (leaf move stops 10 um short; not committed; 36.9 / 51.6 ps; worst tree 48.6 ps; TT clock slew 52.0 ps),0.039,0,0.0090,,,
+cts_08_first_level_groups,8dc3b59,tree stage variant F2 (D15 centred after the macro hang and F1; not committed; 46.1 / 47.8 ps; worst tree 29.9 ps; 2444 hold buffers),0.039,0,0.0072,,,
+cts_08_first_level_groups,8dc3b59,tree stage variant G2 (first-level groups at group centres; not committed; 42.9 / 53.9 ps; worst tree 24.4 ps; 2911 hold buffers),0.040,0,0.0089,,,
+cts_08_first_level_groups,16b5092,tree stage variant G1 (first-level groups beside the driver; committed; 35.9 / 55.5 ps; worst tree 26.1 ps; 2206 hold buffers),0.027,0,0.0094,,,
