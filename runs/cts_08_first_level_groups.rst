@@ -83,6 +83,7 @@ parasitics.
    F2: D15, centred after the macro hang, and F1         46.1         47.8          29.9       40.0      2,444
    G2: first-level groups, buffers at group centres      42.9         53.9          24.4        -        2,911
    G1: first-level groups, buffers beside the driver     35.9         55.5          26.1       38.3      2,206
+   G3: G1 with each group buffer halfway to its group    37.0         49.2          35.3       51.6      2,787
 
 - A buffers the tree builder's upper branches, but the builder still hangs
   the west leaves on branch buffers 25 um east of them, so the wide tree
@@ -122,6 +123,11 @@ parasitics.
   whole-tree balance aligns on the extracted parasitics; on run
   full_06_clean_pass that balance took 55.1 ps to 45.6 ps with the
   37 ps tree still in place.
+
+G3, run after G1 was taken (4 threads), put each added group buffer
+halfway between the first-level buffer and its group's centre: the wide
+tree spread 35.3 ps again, the TT edge rose to 51.6 ps and the hold
+buffers to 2,787, so the buffers stay beside the driver.
 
 G1 is commit 16b5092 (flow/scripts/clock_groups.tcl, sourced by the tree
 stage after the leaf step). The west leaves of the wide tree still come

@@ -66,3 +66,4 @@ cts_08_first_level_groups,8dc3b59,tree stage variant F1 (leaf move stops 10 um s
 cts_08_first_level_groups,8dc3b59,tree stage variant F2 (D15 centred after the macro hang and F1; not committed; 46.1 / 47.8 ps; worst tree 29.9 ps; 2444 hold buffers),0.039,0,0.0072,,,
 cts_08_first_level_groups,8dc3b59,tree stage variant G2 (first-level groups at group centres; not committed; 42.9 / 53.9 ps; worst tree 24.4 ps; 2911 hold buffers),0.040,0,0.0089,,,
 cts_08_first_level_groups,16b5092,tree stage variant G1 (first-level groups beside the driver; committed; 35.9 / 55.5 ps; worst tree 26.1 ps; 2206 hold buffers),0.027,0,0.0094,,,
+cts_08_first_level_groups,16b5092,tree stage variant G3 (G1 with group buffers halfway to their groups; not committed; 37.0 / 49.2 ps; worst tree 35.3 ps; TT clock slew 51.6 ps; 2787 hold buffers),0.039,0,0.0090,,,
