@@ -67,3 +67,7 @@ cts_08_first_level_groups,8dc3b59,tree stage variant F2 (D15 centred after the m
 cts_08_first_level_groups,8dc3b59,tree stage variant G2 (first-level groups at group centres; not committed; 42.9 / 53.9 ps; worst tree 24.4 ps; 2911 hold buffers),0.040,0,0.0089,,,
 cts_08_first_level_groups,16b5092,tree stage variant G1 (first-level groups beside the driver; committed; 35.9 / 55.5 ps; worst tree 26.1 ps; 2206 hold buffers),0.027,0,0.0094,,,
 cts_08_first_level_groups,16b5092,tree stage variant G3 (G1 with group buffers halfway to their groups; not committed; 37.0 / 49.2 ps; worst tree 35.3 ps; TT clock slew 51.6 ps; 2787 hold buffers),0.039,0,0.0090,,,
+full_07_clean_pass,16b5092,tree stage (first-level groups; 2206 hold buffers; register skew 35.8 ps),0.027,0,0.0094,,,
+full_07_clean_pass,16b5092,base final report (global route no overflow; 0 router violations),0.0246,0,-0.0084,0,0,
+full_07_clean_pass,16b5092,ECO (whole-tree balance; 305 hold buffers; register skew 41.6 ps),0.0242,0,0.0060,,0,17405
+full_07_clean_pass,16b5092,sign-off step of make signoff (SIGNOFF FAIL: data slew 327.8 ps on one net; old timing models; TT clock slew 40.5 ps),0.0242,0,0.0060,,0,17405
