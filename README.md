@@ -12,7 +12,13 @@ Release 1.1 is the commit on main whose message begins "Release 1.1". Its figure
 
 ## Since release 1.1
 
-Run full_06_clean_pass (runs/full_06_clean_pass.rst): one `make signoff NUM_CORES=11` from a clean checkout of commit 41ed373, whose flow is that of HEAD. It closes the TT clock slew (34.7 ps, 0 of 13,901 clock pins over 60 ps), and every sign-off check of the design passes on it (setup +24.2 ps at SS, hold +4.5 ps at FF, port skew 17.8 ps); its sign-off step failed only on the two clock slew pending rows, which had nothing left under them and are removed since, and on the committed timing models, which are still those of release 1.1. But its own physical check on the final database fails: register skew 45.6 ps at SS against 44.4 ps, because the tree stage's move of far leaf buffers left one local tree (`u_pipe0/u_pixel_gate/u_icg_tap6`) 33 ps wide inside itself on routed parasitics, which the ECO's whole-tree balance cannot narrow. A balance by leaves (commit c7e54c5, run eco_02_leaf_balance on the same base database) gave 48.2 ps and a -0.9 ps hold miss at FF, and is reverted. So no database of this session is released, views/ keep release 1.1's models, and the block is still not signed off.
+Three runs since the release, each one `make signoff NUM_CORES=11` from a clean checkout; none is released, views/ keep release 1.1's models, and the block is still not signed off.
+
+- Run full_06_clean_pass (runs/full_06_clean_pass.rst, flow of commit 41ed373) closed the TT clock slew (34.7 ps) but missed the own register skew on the final database (45.6 ps against 44.4 ps): one local tree (`u_pipe0/u_pixel_gate/u_icg_tap6`) spread 33 ps inside itself on routed parasitics. A balance by leaves in the ECO (run eco_02_leaf_balance) gave 48.2 ps and was reverted.
+- Run cts_08_first_level_groups (runs/cts_08_first_level_groups.rst) found the cause: below that tree's clock gate one first-level buffer drove all 19 leaf buffers over 50 x 40 um, and its far leaves got 26 ps of wire delay and a 96 ps edge. Eight tree variants were judged on global-route parasitics; commit 16b5092 cuts each first-level net wider than 25 um into up to four groups, each with a buffer of its own beside the first-level buffer.
+- Run full_07_clean_pass (runs/full_07_clean_pass.rst, commit 16b5092) passes every own check: register skew 41.6 ps at SS on the final database (35.8 ps at the tree stage), TT clock slew 40.5 ps, setup +24.2 ps and hold +6.0 ps at worst, port skew 17.8 ps, IR drop 1.44%, 305 ECO hold buffers. Its sign-off run ends `SIGNOFF FAIL earwig_vpf (not signed off): 28 passed; failed: electrical, rebuilt`: a new data slew miss on one 57-load net in `u_cfg_cdc` (327.8 ps at SS against 320 ps, 13 pins) and the committed timing models, which are release 1.1's.
+
+The table gives the state of release 1.1 unless a row names a later run.
 
 | Item | State |
 |---|---|
@@ -25,7 +31,7 @@ Run full_06_clean_pass (runs/full_06_clean_pass.rst): one `make signoff NUM_CORE
 | Flow to GDS from a clean checkout | done (run full_05_clean_pass), 0 router violations |
 | Timing ECO (`make eco`) | done inside make signoff: 366 hold buffers, the whole block routed again from its guides, 0 router violations |
 | Hand-off views (`make views`) | made from the released database; abstract, both timing models and the pin order committed under views/ and shown equal to the built ones (`rebuilt`, 4 of 4) |
-| Sign-off | `SIGNOFF OPEN`, not signed off: `clocks` open (TT clock slew of one leaf); own checks all pass |
+| Sign-off | release 1.1: `SIGNOFF OPEN`, not signed off: `clocks` open (TT clock slew of one leaf); own checks all pass. Run full_07_clean_pass: `SIGNOFF FAIL` on `electrical` (one net's data slew) and `rebuilt` (old models); own checks all pass |
 
 ## Targets and results
 
@@ -72,15 +78,18 @@ The requirements estimate about 52,000 cells. The first synthesis gave 108,168 c
 
 ## Open items
 
-Each stands in signoff/pending, with its figure from run full_05_clean_pass:
+Figures of the release are from run full_05_clean_pass; the newest are from run full_07_clean_pass (commit 16b5092).
 
-- The register skew (own check, final database). Release 1.1 passes it (41.8 ps) but misses the TT clock slew of one leaf (71.5 ps); run full_06_clean_pass closes that slew but reaches 45.6 ps of skew against 44.4 ps, from one local tree that the leaf move widened to 33 ps on routed parasitics. The leaf balance tried against it (run eco_02_leaf_balance) gave 48.2 ps; its per-leaf arrivals are still to be read against its prediction (about 37 ps).
-- The ECO's clock balance moves whole local trees in steps of one delay buffer (20 to 26 ps), which overshoots trees that are 8 to 15 ps off the median; on run full_05_clean_pass its second round undid its first. The register skew passes without it (41.8 ps).
-- A frame start earlier than the window width plus 13 cycles after the last line start, which loads another matrix, can mix two matrices in up to three pixels of that line. The integration notes' frame timing never allows it, and the RTL is not changed for it (doc/verification.rst).
+- Data slew (sign-off `electrical`) on run full_07_clean_pass: one net, `u_cfg_cdc/net10515`, a BUFx10 from placement's repair driving 57 NOR2x1 inputs over 15.6 x 18.1 um, reaches 327.8 ps at SS (344.3 ps at FF) on the ECO's new wires, against 320 ps. The flow repairs slew on placement and base parasitics only. Next: bound the fanout of such nets in repair, or repair slew again after the ECO's routing. Run full_06_clean_pass passed this check.
+- The timing models under views/ are those of run full_05_clean_pass, so `rebuilt` fails on any newer build until a passing run's views are committed.
+- The register skew passes on run full_07_clean_pass with 2.8 ps to spare (41.6 ps). Its earliest register is the one register that the tree builder hung on a branch net (`u_pipe0/u_chroma_up/cb[5]`, 9 ps before the next), and the widest local tree still spreads 26 ps on routed parasitics, its west leaves about 15 ps after its east ones.
+- The ECO's clock balance moves whole local trees in steps of one delay buffer (20 to 26 ps).
+- A frame start earlier than the window width plus 13 cycles after the last line start, which loads another matrix, can mix two matrices in up to three pixels of that line. The integration notes' frame timing never allows it, and the RTL is not changed for it (doc/verification.rst; the project's own row in signoff/pending).
 - Four mutants in control logic survive the bench (doc/verification.rst lists them and why).
 - Signal routing uses M2 to M7. M1 carries the cells' own pins and rails, as on every ASAP7 block. The tree's top levels are routed on M4 to M7 at twice the default spacing.
+- The flow repairs and reports at SS and FF only; TT is judged by the sign-off run.
 
-Closed since release 1.0: the setup, hold and data slew misses, the register skew (46.0 to 41.8 ps), the ECO's DRT-1231 stop (the ECO routes the whole block again from its guides), the reset check (the colour matrix's register loops are generate blocks, which Icarus accepts) and the `lock` check, which passes in this run's checkout.
+Closed since release 1.0: the setup, hold and data slew misses of that release, the register skew (46.0 to 41.8 ps), the ECO's DRT-1231 stop (the ECO routes the whole block again from its guides), the reset check and the `lock` check. Closed since release 1.1: the TT clock slew (40.5 ps on run full_07_clean_pass), with the register skew passing on the same run.
 
 ## Building
 
