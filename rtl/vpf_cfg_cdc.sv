@@ -49,7 +49,7 @@ module vpf_cfg_cdc #(
         value.stride = 20'd30720;
         value.window_width = {13'd3840, 13'd3840};
         value.csc_coef = {
-            16'd0, 16'd8798, 16'd4783,
+            16'd0, 16'd8799, 16'd4783,
             -16'sd2672, -16'sd770, 16'd4783,
             16'd6896, 16'd0, 16'd4783
         };

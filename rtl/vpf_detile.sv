@@ -15,6 +15,7 @@ module vpf_detile (
     input  logic                          line_odd,
     input  logic                          flush,
     output logic                          reading,
+    output logic [12:0]                   slot,
 
     // luma buffer
     input  logic [vpf_pkg::SEQ_WIDTH-1:0] luma_consumed,
@@ -65,7 +66,6 @@ module vpf_detile (
     logic                 extend_left_now;
     logic [SEQ_WIDTH-1:0] first_chroma_sequence;
 
-    logic [12:0]          slot;
     logic [12:0]          slot_next;
     logic                 reading_next;
     logic                 at_line_end;

@@ -64,6 +64,9 @@ module vpf_pipe #(
     // The last pixel is unpacked one edge after the schedule ends and then needs every datapath edge.
     localparam int DRAIN_CYCLES = 1 + PIXEL_STAGES;
 
+    // The first pixel is read at the edge that ends slot 4, unpacked two edges later and upsampled in three more.
+    localparam int MATRIX_SLOT = LUMA_READ_OFFSET + 2 + CHROMA_STAGES;
+
     function automatic logic [KNOT_X_WIDTH-1:0] identity_x(int segment);
         return KNOT_X_WIDTH'(4 * ((512 * segment + SEGMENTS) / (2 * SEGMENTS)));
     endfunction
@@ -74,6 +77,7 @@ module vpf_pipe #(
 
     // read schedule
     logic                 reading;
+    logic [12:0]          slot;
     logic                 luma_read_enable;
     logic [SEQ_WIDTH-1:0] luma_read_sequence;
     logic [127:0]         luma_read_data;
@@ -118,6 +122,14 @@ module vpf_pipe #(
     logic [4:0]         drain;
     logic               pixel_clock_enable;
     logic               histogram_busy;
+
+    // matrix of the line in the matrix stages
+    logic                  matrix_clk;
+    logic                  matrix_load;
+    logic                  matrix_held;
+    logic [2:0][2:0][15:0] matrix_coef;
+    logic [2:0][10:0]      matrix_in_offset;
+    logic [2:0][10:0]      matrix_out_offset;
 
     // curve banks
     logic                                   knot_write;
@@ -207,6 +219,7 @@ module vpf_pipe #(
         .line_odd             (line_odd),
         .flush                (flush),
         .reading              (reading),
+        .slot                 (slot),
         .luma_consumed        (luma_consumed),
         .luma_read_enable     (luma_read_enable),
         .luma_read_sequence   (luma_read_sequence),
@@ -242,14 +255,47 @@ module vpf_pipe #(
         .cr      (upsampled_cr)
     );
 
+    // load the line's matrix as its first pixel leaves the upsampler
+    // The line before has already left vpf_csc, because a line is accepted only after the reads of the one before
+    // have ended, so the whole matrix can change at one edge. A frame start between the line start and this edge
+    // has already loaded the next display set, so the load is skipped and the line keeps the matrix of the line
+    // before. That line belongs to the same frame, because such a frame start either ends a complete frame of at
+    // least eight lines or flushes the line.
+    assign matrix_load = reading && (slot == 13'(MATRIX_SLOT)) && !matrix_held && !frame_start;
+
+    // note a frame start under the line
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            matrix_held <= 1'b0;
+        end else if (line_start && !reading) begin
+            matrix_held <= 1'b0;
+        end else if (frame_start) begin
+            matrix_held <= 1'b1;
+        end
+    end
+
+    // hold the matrix beside vpf_csc, loaded from the display set while in reset
+    vpf_clock_gate u_matrix_gate (
+        .clk         (clk),
+        .enable      (matrix_load || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (matrix_clk)
+    );
+
+    always_ff @(posedge matrix_clk) begin
+        matrix_coef <= display_config.csc_coef;
+        matrix_in_offset <= display_config.csc_in_offset;
+        matrix_out_offset <= display_config.csc_out_offset;
+    end
+
     vpf_csc u_csc (
         .clk            (pixel_clk),
         .y              (upsampled_y),
         .cb             (upsampled_cb),
         .cr             (upsampled_cr),
-        .csc_coef       (display_config.csc_coef),
-        .csc_in_offset  (display_config.csc_in_offset),
-        .csc_out_offset (display_config.csc_out_offset),
+        .csc_coef       (matrix_coef),
+        .csc_in_offset  (matrix_in_offset),
+        .csc_out_offset (matrix_out_offset),
         .r              (encoded_r),
         .g              (encoded_g),
         .b              (encoded_b)

@@ -67,7 +67,7 @@ module vpf_regs #(
 
     // BT.2020 limited-range YCbCr to full-range R'G'B'
     localparam logic [143:0] CSC_COEF_RESET = {
-        16'd0, 16'd8798, 16'd4783,
+        16'd0, 16'd8799, 16'd4783,
         -16'sd2672, -16'sd770, 16'd4783,
         16'd6896, 16'd0, 16'd4783
     };
