@@ -49,7 +49,7 @@ CORE_RESET = 1 << 4
 COMMIT_DONE = 1 << 5
 FRAME_START = 1 << 6
 
-BT2020_LIMITED_TO_FULL = ((4783, 0, 6896), (4783, -770, -2672), (4783, 8798, 0))
+BT2020_LIMITED_TO_FULL = ((4783, 0, 6896), (4783, -770, -2672), (4783, 8799, 0))
 
 
 def clamp(value, low, high):
