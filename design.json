@@ -45,6 +45,7 @@
       "+test=split",
       "+test=scene_cut",
       "+test=late_curve",
+      "+test=drain_matrix",
       "+test=underrun",
       "+test=commit_timing",
       "+test=enable_midframe",

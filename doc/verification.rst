@@ -98,6 +98,9 @@ Runs
    * - `test=late_curve`
      - The frame start after frame 0 comes Ww + 13 cycles after its last line start and loads another matrix (see the drain checks below). Then two frames with 2,600 cycles of vertical blanking, then 120 cycles twice in a row (`CURVE_LATE` set, the old curve kept), then 2,600 again. A search then finds, to within 4 cycles, the shortest blanking in which the generator finishes and checks it against the specification's 300 + 120 x SEGMENTS cycles plus the 30-cycle drain (1,770 cycles at 12 segments). Five more runs are cut off 2 to 22 cycles before they would finish, while the shadow is written. Every frame is checked against the curve given by the number of swaps so far, so a partly written shadow that is swapped in matches no allowed frame. Four frame starts are then sampled while the last line of a complete frame leaves the pipes (see the drain checks below).
      - review 17, specification (Frame sequencing)
+   * - `test=drain_matrix`
+     - Four frame starts sampled while the last line of a complete frame leaves the pipes, at D = 107, 108, 106 and 30 cycles after its line start with Ww = 96, each loading a set with another matrix and other offsets. Every pixel of the last line must leave with the finished frame's matrix and the next frame with the new one (see the drain checks below). No underrun or `FABRIC_ERROR`.
+     - specification (Frame sequencing)
    * - `test=underrun`
      - One SLVERR beat in frame 0 and a burst with RLAST on its first beat in frame 2 (`FABRIC_ERROR` each time, pixels still correct). In mid-line 3 of each of frames 1 to 4, one stream stalls (pipe 0 chroma 900 cycles, pipe 1 luma and pipe 0 luma 1,700, pipe 1 chroma 2,000): some invalid pixels on the stalled pipe and none on the other, every valid pixel correct, only the stalled pipe's underrun flag set. The last stall leaves the schedule more than 256 beats past the arrived count, so every late beat must be discarded. Frame 5 is fully valid and correct, with no flag. Frame 6 is flushed at schedule cycle 138 of its line 4, seven cycles after the last read of its 128-pixel windows, with ARREADY held back beforehand so that requests are handed over on the edges around the frame start. Every pixel before the flush must be valid, pixels 112 to 127 of line 4 must not be, and frame 7 must show no data of frame 6. Frame 8 swaps the windows, so that pipe 1 starts at the left plane edge and reads the first chroma beat of every line. In each line one luma burst of each pipe is presented from 10 cycles before to 5 cycles after the first scheduled read of its first beat. The pixel of that read must be valid for the early beats and invalid from one offset on, with valid pixels correct.
      - review 14, protocol models, specification (Frame sequencing)
@@ -108,7 +111,7 @@ Runs
      - Enable committed in mid-frame while the frame timing runs: the rest of that frame is not displayed. Three line starts after the last line are ignored. Disable committed in frame 1: the next frame is not displayed and no stream fetches it. A set with pipe 1 left out, enabled in mid-frame, shows pipe 0 only, with no request on streams 2 and 3, and a set with pipe 0 left out follows. The generator case requires that each of these frames' last lines changes the curve shown next, so a generator that starts before the enabled pipe's last line has left shows. A frame with neither pipe follows, whose empty histogram must leave the curve in place for the next frame with both pipes. No `FABRIC_ERROR`, `UNDERRUN0`, `UNDERRUN1` or `CURVE_LATE` flag may be set in the whole run, which holds frame starts with no curve run after a finished one, and last lines after which nothing is fetched.
      - review 16
    * - `test=registers`
-     - Reset value of every register and of unmapped addresses, every field written with ones, zeros and a pattern, read-only and W1C registers unchanged by writes. A two-cycle ERROR for every HSIZE other than 2, with no effect. IDLE and unselected transfers ignored. `irq` against `IRQ_ENABLE`. A W1C clear at the same edge as a `FRAME_START` event leaves the flag set, a clear one edge later clears it. Two back-to-back commits (`COMMIT_HELD`, both counted, `COMMIT_DONE`), `CORE_ENABLED`. `rst_n` alone (`CORE_IN_RESET`, `CORE_RESET`, staging kept). `hresetn` alone with a write during it (staging and flags back to reset values, `COMMIT_COUNT` kept).
+     - The matrix registers after a power-up with both resets against the BT.2020 values that the bench computes (see the reset matrix below). Reset value of every register and of unmapped addresses, every field written with ones, zeros and a pattern, read-only and W1C registers unchanged by writes. A two-cycle ERROR for every HSIZE other than 2, with no effect. IDLE and unselected transfers ignored. `irq` against `IRQ_ENABLE`. A W1C clear at the same edge as a `FRAME_START` event leaves the flag set, a clear one edge later clears it. Two back-to-back commits (`COMMIT_HELD`, both counted, `COMMIT_DONE`), `CORE_ENABLED`. `rst_n` alone (`CORE_IN_RESET`, `CORE_RESET`, staging kept). `hresetn` alone with a write during it (staging and flags back to reset values, `COMMIT_COUNT` kept).
      - interface registers
 
 The flushes of `test=histogram` fall at these points of a 64-pixel line, whose reads are at schedule cycles 0 to 67. The frame start is sampled at edge n + 2 + c. The flushed line starts 104 cycles after the line before it, or 72 cycles (the shortest spacing the specification allows) for the flushes in the first read cycles, so that the last pixels of the line before are still in the pipes and are dropped too.
@@ -167,12 +170,25 @@ For the flushes of frames 4 to 16, the case generator requires that each dropped
 
 The same-edge W1C check first measures, from `irq`, the edge at which a `FRAME_START` event sets the flag and the edge at which a W1C write clears it. Both clocks are then returned to the same phase, so the synchronizer latency repeats, and the clear is placed one edge before, on and after the set.
 
+Reset matrix
+------------
+
+`test=registers` first reads the nine `CSC_COEF_jk` registers, the three `CSC_IN_OFFSET_k` and the three `CSC_OUT_OFFSET_j` after a power-up with both resets. The bench computes the expected coefficients itself (`reset_coefficient`), so a wrong value in the model or in the interface's list cannot hide a wrong reset value. Each coefficient is the BT.2020 weight of the conversion from limited-range Y'CbCr to full-range R'G'B' (Kr = 0.2627, Kb = 0.0593, Kg = 1 - Kr - Kb), scaled by 1023/876 for Y' and by 1023/896 for Cb and Cr, times 4096 and rounded half up. C21 is 2(1 - Kb) x 1023/896 x 4096 = 8798.50, so it must read 8799, and a value that is truncated instead of rounded fails there. The input offsets must read -64, -512 and -512 (black and chroma zero of 10-bit limited range) and the output offsets 0.
+
+On the RTL of commit dcffa0c, this check fails on C21 (`register 06c reads 0000225e, expected 0000225f`). The other eight coefficients and the six offsets read as expected.
+
 Frame start during the last line
 --------------------------------
 
 In `test=late_curve` five frame starts are sampled at edge n + D after the last line start (edge n) of a complete frame, with 32-pixel windows. The first, after frame 0, comes at D = Ww + 13 = 45, the earliest that the specification allows for a change of matrix. It loads a set whose matrix has the rows of R' and B' swapped together with their output offsets (48 and 0), so the pixels trade R and B while the histograms, and with them the curves, stay as they are. Every pixel of the last line of frame 0 must show the old matrix and frame 1 the new one. The case generator requires that the last pixel of each pipe changes under each mix that an earlier frame start gives: the new output offsets' high bits alone, both new output offsets, or the whole new set.
 
 On local copies of the bench with this frame start moved earlier, run on the RTL of commit 75538cc, D = 44 failed on pixel 31 of the last line (pipe 0 gave the codes R 120 and B 123 where 168 and 76 were expected), D = 43, 42 and 41 on pixels 30, 29 and 28, and D = 30 on pixel 17. Each first failing pixel is pixel D - 13. D = 45 passed.
+
+`test=drain_matrix` loads another matrix at frame starts inside the window of the mix, on a 96 x 8 plane with pipe 0's window at X0 = 0, Ww = 96 and pipe 1's at X0 = 32, Ww = 64. Line starts are 104 cycles apart. The two sets differ in every coefficient, input offset and output offset, and the five frames show them in turn (sets 0, 1, 0, 1, 0). The frame starts after frames 0 to 3 come at D = Ww + 11, Ww + 12, Ww + 10 and 30 (pixel 0 leaving). The next frame's first line starts 3 cycles after the frame start, or one line period after the last line start where that is later. The set of each frame is committed in the last line of the frame two before it, after the snapshot of the next frame, and the set of frame 1 before frame 0 starts. Every pixel of the last line must leave with the finished frame's matrix, and the next frame must show its own set whole. Both sets keep a flat curve (blend 0), so the curve is the unity gain in every frame and only the matrix decides the pixels. The unity gain maps some neighbouring low codes to one output code, so the plane's luma stays between codes 380 and 700.
+
+The case generator requires that each pixel from D - 13 to D - 11 in either pipe changes under every mix of the finished frame's set with parts of the next one: its input offsets, any of its coefficient rows, and its output offsets whole or only in bits 10 to 4 or 3 to 0. It also requires that the next set changes the last pixel of each pipe's last line.
+
+On the RTL of commit dcffa0c every one of the four frame starts fails, each on pixel D - 13 of pipe 0 (pixels 94, 95, 93 and 17). Frame 4, which is ended by no frame start, passes.
 
 The other four frame starts come at the end of the run and keep the matrix:
 
@@ -385,6 +401,8 @@ The RTL was not changed for this case. A fix would have to keep `vpf_csc` on the
 
 Limits of the bench
 -------------------
+
+- The core's committed set has reset values of its own, but the core uses a set only after a commit, which overwrites every field of it. No port shows those values, so the bench checks only the staging registers' reset matrix.
 
 - In the RTL simulation the macro model's storage starts at zero, so the histogram's first frame does not show random power-up contents. Gate-level simulation by `signoff` runs every run from three random starts and from all ones, which covers that case. A core reset in mid-frame leaves real counts in the histogram macros, and `test=reset_core` checks that they do not leak.
 - A count of 16,588,800 pixels into one bin is too long for a simulation. The 24-bit bin and 25-bit merged width rest on the derivation in the specification.

@@ -29,6 +29,9 @@ module earwig_vpf_tb;
     localparam logic [11:0] REG_LUMA_BASE_LO = 12'h028;
     localparam logic [11:0] REG_LUMA_BASE_HI = 12'h02C;
     localparam logic [11:0] REG_WINDOW0 = 12'h040;
+    localparam logic [11:0] REG_CSC_COEF = 12'h050;
+    localparam logic [11:0] REG_CSC_IN_OFFSET = 12'h074;
+    localparam logic [11:0] REG_CSC_OUT_OFFSET = 12'h080;
 
     // IRQ_STATUS bits
     localparam int FABRIC_ERROR = 0;
@@ -1471,6 +1474,60 @@ module earwig_vpf_tb;
         finish_slot(slot);
     endtask
 
+    // Matrix change at a frame start while the last line leaves
+
+    task automatic test_drain_matrix();
+        int height;
+        int period;
+        int hblank;
+        int drain_end;
+        u_axi_checker.check_addresses = 1'b1;
+        start_frames(0, 1);
+        height = field(0, 0, F_HEIGHT);
+        period = line_period(0, 8);
+
+        // Frame 1 takes set 1, committed before frame 0 starts. Each later set is committed in the last line of
+        // the frame two before it, once the snapshot of the next frame has been taken.
+        commit();
+        note("committed set 1, another matrix and other offsets, for frame 1");
+        program_config(0);
+        fork
+            begin
+                hblank = 40;
+                for (int slot = 0; slot < 4; slot++) begin
+                    case (slot)
+                        0: drain_end = slot_width[slot][0] + 11;
+                        1: drain_end = slot_width[slot][0] + 12;
+                        2: drain_end = slot_width[slot][0] + 10;
+                        default: drain_end = PIXEL_DELAY;
+                    endcase
+                    play_frame(slot, height, period, hblank, 0, drain_end);
+                    note($sformatf("next frame start %0d cycles after the last line start, loading set %0d",
+                                   drain_end, field(slot + 1, 0, F_CONFIG)));
+                    if (slot > 0)
+                        finish_slot(slot - 1);
+
+                    // start the next frame's lines 3 cycles after the frame start, never closer than a line period
+                    hblank = drain_end + 3 < period ? period - drain_end : 3;
+                end
+                play_frame(4, height, period, hblank);
+                clk_cycles(200);
+                finish_slot(3);
+                finish_slot(4);
+            end
+            begin
+                for (int slot = 0; slot < 3; slot++) begin
+                    wait (lines_started == (slot + 1) * height);
+                    commit();
+                    note($sformatf("committed set %0d in the last line of frame %0d", field(slot + 2, 0, F_CONFIG), slot));
+                    if (field(slot + 3, 0, F_PRESENT) != 0)
+                        program_config(field(slot + 3, 0, F_CONFIG));
+                end
+            end
+        join
+        expect_flags_clear(32'h1 << FABRIC_ERROR | 32'h1 << UNDERRUN0 | 32'h1 << UNDERRUN1, "drain_matrix");
+    endtask
+
     // Commits near the end of a frame and in blanking, with a width change
 
     task automatic test_commit_timing();
@@ -1578,6 +1635,54 @@ module earwig_vpf_tb;
 
     // Registers
 
+    // BT.2020 limited-range YCbCr to full-range R'G'B' in 10-bit codes
+    localparam real KR = 0.2627;
+    localparam real KB = 0.0593;
+    localparam real LUMA_SCALE = 1023.0 / 876.0;
+    localparam real CHROMA_SCALE = 1023.0 / 896.0;
+    localparam int LUMA_BLACK = 16 << 2;
+    localparam int CHROMA_ZERO = 128 << 2;
+
+    // Return reset coefficient Cjk (row R', G', B'; column Y, Cb, Cr) with 12 fractional bits, rounded half up.
+    function automatic int reset_coefficient(int j, int k);
+        real kg;
+        real weight;
+        kg = 1.0 - KR - KB;
+        case (3 * j + k)
+            0, 3, 6: weight = 1.0;
+            2:       weight = 2.0 * (1.0 - KR);
+            4:       weight = -2.0 * KB * (1.0 - KB) / kg;
+            5:       weight = -2.0 * KR * (1.0 - KR) / kg;
+            7:       weight = 2.0 * (1.0 - KB);
+            default: weight = 0.0;
+        endcase
+        return $rtoi($floor(weight * (k == 0 ? LUMA_SCALE : CHROMA_SCALE) * 4096.0 + 0.5));
+    endfunction
+
+    // Check the matrix registers after a power-up with both resets against the BT.2020 values.
+    task automatic check_reset_matrix();
+        int coefficient;
+        int in_offset;
+        string row;
+        for (int j = 0; j < 3; j++) begin
+            row = "";
+            for (int k = 0; k < 3; k++) begin
+                coefficient = reset_coefficient(j, k);
+                row = {row, $sformatf(" %0d", coefficient)};
+                expect_register(REG_CSC_COEF + 12'(4 * (3 * j + k)), 32'hFFFF_FFFF, {16'h0, 16'(coefficient)},
+                                $sformatf("reset value of CSC_COEF_%0d%0d (BT.2020 C%0d%0d = %0d)", j, k, j, k, coefficient));
+            end
+            note($sformatf("BT.2020 reset matrix row %0d:%s", j, row));
+        end
+        for (int k = 0; k < 3; k++) begin
+            in_offset = k == 0 ? -LUMA_BLACK : -CHROMA_ZERO;
+            expect_register(REG_CSC_IN_OFFSET + 12'(4 * k), 32'hFFFF_FFFF, {21'h0, 11'(in_offset)},
+                            $sformatf("reset value of CSC_IN_OFFSET_%0d (%0d)", k, in_offset));
+            expect_register(REG_CSC_OUT_OFFSET + 12'(4 * k), 32'hFFFF_FFFF, 32'h0,
+                            $sformatf("reset value of CSC_OUT_OFFSET_%0d (0)", k));
+        end
+    endtask
+
     longint lcm_ps = 0;
     longint phase_anchor = -1;
 
@@ -1647,6 +1752,10 @@ module earwig_vpf_tb;
         while (rows < 128 && register_words[rows] != '1)
             rows++;
         note($sformatf("%0d register rows", rows));
+
+        // reset matrix from the BT.2020 constants
+        check_reset_matrix();
+        note("reset matrix checked");
 
         // reset values
         for (int index = 0; index < rows; index++) begin
@@ -1867,6 +1976,7 @@ module earwig_vpf_tb;
             "split":         test_split();
             "scene_cut":     test_scene_cut();
             "late_curve":    test_late_curve();
+            "drain_matrix":  test_drain_matrix();
             "underrun":      test_underrun();
             "commit_timing": test_commit_timing();
             "enable_midframe": test_enable_midframe();

@@ -742,6 +742,61 @@ def case_late_curve():
     return case
 
 
+def case_drain_matrix():
+    case = Case("drain_matrix")
+    first = flat_curve(make_config(96, 8, [(0, 96), (32, 64)], csc_out_offset=[0, 0, 0]))
+    case.add_config(first, scene_planes(first, 111, 380, 700, 40))
+    second = copy_config(first, csc_coef=[[4600, 0, 7365], [4600, -876, -2189], [4600, 8678, 0]],
+                         csc_in_offset=[-80, -500, -524], csc_out_offset=[37, -22, 13])
+    case.add_config(second)
+
+    identity = model.Curve.identity(SEGMENTS)
+    pixels = []
+    for cfg in case.configs:
+        frame_pixels, histograms = run_pipes(cfg, case.memory, identity)
+        require_flat(case, histograms)
+        require_unity(case, next_curve(histograms, cfg, identity))
+        pixels.append(frame_pixels)
+
+    # The frames alternate the two sets. The bench samples each frame start at edge n + D after the last line
+    # start, and a matrix loaded under that line mixes pixels D - 13 to D - 11.
+    width = first.window_width[0]
+    delays = [width + 11, width + 12, width + 10, 30]
+    shown = [0, 1, 0, 1, 0]
+
+    # Build every mix of the finished frame's set with groups of registers of the next one.
+    def mixes(old, new):
+        high = [model.to_signed((n & 0x7F0) | (o & 0x00F), 11) for o, n in zip(old.csc_out_offset, new.csc_out_offset)]
+        low = [model.to_signed((o & 0x7F0) | (n & 0x00F), 11) for o, n in zip(old.csc_out_offset, new.csc_out_offset)]
+        result = []
+        for chosen in range(1, 64):
+            coefficients = [list((new if chosen >> (1 + row) & 1 else old).csc_coef[row]) for row in range(3)]
+            output = [old.csc_out_offset, high, low, new.csc_out_offset][chosen >> 4]
+            result.append(copy_config(old, csc_in_offset=list((new if chosen & 1 else old).csc_in_offset),
+                                      csc_coef=coefficients, csc_out_offset=list(output)))
+        return result
+
+    # Require that every mix changes every pixel that it can reach, and the next set the last pixel of each pipe.
+    last_line = first.plane_height - 1
+    for frame, delay in enumerate(delays):
+        old, new = case.configs[shown[frame]], case.configs[shown[frame + 1]]
+        expected = pixels[shown[frame]]
+        for mix in mixes(old, new):
+            mixed, _ = run_pipes(mix, case.memory, identity)
+            for pipe in range(2):
+                for p in range(max(delay - 13, 0), min(delay - 10, first.window_width[pipe])):
+                    if mixed[pipe][last_line][p] == expected[pipe][last_line][p]:
+                        raise ValueError(f"drain_matrix: a mix leaves pixel {p} of pipe {pipe} unchanged at D = {delay}")
+        for pipe in range(2):
+            if pixels[shown[frame + 1]][pipe][last_line][-1] == expected[pipe][last_line][-1]:
+                raise ValueError(f"drain_matrix: the next set leaves the last pixel of pipe {pipe} unchanged")
+
+    for index in shown:
+        case.add_slot([Alternative(index, pixels[index])])
+    case.expect_fetch(shown + [0])
+    return case
+
+
 def case_underrun():
     case = Case("underrun")
     cfg = flat_curve(wide_config())
@@ -864,7 +919,7 @@ def case_registers():
 
 CASES = [
     case_workload, case_histogram, case_reset_core, case_reset_fabric, case_split, case_scene_cut,
-    case_late_curve, case_underrun, case_commit_timing, case_enable_midframe, case_registers,
+    case_late_curve, case_drain_matrix, case_underrun, case_commit_timing, case_enable_midframe, case_registers,
 ]
 
 
