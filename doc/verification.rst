@@ -175,12 +175,12 @@ Reset matrix
 
 `test=registers` first reads the nine `CSC_COEF_jk` registers, the three `CSC_IN_OFFSET_k` and the three `CSC_OUT_OFFSET_j` after a power-up with both resets. The bench computes the expected coefficients itself (`reset_coefficient`), so a wrong value in the model or in the interface's list cannot hide a wrong reset value. Each coefficient is the BT.2020 weight of the conversion from limited-range Y'CbCr to full-range R'G'B' (Kr = 0.2627, Kb = 0.0593, Kg = 1 - Kr - Kb), scaled by 1023/876 for Y' and by 1023/896 for Cb and Cr, times 4096 and rounded half up. C21 is 2(1 - Kb) x 1023/896 x 4096 = 8798.50, so it must read 8799, and a value that is truncated instead of rounded fails there. The input offsets must read -64, -512 and -512 (black and chroma zero of 10-bit limited range) and the output offsets 0.
 
-On the RTL of commit dcffa0c, this check fails on C21 (`register 06c reads 0000225e, expected 0000225f`). The other eight coefficients and the six offsets read as expected.
+On the RTL of commit dcffa0c, this check failed on C21 (`register 06c reads 0000225e, expected 0000225f`), and the other eight coefficients and the six offsets read as expected. It passes on the RTL of commit bdf362d.
 
 Frame start during the last line
 --------------------------------
 
-In `test=late_curve` five frame starts are sampled at edge n + D after the last line start (edge n) of a complete frame, with 32-pixel windows. The first, after frame 0, comes at D = Ww + 13 = 45, the earliest that the specification allows for a change of matrix. It loads a set whose matrix has the rows of R' and B' swapped together with their output offsets (48 and 0), so the pixels trade R and B while the histograms, and with them the curves, stay as they are. Every pixel of the last line of frame 0 must show the old matrix and frame 1 the new one. The case generator requires that the last pixel of each pipe changes under each mix that an earlier frame start gives: the new output offsets' high bits alone, both new output offsets, or the whole new set.
+In `test=late_curve` five frame starts are sampled at edge n + D after the last line start (edge n) of a complete frame, with 32-pixel windows. The first, after frame 0, comes at D = Ww + 13 = 45. It loads a set whose matrix has the rows of R' and B' swapped together with their output offsets (48 and 0), so the pixels trade R and B while the histograms, and with them the curves, stay as they are. Every pixel of the last line of frame 0 must show the old matrix and frame 1 the new one. The case generator requires that the last pixel of each pipe changes under each mix that an earlier frame start gives: the new output offsets' high bits alone, both new output offsets, or the whole new set.
 
 On local copies of the bench with this frame start moved earlier, run on the RTL of commit 75538cc, D = 44 failed on pixel 31 of the last line (pipe 0 gave the codes R 120 and B 123 where 168 and 76 were expected), D = 43, 42 and 41 on pixels 30, 29 and 28, and D = 30 on pixel 17. Each first failing pixel is pixel D - 13. D = 45 passed.
 
@@ -188,7 +188,7 @@ On local copies of the bench with this frame start moved earlier, run on the RTL
 
 The case generator requires that each pixel from D - 13 to D - 11 in either pipe changes under every mix of the finished frame's set with parts of the next one: its input offsets, any of its coefficient rows, and its output offsets whole or only in bits 10 to 4 or 3 to 0. It also requires that the next set changes the last pixel of each pipe's last line.
 
-On the RTL of commit dcffa0c every one of the four frame starts fails, each on pixel D - 13 of pipe 0 (pixels 94, 95, 93 and 17). Frame 4, which is ended by no frame start, passes.
+On the RTL of commit dcffa0c, which loaded the display set's matrix straight into `vpf_csc`, every one of the four frame starts failed, each first on pixel D - 13 of pipe 0 (pixels 94, 95, 93 and 17). A local copy of the run with the four frame starts at D = Ww + 13 or later passed on that RTL. The run passes on the RTL of commit bdf362d, in which each pipe holds the matrix of the line beside `vpf_csc`.
 
 The other four frame starts come at the end of the run and keep the matrix:
 
@@ -364,6 +364,8 @@ To show that the flush checks find the faults they are written for, `test=histog
 
 With both histogram masks removed, frames 6 to 18 failed on the pixels of the curve, so a dropped pixel that is counted is found through the next generator run. Either mask alone was enough, so the pipe's mask was removed from the RTL after these runs, and the histogram's mask at the frame start is the one that keeps a dropped pixel out. Its removal now is the last row of the table. The `vpf_detile` change shows only in the flushes at schedule cycles 4, 36 and 67, where reads are in flight.
 
+With the bench and cases of commit 7a8c946 and the RTL of commit bdf362d, all twelve runs, `test=drain_matrix` included, passed in the bench check of `signoff run signoff/earwig_vpf.toml --only design,bench -j 3`. Every run that outputs a line gave 27 cycles, `test=workload` gave 1.0000 pixels per cycle, and the runs took 6.8 s of processor time together (0.17 s for `test=drain_matrix`). Coverage, mutants and gate-level simulation were not run for that combination.
+
 Mutants
 -------
 
@@ -388,22 +390,10 @@ Two mutants of this draw touch the flush (the restart decision in `vpf_frame_ctr
 
 The earlier survivors were answered by checks in `test=underrun` (a beat that arrives on the edge of its first read, a full chroma buffer of pipe 1 at the left plane edge) and in `test=enable_midframe` (frames with one pipe left out, and no flag set in the whole run).
 
-Known misses
-------------
-
-One fault of the RTL shows when a frame start is sampled at edge n + D after the last line start (edge n) of a complete frame, with D below Ww + 13, and loads a display set with another matrix. It was found in a local run of `test=late_curve` on the RTL of commit 62ed091 with the first drained frame start moved and another matrix committed.
-
-The display set is loaded under the last line, and `vpf_csc` reads the input offsets, coefficients and output offsets in different stages. Pixels D - 13 to D - 11 leave with a mix of the two sets' matrices, and later pixels with the new set's matrix, each with the finished frame's curve. With another matrix committed for the next frame and D = 30, pixels 17 to 19 of the last line matched neither set and pixels 20 to 31 matched the new one. `test=late_curve` loads another matrix at D = Ww + 13 and passes, and a local copy with that frame start one cycle earlier fails (Frame start during the last line).
-
-You avoid it with a frame start sampled at least Ww + 13 cycles after the last line start, 16 cycles before the last pixel of that line leaves. The frame timing of the integration notes never puts a frame start less than Ww + 14 cycles after the last line start, and asks for Ww + 1,770 cycles at 12 segments so that the new curve is ready, so a frame timing that follows them never shows it.
-
-The RTL was not changed for this case. A fix would have to keep `vpf_csc` on the old matrix until the last line has passed it, either with a copy of the 210 bits of coefficients and offsets in each pipe that loads once the line has drained, or with those bits carried along the matrix's stages with each pixel (231 registers per pipe). The fault changes only the pixels from D - 13 on of the last line, and only in a frame whose timing breaks the interface. The histogram fault of the same frame start, which changed the tone curve of a whole later frame, was fixed in commit 5c9c258 with nine registers per pipe. The matrix fault stays a known miss, with its own row in the sign-off's pending list.
-
 Limits of the bench
 -------------------
 
 - The core's committed set has reset values of its own, but the core uses a set only after a commit, which overwrites every field of it. No port shows those values, so the bench checks only the staging registers' reset matrix.
-
 - In the RTL simulation the macro model's storage starts at zero, so the histogram's first frame does not show random power-up contents. Gate-level simulation by `signoff` runs every run from three random starts and from all ones, which covers that case. A core reset in mid-frame leaves real counts in the histogram macros, and `test=reset_core` checks that they do not leak.
 - A count of 16,588,800 pixels into one bin is too long for a simulation. The 24-bit bin and 25-bit merged width rest on the derivation in the specification.
 - The shortest vertical blanking found by `test=late_curve` applies to the histogram of that run.
