@@ -16,3 +16,6 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode}]
 
 # Give scan enable and scan mode one shift period for setup in both domains, because they change only between shift and capture at the 10 ns shift rate. Their hold checks stay.
 set_max_delay 10000 -from [get_ports {scan_en scan_mode}]
+
+# Limit data fanout to 32 so that repair splits wide load clusters. Above 32 loads the slew at global route ran up to 2.06 times the placement estimate (one 57-load net in u_cfg_cdc from 134 to 276 ps), and at most 1.39 times below it.
+set_max_fanout 32 [current_design]

@@ -31,7 +31,8 @@ remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_SCRIPTS)/eco_clock_balance.tcl
-repair_design -verbose
+# Repair slew 10% inside the limit, because the block is routed again afterwards and a net's new wires can be slower than its old ones
+repair_design -slew_margin 10 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
