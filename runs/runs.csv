@@ -71,3 +71,4 @@ full_07_clean_pass,16b5092,tree stage (first-level groups; 2206 hold buffers; re
 full_07_clean_pass,16b5092,base final report (global route no overflow; 0 router violations),0.0246,0,-0.0084,0,0,
 full_07_clean_pass,16b5092,ECO (whole-tree balance; 305 hold buffers; register skew 41.6 ps),0.0242,0,0.0060,,0,17405
 full_07_clean_pass,16b5092,sign-off step of make signoff (SIGNOFF FAIL: data slew 327.8 ps on one net; old timing models; TT clock slew 40.5 ps),0.0242,0,0.0060,,0,17405
+grt_02_fanout_slew,dcffa0c,global route (slew at loads of 1344 nets with 20 or more loads against placement; worst ratio 2.06 on u_cfg_cdc/net10515; timing not read),,,,0,,17383
