@@ -90,8 +90,8 @@ The plan was reviewed against the requirements before any RTL was written, by wo
    * - 16
      - After `rst_n` alone, the fetch restarts with no stated set or frame position, so the picture rolls.
      - serious
-     - Software commits again after a core reset. Line starts are ignored until the first frame start after a set is loaded.
-     - `test=enable_midframe`, `test=reset_core`
+     - A core reset returns the committed set to disabled. A commit not yet counted when the reset starts, or written during it, is applied when the reset ends, and software commits again otherwise. Line starts are ignored until the first frame start after a set is loaded.
+     - `test=enable_midframe`, `test=reset_core`. No test writes a commit during a core reset.
    * - 17
      - A late curve is not cancelled. It completes later, and in the next blanking a half-rewritten shadow is swapped in.
      - serious

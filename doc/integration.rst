@@ -147,7 +147,7 @@ At power-up, assert both resets together for at least 4 `clk` and 4 `hclk` cycle
 
 Each reset can also be asserted alone:
 
-- A core reset (`rst_n` alone) must last at least 3 `hclk` cycles. It returns the committed set to disabled and the tone curve to the identity, stops the fetch and drops the pixel outputs' valid. `m_axi_arvalid` and `m_axi_rready` are low during it. The AHB side sets `CORE_RESET` in `IRQ_STATUS`, and software must commit a register set again before the block fetches.
+- A core reset (`rst_n` alone) must last at least 3 `hclk` cycles. It returns the committed set to disabled and the tone curve to the identity, stops the fetch and drops the pixel outputs' valid. `m_axi_arvalid` and `m_axi_rready` are low during it. The AHB side sets `CORE_RESET` in `IRQ_STATUS`. A commit that `COMMIT_COUNT` has not yet counted when the reset starts, or one written during it, is applied when the reset ends (see Software).
 - A fabric reset (`hresetn` alone) returns the AHB registers and the interrupt state to their reset values. The core keeps its committed set and goes on displaying. A commit in flight is applied whole or not at all, and `COMMIT_COUNT` shows which.
 
 Port timing
@@ -303,7 +303,7 @@ Fabric
 - Every read is a 2-beat INCR burst of 16 bytes at a 32-byte aligned address, with ARID 0 to 3 (pipe 0 luma and chroma, pipe 1 luma and chroma). Beats of different IDs may interleave in any order, and beats of one ID must return in request order.
 - The master keeps up to 64 bursts outstanding per ID, 256 in all. Your fabric must accept that many without blocking other masters.
 - At full rate both pipes fetch 0.69 beats a cycle averaged over a 3840-pixel line. With a read latency of 400 core cycles (356 ns), about 150 bursts are outstanding, 50 of them on each chroma ID.
-- A pipe's chroma buffer covers 512 cycles of read latency at full rate and its luma buffer 1,024, less the words in use. Beats that come later than that underrun their pixels, which then leave with valid low and set `UNDERRUN0` or `UNDERRUN1`.
+- A pipe's chroma buffer covers 512 cycles of read latency at full rate and its luma buffer 1,024, less the words in use and the up to 6 cycles from a freed slot to the next request on AR (specification, Fetch). Beats that come later than that underrun their pixels, which then leave with valid low and set `UNDERRUN0` or `UNDERRUN1`.
 - `m_axi_rready` is high in every cycle outside a core reset, so the fabric never has to hold a beat for this master.
 - After a core reset the master discards beats until it has seen none for 2,048 core cycles (1.82 us). Your fabric must return every beat of a burst accepted before the reset within 2,047 cycles of the first edge at which `rst_n` is sampled high, or a stale beat can be taken for a new one.
 - An RRESP error or a misplaced RLAST sets `FABRIC_ERROR`. The beat's data is still used.
@@ -311,7 +311,7 @@ Fabric
 Frame timing
 ------------
 
-`ft_frame_start` is a one-cycle pulse before the first active line of a frame, and `ft_line_start` a one-cycle pulse for each active line. For a line start sampled at edge n, pixel p of the window leaves at edge n + 30 + p. The block needs the following from the display timing generator, for a window of Ww pixels and SEGMENTS tone-curve segments (12 in this build):
+`ft_frame_start` is a one-cycle pulse before the first active line of a frame, and `ft_line_start` a one-cycle pulse for each active line. For a line start sampled at edge n, pixel p of the window leaves at edge n + 30 + p. The block needs the following from the display timing generator, for SEGMENTS tone-curve segments (12 in this build) and a window of Ww pixels. Ww is the widest window of the enabled pipes. At a change of set, it is the wider of the windows of the two lines concerned.
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +333,7 @@ A frame start while the displayed frame is incomplete flushes both pipes and sta
 Software
 --------
 
-Program the staging registers, then write `COMMIT`. The set takes effect with the first frame whose fetch starts after the commit has reached the core, so a commit made during a frame is used from the next frame or the one after. `COMMIT_COUNT` rises by one for each commit that the core applied. After a core reset you must commit again. For a 7680-pixel plane, give the pipes adjacent windows of 3840 pixels. The fetch reads one extra chroma tile column at each inner edge, so no seam shows.
+Program the staging registers, then write `COMMIT`. The set takes effect with the first frame whose fetch starts after the commit has reached the core, so a commit made during a frame is used from the next frame or the one after. `COMMIT_COUNT` rises by one for each commit that the core applied. A core reset loses the applied set, so commit again after it unless a `STATUS` read after `CORE_IN_RESET` has fallen shows `COMMIT_BUSY` at 1. For a 7680-pixel plane, give the pipes adjacent windows of 3840 pixels. The fetch reads one extra chroma tile column at each inner edge, so no seam shows.
 
 Scan
 ----

@@ -223,7 +223,7 @@ The staging registers (types RW) hold what the next commit will transfer. The co
 
 The matrix resets to BT.2020 limited-range YCbCr to full-range R'G'B': C00 = 4783, C01 = 0, C02 = 6896, C10 = 4783, C11 = -770, C12 = -2672, C20 = 4783, C21 = 8798, C22 = 0.
 
-`IRQ_STATUS` flags are set by events and cleared by writing 1. If a set event and a clear meet in one cycle, the flag stays set. `irq` is the OR of `IRQ_STATUS & IRQ_ENABLE`, registered. `COMMIT_COUNT` counts the commits applied by the core since power-up, modulo 65536. It is cleared only while both resets are asserted, so an `hresetn` alone keeps it, and `COMMIT_BUSY` stays high through `hresetn` while a transfer is in flight. `CORE_IN_RESET` and `CORE_ENABLED` are synchronized levels and may lag the core by three hclk cycles. `CORE_RESET` is set when `CORE_IN_RESET` rises outside `hresetn`, so a power-up with both resets asserted together does not set it.
+`IRQ_STATUS` flags are set by events and cleared by writing 1. If a set event and a clear meet in one cycle, the flag stays set. `irq` is the OR of `IRQ_STATUS & IRQ_ENABLE`, registered. `COMMIT_COUNT` counts the commits applied by the core since power-up, modulo 65536. It is cleared only while both resets are asserted, so an `hresetn` alone keeps it. `COMMIT_BUSY` is 1 from the `COMMIT` write until the transfer's handshake has ended, a few hclk cycles after `COMMIT_COUNT` rises (see Latencies), and it stays high through `hresetn` while a transfer is in flight. A `COMMIT` written meanwhile is held (`COMMIT_HELD`). `CORE_ENABLED` is `ENABLE` of the committed set. `CORE_IN_RESET` and `CORE_ENABLED` are synchronized levels and may lag the core by three hclk cycles. `CORE_RESET` is set when `CORE_IN_RESET` rises outside `hresetn`, so a power-up with both resets asserted together does not set it.
 
 Collisions and ordering
 -----------------------
@@ -249,15 +249,60 @@ Where two requests meet on one address or resource, the outcome is:
    * - Histogram updates of one word in consecutive cycles
      - Forwarded. Every update counts, in pixel order.
    * - RRB read and write of one slot in one cycle
-     - Can meet when a beat arrives at the edge of its first scheduled read. The read counts as an underrun (the beat had not arrived before that edge), and the write completes. A slot is written only while it is reserved and not consumed.
+     - A beat accepted on R at edge e is written at edge e + 1 and serves reads from edge e + 2. A read at e + 1 underruns, and the write completes. A slot is written only while it is reserved and not consumed.
    * - Frame start while the displayed frame is incomplete
      - Both pipes flush and drop the pixels of the flushed line still in flight, so none of them leaves or is counted. A new snapshot is taken and displayed from this frame start.
    * - Frame start while the last line of a complete frame leaves the pipes
      - No flush. The remaining pixels leave valid with the finished frame's curve, the pending set is displayed from this frame start, and the finished frame's curve run is aborted with `CURVE_LATE` set.
    * - Set event and W1C clear of one flag
      - The flag stays set.
+   * - AHB read in the cycle after a write of the same register
+     - Returns the written value (for `IRQ_STATUS`, the value after the clear).
    * - Beats of different IDs in one burst's time
      - Accepted in any interleaving. Order matters only within one ID.
+
+Latencies
+---------
+
+The steps below decide the races of the table above (commit against snapshot or generator start, event against clear, generator start against frame start). Each is given as an upper bound in periods of each clock, with one cycle of synchronizer uncertainty counted for every crossing. Which of two events inside these windows comes first is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - From
+     - To
+     - At most
+   * - Edge that ends the data phase of a `COMMIT` write, with no transfer in progress
+     - Committed set loaded in the core
+     - 1 hclk + 4 clk
+   * - Committed set loaded
+     - `COMMIT_COUNT` rises, `COMMIT_DONE` set
+     - 4 hclk
+   * - `COMMIT_COUNT` rises
+     - `COMMIT_BUSY` falls (no `COMMIT` held)
+     - 4 clk + 3 hclk
+   * - Edge that samples `ft_frame_start`
+     - `FRAME_START` set, and `CURVE_LATE` when that frame start aborts a run
+     - 2 clk + 4 hclk
+   * - Edge that accepts an R beat with an error
+     - `FABRIC_ERROR` set
+     - 2 clk + 4 hclk
+   * - RRB read that underruns
+     - `UNDERRUN0` or `UNDERRUN1` set
+     - 3 clk + 4 hclk
+   * - Event whose flag is still crossing from an earlier event
+     - Extra wait before the figures above
+     - 8 clk + 8 hclk
+   * - Committed set loaded with `ENABLE`, or last request of the fetched frame granted, whichever is last
+     - Snapshot
+     - 1 clk
+   * - Edge that samples the `ft_frame_start` that displays the pending set
+     - Snapshot, if the fetched frame is issued and `ENABLE` committed
+     - 2 clk
+   * - Edge at which the last pixel of a frame leaves
+     - Generator start, which takes the committed anchors, blend, quantiles and limits
+     - 2 clk
 
 Resets
 ------
@@ -284,5 +329,8 @@ Resets
    * - committed set, curve
      - reset to disabled and identity
      - kept, core keeps running
+   * - commit transfer
+     - a commit not yet counted, or written during the reset, is applied when the reset ends
+     - a transfer in flight is applied whole or not at all, and a held `COMMIT` (`COMMIT_HELD`) is dropped
 
-In the first cycle after either reset ends, every port works normally: an AHB address phase at the first edge after `hresetn` rises is taken, and an `ft_frame_start` at the first edge after `rst_n` rises sets `FRAME_START`. After `rst_n` the AXI master first drains for 2,048 quiet cycles, and software must commit a set again before any fetch.
+In the first cycle after either reset ends, every port works normally: an AHB address phase at the first edge after `hresetn` rises is taken, and an `ft_frame_start` at the first edge after `rst_n` rises sets `FRAME_START`. After `rst_n` the AXI master first drains for 2,048 quiet cycles. A set applied before `rst_n` is lost, so you commit again unless a `STATUS` read after `CORE_IN_RESET` has fallen shows `COMMIT_BUSY` at 1.

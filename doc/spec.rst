@@ -111,6 +111,8 @@ Beat b of the luma stream of a line holds pixels 8b to 8b + 7 of the window, con
 
 The four streams share the AR channel. ARID is the stream number (0 pipe 0 luma, 1 pipe 0 chroma, 2 pipe 1 luma, 3 pipe 1 chroma). The arbiter issues at most one request a cycle and serves the streams that have a request ready in round-robin order. A stream has a request ready when its pipe is enabled in the fetch set, its frame has requests left, and the RRB has room for two more beats. ARVALID and the request stay stable until ARREADY. ARCACHE, ARPROT and ARQOS come from the `AXI_ATTR` register of the fetch set.
 
+A request counts as issued when the arbiter grants it. A granted request waits in a hold register while AR is occupied, so up to two granted requests (one on AR and one behind it) can still be presented after a snapshot or a flush. With `m_axi_arready` high, a stream that waits for room has its next request on AR at most 6 cycles after the edge at which the consumed or arrived count frees the slot that gives it room. The released count and the credit check are each registered, and up to three other streams can be served first.
+
 Read-return buffers
 -------------------
 
@@ -122,13 +124,13 @@ Each stream has its own RRB of 128 beats. The buffer keeps three sequence counte
 
 A beat with sequence number q lives in slot q mod 128. Beats of one ID arrive in request order, so the arriving beat always has sequence number `arrived`, which then increments. A slot is free once its beat has both arrived and been consumed, so released = consumed when consumed is behind arrived and arrived otherwise. The fetch may issue a burst only if reserved + 2 - released is at most 128.
 
-The read schedule never waits for data. A read of a beat q at or beyond `arrived` is an underrun: every pixel that uses the word leaves with `pixN_valid` low and the underrun flag of the pipe is set. A beat that arrives after the schedule has passed it (q behind consumed) is late. It is discarded, and its slot is released at that moment. Because reads follow positions and not arrival, one late burst costs only the pixels that needed it, and luma and chroma never slip against each other.
+The read schedule never waits for data. A read of a beat q at or beyond `arrived` is an underrun. It sets the underrun flag of the pipe, and every pixel whose luma sample or chroma taps come from that word leaves with `pixN_valid` low. A beat that arrives after the schedule has passed it (q behind consumed) is late. It is discarded, and its slot is released at that moment. Because reads follow positions and not arrival, one late burst costs only the pixels that needed it, and luma and chroma never slip against each other.
 
 Consumption follows the schedule. A word is consumed no later than 8 cycles after its last scheduled read, and all words of a line, including the extension words that the schedule never reads, are consumed when the line's reads end.
 
 Because the schedule never waits, consumption can run ahead of arrival by up to one frame of beats plus 128 during a long fabric stall. The counters are wide enough for the largest frame of one stream (a 7680-pixel window of 4,320 lines has 1,928 chroma beats a line, 8,328,960 in all, below 2^23), so a late beat is never taken for a new one.
 
-A flush sets consumed to reserved on both RRBs of a pipe. Beats still in flight then arrive late and are discarded. A flush happens when a frame starts while the displayed frame is incomplete (see Frame sequencing).
+A flush sets consumed to reserved on both RRBs of a pipe. Beats still in flight, including those of requests presented after the flush, then arrive late and are discarded. A flush happens when a frame starts while the displayed frame is incomplete (see Frame sequencing).
 
 Read schedule and latency
 -------------------------
@@ -138,7 +140,7 @@ The pipe reads its RRBs by a fixed schedule relative to the frame-timing input. 
 - Luma: at cycle c = p + 4, for every pixel p of the window (0 to Ww - 1), the luma RRB reads word p >> 3 of the line. The luma RRB is read in every cycle of the line even though a word serves eight pixels, because the latency of each pixel counts from the read that fed it.
 - Chroma: at every cycle c from 0 to Ww + 3 the chroma RRB reads one word of line A (c even) or line B (c odd). The word is the smallest w with w = (c >> 1) mod 2 (modulo 2) and 8w + 9 >= c - 4. A read whose word lies outside the fetched words (w < -1 with e_left, w < 0 without it, w > Ww/8 with e_right, w > Ww/8 - 1 without it) is not issued.
 
-Pixel p uses, for each chroma line and word parity, the latest read at a cycle from p + 1 to p + 4. Word w is last needed by pixel 8w + 9, so a pixel never uses a chroma word more than three cycles older than its luma read. The pixel passes the output registers at edge n + 30 + p, exactly 24 cycles after its luma read. Counted from the earliest RRB read whose data it uses, every pixel therefore leaves at most 27 cycles after that read (24 to 27, depending on which chroma reads it uses), within the 34 that the display timing generator counts on. An assertion in `vpf_detile` holds the RTL to this schedule.
+Each chroma word that the taps of pixel p come from is the latest read of its line and word parity at a cycle from p + 1 to p + 4. Word w is last needed by pixel 8w + 9, so a pixel never uses a chroma word more than three cycles older than its luma read. The pixel passes the output registers at edge n + 30 + p, exactly 24 cycles after its luma read. Counted from the earliest RRB read whose data it uses, every pixel therefore leaves at most 27 cycles after that read (24 to 27, depending on which chroma reads it uses), within the 34 that the display timing generator counts on. An assertion in `vpf_detile` holds the RTL to this schedule.
 
 A line's reads take Ww + 4 cycles. The next `ft_line_start` must come at least Ww + 8 cycles after the previous one.
 
@@ -188,7 +190,7 @@ The tables T, P and D are generated by model/gen_pq_tables.py from the ST 2084 e
 Pixel validity
 --------------
 
-A pixel leaves with `pixN_valid` high when it belongs to an active line of a displayed frame and every RRB word that it uses had arrived when read. Otherwise it leaves with valid low, and R, G and B are don't-care. Outside active lines valid is low. A pipe whose enable is clear in the display set fetches nothing, gets no line starts, keeps valid low and raises no underrun flag.
+A pixel leaves with `pixN_valid` high when it belongs to an active line of a displayed frame and every RRB word that its luma sample and chroma filter taps come from had arrived when read. Otherwise it leaves with valid low, and R, G and B are don't-care. Outside active lines valid is low. A pipe whose enable is clear in the display set fetches nothing, gets no line starts, keeps valid low and raises no underrun flag.
 
 Histogram
 ---------
@@ -232,18 +234,18 @@ Frame sequencing
 The core holds three register sets: the committed set (the latest one transferred from the AHB side), the fetch set and the display set.
 
 - **Fetch snapshot.** The fetch starts a frame only with a fresh snapshot. When both fetch units have issued every request of their frame (or are idle after reset), the committed set has `ENABLE` set, and the display has started the frame that was fetched last, the frame controller copies the committed set into the fetch set and into a pending display set, and all four streams start the new frame at line 0 with it. A commit that arrives after the snapshot waits for the next frame. The fetch is therefore at most one frame ahead of the display, and it prefetches the next frame's first lines in vertical blanking.
-- **Frame start.** At each `ft_frame_start`, if a pending display set exists and the displayed frame is complete (or nothing is displayed), the pending set becomes the display set and the display frame starts: the next Hp `ft_line_start` pulses are its lines 0 to Hp - 1, and further pulses are ignored. If no pending set exists, nothing is displayed this frame. If the displayed frame is incomplete (fewer than Hp lines, or the fetch is still in an earlier frame), both pipes flush, the fetch abandons its frame, a new snapshot is taken at once and displayed from this frame start, and its first lines may underrun. A flush drops every pixel still in a pipe, which includes the tail of the line before when lines are closer than Ww + 30 cycles. `pix_valid` is low from the second clock edge after the edge that samples the `ft_frame_start` pulse until the new frame's first pixel, and none of the dropped pixels counts in a histogram.
+- **Frame start.** At each `ft_frame_start`, if a pending display set exists and the displayed frame is complete (or nothing is displayed), the pending set becomes the display set and the display frame starts: the next Hp `ft_line_start` pulses are its lines 0 to Hp - 1, and further pulses are ignored. If no pending set exists, nothing is displayed this frame. If the displayed frame is incomplete (fewer than Hp lines, or the fetch is still in an earlier frame), both pipes flush, the fetch abandons its frame, a new snapshot is taken at once and displayed from this frame start, and its first lines may underrun. A flush drops every pixel still in a pipe, which includes the tail of the line before when lines are closer than Ww + 30 cycles. `pix_valid` is low from the second clock edge after the edge that samples the `ft_frame_start` pulse until the new frame's first pixel, and none of the dropped pixels counts in a histogram. A read that underran before the flush still sets the underrun flag, although the flush drops its pixel.
 - **Frame start during the last line.** A frame start sampled after the last `ft_line_start` of a complete frame but before that line's last pixel has left (before edge n + 30 + Ww for a line start sampled at edge n) breaks the minimum vertical blanking of the integration notes. The frame still counts as complete, so no pipe flushes and the fetch of the next frame goes on. The remaining pixels of the line leave at their usual edges with `pix_valid` high and the finished frame's curve, and the pending set is displayed from this frame start. The finished frame's generator run is aborted, or never starts, so `CURVE_LATE` is set and the new frame keeps the active curve. Each pipe stops counting pixels at the frame start and resumes with its next line start, so the pixels of the line that had not reached the histogram count in no histogram. The display set is loaded under the rest of the line, and `vpf_csc` reads the input offsets, the coefficients and the output offsets in different stages. For a frame start sampled at edge n + D, pixels D - 13 to D - 11 of the line therefore leave with a mix of the old and the new matrix, and later pixels with the new one. A frame start that loads another matrix must be sampled at least Ww + 13 cycles after the last `ft_line_start`, 16 cycles before the last pixel leaves. The frame timing of the integration notes, at least Ww + 14 cycles from the last `ft_line_start` to the frame start, meets this. An earlier frame start is a known miss of the RTL (Verification, Known misses). The RTL is not changed for it, because a fix would need the matrix's 210 bits of coefficients and offsets held in each pipe until the line has passed `vpf_csc`, for a fault that only a frame start outside the interface shows.
 - **Line starts.** Until the first `ft_frame_start` after a set has been loaded (after reset or after enabling), `ft_line_start` is ignored.
 - **Curve swap.** At each `ft_frame_start`, if the generator has finished, both pipes copy their shadow curves into their active banks and the generator's levels P_i take the new levels. If the generator is still running, it is aborted, the bus data still in flight is discarded, the old curve stays, and the sticky `CURVE_LATE` flag is set. The finished flag is cleared at every swap, abort and generator start, so a partly written shadow is never swapped in.
-- **Disable.** When the committed set has `ENABLE` clear, no snapshot is taken and the display goes idle at the next frame start.
+- **Disable.** When the committed set has `ENABLE` clear, no snapshot is taken. A pending set, snapshotted before that commit arrived, is still displayed from the next frame start unless that frame start flushes, and the display goes idle at the frame start after it. Without a pending set, or after a flush, the display goes idle at the next frame start.
 
 Configuration transfer
 ----------------------
 
 Software writes the staging registers over AHB-Lite and then writes `COMMIT`. The hclk half of `vpf_cfg_cdc` copies the staging registers into its held data and raises a request. The core synchronizes the request, copies the held data into the committed set, and acknowledges. The hclk side drops the request when it sees the acknowledge, counts the commit and accepts the next one. The held data never changes while the request is up. A `COMMIT` write while a transfer is in progress is held and sent, with the staging registers as they are then, as soon as the transfer ends. Register writes during a transfer change only the staging registers.
 
-Core status returns to hclk through two-flop synchronizers (levels) and a request and acknowledge pair for each event, so AHB reads of status never wait on the core. An event that comes while its previous one is still crossing is merged into it, which suits sticky flags. A toggle synchronizer was not used because two events about two core cycles apart would cancel within one hclk period.
+Core status returns to hclk through two-flop synchronizers (levels) and a request and acknowledge pair for each event, so AHB reads of status never wait on the core. Events that come while the previous one is still crossing are merged into one further crossing, sent when that one ends, so a flag cleared in between can be set again by an event that came before the clear. A toggle synchronizer was not used because two events about two core cycles apart would cancel within one hclk period.
 
 Clocks, resets and modes
 ------------------------
@@ -271,8 +273,8 @@ The clocks are asynchronous. Every crossing goes through `vpf_cfg_cdc` (held dat
 
 Each domain has its own synchronous active-low reset (`rst_n`, `hresetn`). Both arrive synchronized to their clocks from the SoC's reset controller and are timed as inputs, so the block adds no reset synchronizer and every register of a domain leaves reset on the same edge. An access or a frame-timing pulse in the first cycle after a reset ends is therefore taken normally.
 
-- **Core reset alone.** While `rst_n` is asserted, `m_axi_arvalid` and `m_axi_rready` are low, a pending AR is withdrawn, and the pixel outputs are invalid. The committed, fetch and display sets return to their reset values (disabled), the RRB counters and histogram records clear, and the curve returns to the identity. After the reset the master holds `m_axi_rready` high and discards every beat until it has seen no beat for 2,048 cycles, and only then fetches again. This relies on the fabric returning every beat within 2,048 cycles (see the integration notes). Software must commit again. The hclk side sets the sticky `CORE_RESET` flag.
-- **Fabric reset alone.** While `hresetn` is asserted, the AHB slave accepts no transfer and drives `ahb_hreadyout` high, the staging registers and interrupt state return to their reset values, and the core keeps its committed set and keeps running. The held data and request of `vpf_cfg_cdc` stay as they are through `hresetn` until the acknowledge returns, so a commit is applied whole or not at all, and the commit count shows which.
+- **Core reset alone.** While `rst_n` is asserted, `m_axi_arvalid` and `m_axi_rready` are low, a pending AR is withdrawn, and the pixel outputs are invalid. The committed, fetch and display sets return to their reset values (disabled), the RRB counters and histogram records clear, and the curve returns to the identity. After the reset the master holds `m_axi_rready` high and discards every beat until it has seen no beat for 2,048 cycles, and only then fetches again. This relies on the fabric returning every beat within 2,048 cycles (see the integration notes). Beats discarded in the drain set no `FABRIC_ERROR`, and status events of the last cycles before the reset can be lost. The hclk side sets the sticky `CORE_RESET` flag. A commit that `COMMIT_COUNT` has not yet counted when the reset starts, or one written during the reset, stays pending (`COMMIT_BUSY` reads 1) and is applied when the reset ends. A set applied before the reset is lost, so you commit again unless a `STATUS` read after `CORE_IN_RESET` has fallen shows `COMMIT_BUSY` at 1.
+- **Fabric reset alone.** While `hresetn` is asserted, the AHB slave accepts no transfer and drives `ahb_hreadyout` high, the staging registers and interrupt state return to their reset values, and the core keeps its committed set and keeps running. The held data and request of `vpf_cfg_cdc` stay as they are through `hresetn` until the acknowledge returns, so a commit is applied whole or not at all, and the commit count shows which. A `COMMIT` held behind the transfer in flight (`COMMIT_HELD`) is dropped.
 - **Length of a core reset.** A core reset alone must last at least 3 hclk cycles, or the hclk side may miss it (`CORE_IN_RESET` and `CORE_RESET`).
 - **Power-up.** Both resets must be asserted together for at least 4 hclk and 4 clk cycles. While `hresetn` is asserted and the core reset (synchronized to hclk) is also seen, the request of `vpf_cfg_cdc` is cleared, so the block starts idle however the request flop powered up.
 

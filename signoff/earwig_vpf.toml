@@ -109,7 +109,7 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_cfg_cdc.u_core_reset_sync.stage1"]
 modes = ["func"]
-reason = "the core reset is seen on hclk through a two-flop vpf_sync, which sets CORE_RESET and clears the transfer request"
+reason = "the core reset is seen on hclk through a two-flop vpf_sync, which sets CORE_RESET; together with hresetn at power-up it clears the transfer request"
 
 [[crossing]]
 scheme = "qualified"
