@@ -324,9 +324,9 @@ Frame timing
    * - Vertical blanking
      - The next `ft_frame_start` at least Ww + 30 + 300 + 120 x SEGMENTS cycles after the last `ft_line_start` of a frame (Ww + 1,770 at 12 segments). A shorter blanking leaves the old tone curve in place and sets `CURVE_LATE`.
    * - Frame start
-     - Never less than Ww + 14 cycles after the last `ft_line_start`, and at least one cycle before the first `ft_line_start` of the frame, because a line start sampled together with a frame start is ignored
+     - At least one cycle before the first `ft_line_start` of the frame, because a line start sampled together with a frame start is ignored
 
-The vertical blanking rule also covers the frame-start rule. A frame start while the last line still leaves the pipes (less than Ww + 30 cycles after its line start) lets the remaining pixels leave valid with the finished frame's curve, but they count in no histogram, and `CURVE_LATE` is set. One less than Ww + 13 cycles after the last line start that loads another matrix can send up to three pixels with a mix of two matrices, which is a known defect of the RTL (specification, Frame sequencing).
+A frame start while the last line still leaves the pipes (less than Ww + 30 cycles after its line start) breaks the vertical blanking rule. The remaining pixels leave valid with the finished frame's matrix and curve, but they count in no histogram, and `CURVE_LATE` is set.
 
 A frame start while the displayed frame is incomplete flushes both pipes and starts the new frame at once. Its first lines may underrun.
 
@@ -390,7 +390,6 @@ The block is not signed off (README, Release 1.1). The released database is the 
 
 - At TT the clock edge at 11 registers of one leaf inside the block is 71.5 ps against a limit of 60 ps, because the leaf's buffer stands 27 to 41 um from them. Timing on those registers passes at every corner. The tree stage now moves such a buffer, which is not yet in a routed database.
 - The port registers that the budgets count from lie within 17.8 ps of the mean at every corner, and the register clock skew inside the block is 41.8 ps at SS and 32.2 ps at FF, within 44.4 ps.
-- A frame start less than Ww + 13 cycles after the last line start that loads another matrix can mix two matrices in up to three pixels. This is a known defect of the RTL and is excluded by the vertical blanking rule.
 - The register files have no layout in the kit, so the GDS holds empty cells for them.
 - The models cover the functional mode only. Scan shift is timed at the block level by the shift SDC, and no model of it is delivered.
 - The flow's GDS writer draws each pin's metal only under the router's wire; the flow draws the whole pin shape after it (scripts/gds_pin_metal.py), and the released GDS has it.

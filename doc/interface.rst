@@ -221,7 +221,7 @@ The staging registers (types RW) hold what the next commit will transfer. The co
      - floor(65536 i / SEGMENTS)
      - [15:0] population quantile of breakpoint i, i = 1 to SEGMENTS - 1
 
-The matrix resets to BT.2020 limited-range YCbCr to full-range R'G'B': C00 = 4783, C01 = 0, C02 = 6896, C10 = 4783, C11 = -770, C12 = -2672, C20 = 4783, C21 = 8798, C22 = 0.
+The matrix resets to BT.2020 limited-range YCbCr to full-range R'G'B': C00 = 4783, C01 = 0, C02 = 6896, C10 = 4783, C11 = -770, C12 = -2672, C20 = 4783, C21 = 8799, C22 = 0.
 
 `IRQ_STATUS` flags are set by events and cleared by writing 1. If a set event and a clear meet in one cycle, the flag stays set. `irq` is the OR of `IRQ_STATUS & IRQ_ENABLE`, registered. `COMMIT_COUNT` counts the commits applied by the core since power-up, modulo 65536. It is cleared only while both resets are asserted, so an `hresetn` alone keeps it. `COMMIT_BUSY` is 1 from the `COMMIT` write until the transfer's handshake has ended, a few hclk cycles after `COMMIT_COUNT` rises (see Latencies), and it stays high through `hresetn` while a transfer is in flight. A `COMMIT` written meanwhile is held (`COMMIT_HELD`). `CORE_ENABLED` is `ENABLE` of the committed set. `CORE_IN_RESET` and `CORE_ENABLED` are synchronized levels and may lag the core by three hclk cycles. `CORE_RESET` is set when `CORE_IN_RESET` rises outside `hresetn`, so a power-up with both resets asserted together does not set it.
 
@@ -253,7 +253,7 @@ Where two requests meet on one address or resource, the outcome is:
    * - Frame start while the displayed frame is incomplete
      - Both pipes flush and drop the pixels of the flushed line still in flight, so none of them leaves or is counted. A new snapshot is taken and displayed from this frame start.
    * - Frame start while the last line of a complete frame leaves the pipes
-     - No flush. The remaining pixels leave valid with the finished frame's curve, the pending set is displayed from this frame start, and the finished frame's curve run is aborted with `CURVE_LATE` set.
+     - No flush. The remaining pixels leave valid with the finished frame's matrix and curve, the pending set is displayed from this frame start, and the finished frame's curve run is aborted with `CURVE_LATE` set.
    * - Set event and W1C clear of one flag
      - The flag stays set.
    * - AHB read in the cycle after a write of the same register

@@ -235,10 +235,12 @@ The core holds three register sets: the committed set (the latest one transferre
 
 - **Fetch snapshot.** The fetch starts a frame only with a fresh snapshot. When both fetch units have issued every request of their frame (or are idle after reset), the committed set has `ENABLE` set, and the display has started the frame that was fetched last, the frame controller copies the committed set into the fetch set and into a pending display set, and all four streams start the new frame at line 0 with it. A commit that arrives after the snapshot waits for the next frame. The fetch is therefore at most one frame ahead of the display, and it prefetches the next frame's first lines in vertical blanking.
 - **Frame start.** At each `ft_frame_start`, if a pending display set exists and the displayed frame is complete (or nothing is displayed), the pending set becomes the display set and the display frame starts: the next Hp `ft_line_start` pulses are its lines 0 to Hp - 1, and further pulses are ignored. If no pending set exists, nothing is displayed this frame. If the displayed frame is incomplete (fewer than Hp lines, or the fetch is still in an earlier frame), both pipes flush, the fetch abandons its frame, a new snapshot is taken at once and displayed from this frame start, and its first lines may underrun. A flush drops every pixel still in a pipe, which includes the tail of the line before when lines are closer than Ww + 30 cycles. `pix_valid` is low from the second clock edge after the edge that samples the `ft_frame_start` pulse until the new frame's first pixel, and none of the dropped pixels counts in a histogram. A read that underran before the flush still sets the underrun flag, although the flush drops its pixel.
-- **Frame start during the last line.** A frame start sampled after the last `ft_line_start` of a complete frame but before that line's last pixel has left (before edge n + 30 + Ww for a line start sampled at edge n) breaks the minimum vertical blanking of the integration notes. The frame still counts as complete, so no pipe flushes and the fetch of the next frame goes on. The remaining pixels of the line leave at their usual edges with `pix_valid` high and the finished frame's curve, and the pending set is displayed from this frame start. The finished frame's generator run is aborted, or never starts, so `CURVE_LATE` is set and the new frame keeps the active curve. Each pipe stops counting pixels at the frame start and resumes with its next line start, so the pixels of the line that had not reached the histogram count in no histogram. The display set is loaded under the rest of the line, and `vpf_csc` reads the input offsets, the coefficients and the output offsets in different stages. For a frame start sampled at edge n + D, pixels D - 13 to D - 11 of the line therefore leave with a mix of the old and the new matrix, and later pixels with the new one. A frame start that loads another matrix must be sampled at least Ww + 13 cycles after the last `ft_line_start`, 16 cycles before the last pixel leaves. The frame timing of the integration notes, at least Ww + 14 cycles from the last `ft_line_start` to the frame start, meets this. An earlier frame start is a known miss of the RTL (Verification, Known misses). The RTL is not changed for it, because a fix would need the matrix's 210 bits of coefficients and offsets held in each pipe until the line has passed `vpf_csc`, for a fault that only a frame start outside the interface shows.
+- **Frame start during the last line.** A frame start sampled after the last `ft_line_start` of a complete frame but before that line's last pixel has left (before edge n + 30 + Ww for a line start sampled at edge n) breaks the minimum vertical blanking of the integration notes. The frame still counts as complete, so no pipe flushes and the fetch of the next frame goes on. The remaining pixels of the line leave at their usual edges with `pix_valid` high and with the finished frame's matrix and curve, and the pending set is displayed from this frame start. The finished frame's generator run is aborted, or never starts, so `CURVE_LATE` is set and the new frame keeps the active curve. Each pipe stops counting pixels at the frame start and resumes with its next line start, so the pixels of the line that had not reached the histogram count in no histogram.
 - **Line starts.** Until the first `ft_frame_start` after a set has been loaded (after reset or after enabling), `ft_line_start` is ignored.
 - **Curve swap.** At each `ft_frame_start`, if the generator has finished, both pipes copy their shadow curves into their active banks and the generator's levels P_i take the new levels. If the generator is still running, it is aborted, the bus data still in flight is discarded, the old curve stays, and the sticky `CURVE_LATE` flag is set. The finished flag is cleared at every swap, abort and generator start, so a partly written shadow is never swapped in.
 - **Disable.** When the committed set has `ENABLE` clear, no snapshot is taken. A pending set, snapshotted before that commit arrived, is still displayed from the next frame start unless that frame start flushes, and the display goes idle at the frame start after it. Without a pending set, or after a flush, the display goes idle at the next frame start.
+
+Each pipe takes the coefficients and offsets of the display set at the line start and loads them into registers beside `vpf_csc` stage by stage, as the line's first pixel reaches the stage that reads them (input offsets, then coefficients, then output offsets), so a display set loaded while a line is in the pipe never reaches that line.
 
 Configuration transfer
 ----------------------
