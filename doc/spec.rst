@@ -240,7 +240,7 @@ The core holds three register sets: the committed set (the latest one transferre
 - **Curve swap.** At each `ft_frame_start`, if the generator has finished, both pipes copy their shadow curves into their active banks and the generator's levels P_i take the new levels. If the generator is still running, it is aborted, the bus data still in flight is discarded, the old curve stays, and the sticky `CURVE_LATE` flag is set. The finished flag is cleared at every swap, abort and generator start, so a partly written shadow is never swapped in.
 - **Disable.** When the committed set has `ENABLE` clear, no snapshot is taken. A pending set, snapshotted before that commit arrived, is still displayed from the next frame start unless that frame start flushes, and the display goes idle at the frame start after it. Without a pending set, or after a flush, the display goes idle at the next frame start.
 
-Each pipe takes the coefficients and offsets of the display set at the line start and loads them into registers beside `vpf_csc` stage by stage, as the line's first pixel reaches the stage that reads them (input offsets, then coefficients, then output offsets), so a display set loaded while a line is in the pipe never reaches that line.
+Each pipe keeps the coefficients and offsets that `vpf_csc` uses in 210 registers of its own beside it. For a line start sampled at edge n, they are loaded from the display set at edge n + 11, as the line's first pixel leaves the chroma upsampler and after the line before has left `vpf_csc`, so the whole matrix changes between two lines. A frame start sampled from edge n + 1 to n + 9 has already loaded the next display set, so the load is skipped and the line keeps the matrix of the line before. That line belongs to the same frame, because such a frame start either ends a complete frame of at least 8 lines or flushes the line.
 
 Configuration transfer
 ----------------------
