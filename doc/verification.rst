@@ -369,7 +369,7 @@ With the bench and cases of commit 7a8c946 and the RTL of commit bdf362d, all tw
 Mutants
 -------
 
-The `mutants` check of that run (commit 9e135e4, see Results) caught 30 of the 30 mutants drawn over all modules and 16 of the 20 drawn in control logic, against bars of 26 and 14, in 818 s on four threads. The run of commit 46fc390 drew the same mutants with the same verdicts. The four survivors are those of commits a8275de and d0cfeb0, and the modules that hold them are unchanged since then. One more mutant, on the test enable of a clock gate, was proved equivalent by the check and replaced. The four survivors change nothing at the ports under any legal input:
+The `mutants` check of `signoff run signoff/earwig_vpf.toml --only design,bench,mutants,coverage -j 3` on commit f47b2be (RTL of commit bdf362d) caught 30 of the 30 mutants drawn over all modules and 16 of the 20 drawn in control logic, against bars of 85% and 70%, in 709 s. One more mutant was proved equivalent by the check and replaced. Three survivors are those of commits a8275de and d0cfeb0, in modules that the RTL change did not touch, and the fourth is in the matrix registers that commit bdf362d added. The four survivors change nothing at the ports under any legal input:
 
 .. list-table::
    :header-rows: 1
@@ -383,8 +383,8 @@ The `mutants` check of that run (commit 9e135e4, see Results) caught 30 of the 3
      - `scan_mode` is high only in scan test, and the read enable stays held low, so no captured value changes. Functional operation starts with a reset, which clears the record of written words, and a word that is not marked is taken as zero, so nothing written during scan test ever counts.
    * - rtl/vpf_curve_gen.sv, the total pass's end-of-run test for an empty histogram applied in every state
      - It clears `busy` only when the pass has ended and the count is zero. Outside the total pass the count holds the total or the cumulative count of the quantile pass, and a run leaves the total pass only with a total above zero. The quantile pass ends only once its cumulative count has reached that total, so the condition never holds while `busy` is set.
-   * - rtl/vpf_curve_gen.sv, `level_previous` loaded in every state except `KNOT` in place of only in `KNOT`
-     - `level_previous` is used only in the `LEVEL` step that writes the new level, four cycles after `KNOT`. It then holds the active level of the current knot in both forms, because the knot index changes only at `SEND` and at the end of `LEVEL`, and the active levels change only at a curve swap, which never falls inside a run (a frame start during a run aborts it).
+   * - rtl/vpf_pipe.sv, the matrix registers of pipe 0 no longer loaded while `rst_n` is low
+     - Every line loads the matrix registers at edge n + 11 of its line start, unless a frame start came under the line. The first line after a reset is the first line of a frame, and a frame start under it flushes it, because a frame has at least 8 lines. So no pixel computed with a matrix from before the first load leaves with `pix0_valid` high.
 
 Two mutants of this draw touch the flush (the restart decision in `vpf_frame_ctrl` and the end of the reads in `vpf_detile`), and both were caught. The checks of the pipes' flush masks were shown to fail by the local changes under Results.
 
