@@ -15,7 +15,7 @@ Change
 ------
 
 The balance now picks the moves of each clock's trees on their earliest
-and latest registers rather than their means (commit after 1bd1877,
+and latest registers rather than their means (commit 12b07b5,
 ``flow/scripts/eco_clock_balance.tcl``). For each candidate top, the latest
 register of one tree after one of its possible moves, every tree takes the
 latest move (from all delay buffers of its chain taken out to eight added)
