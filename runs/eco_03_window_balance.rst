@@ -54,11 +54,17 @@ itself (same database, same measure). A first version without the cost of
 a move reached 28.7 ps by adding a buffer ahead of nearly every tree in
 its second round (135 buffers, median +20 ps), so the cost was added.
 
-Not yet checked: the figure after the ECO's routing and on the sign-off
-run. The ECO routes the whole block again after the balance, which moved
-the skew by a few picoseconds on earlier runs (40.6 ps predicted, 41.6 ps
-by the own check on run full_07_clean_pass). The change takes effect on the
-next make signoff.
+Not checked: the figure after the ECO's routing and on the sign-off run.
+The ECO routes the whole block again after the balance, which moved the
+skew by a few picoseconds on earlier runs (40.6 ps predicted, 41.6 ps by
+the own check on run full_07_clean_pass).
+
+The ECO of run full_08_clean_pass itself, with the balance by means, then
+gave 40.6 ps by the own check on its final database, within the 44.4 ps
+bound, and that run signed off. The window balance was therefore taken out
+again, so that the release commit rebuilds that run's database, and it
+stays in the history at commit 12b07b5 for a run that needs more margin
+than 3.8 ps.
 
 A second finding, not acted on: at the tree stage, the balance's own
 measure (flow constraints, placement parasitics, before legalization and
