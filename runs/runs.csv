@@ -73,3 +73,7 @@ full_07_clean_pass,16b5092,ECO (whole-tree balance; 305 hold buffers; register s
 full_07_clean_pass,16b5092,sign-off step of make signoff (SIGNOFF FAIL: data slew 327.8 ps on one net; old timing models; TT clock slew 40.5 ps),0.0242,0,0.0060,,0,17405
 grt_02_fanout_slew,dcffa0c,global route (slew at loads of 1344 nets with 20 or more loads against placement; worst ratio 2.06 on u_cfg_cdc/net10515; timing not read),,,,0,,17383
 eco_03_window_balance,12b07b5,ECO clock balance alone on the base database of full_08_clean_pass (no routing; clk skew 42.4 -> 29.6 ps derated; 69 delay buffers added and 14 taken out),,,,,,
+full_08_clean_pass,f47b2be,tree stage (RTL bdf362d; fanout limit 32; 2399 hold buffers; own register skew 47.1 ps),0.0150,0,0.0099,,,
+full_08_clean_pass,f47b2be,base final report (global route no overflow; 0 router violations; own register skew 67.3 ps),-0.0037,-0.0037,-0.0066,0,0,
+full_08_clean_pass,f47b2be,ECO (balance by means; 426 hold buffers; own register skew 40.6 ps),0.0126,0,0.0050,,0,17634
+full_08_clean_pass,f47b2be,sign-off step of make signoff (SIGNOFF FAIL: rebuilt and record only; data slew 281.4 ps; TT clock slew 42.4 ps),0.0126,0,0.0050,,0,17634
