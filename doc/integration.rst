@@ -34,7 +34,7 @@ The headers of the Liberty files state which figures are estimates (see Estimate
 Outline and pins
 ----------------
 
-The outline is 406.35 x 81.27 um, with the long edges north and south (specification, Floorplan). The spans and straps below are those of the released database (run full_05_clean_pass), whose abstract and pin order equal those of runs full_03_third_pass and full_04_release. Every signal pin is 0.024 um wide and 0.192 um deep, on the track grid, and placed in the order of `earwig_vpf_pins.txt`. North and south pins are numbered from west to east and west pins from north to south. The east edge has no pins.
+The outline is 406.35 x 81.27 um, with the long edges north and south (specification, Floorplan). The spans and straps below are those of the released database (run full_08_clean_pass), whose abstract and pin order are the same files as those of runs full_03_third_pass to full_05_clean_pass. Every signal pin is 0.024 um wide and 0.192 um deep, on the track grid, and placed in the order of `earwig_vpf_pins.txt`. North and south pins are numbered from west to east and west pins from north to south. The east edge has no pins.
 
 .. list-table::
    :header-rows: 1
@@ -120,26 +120,26 @@ The two clocks are asynchronous, and you may run them from unrelated sources. Ev
      - Latest (ps)
    * - `clk`
      - SS
-     - 355.4
-     - 402.3
-     - 461.5
+     - 338.4
+     - 383.6
+     - 445.1
    * - `clk`
      - FF
-     - 234.6
-     - 266.3
-     - 304.1
+     - 229.4
+     - 258.9
+     - 297.8
    * - `hclk`
      - SS
-     - 225.8
-     - 262.4
-     - 293.9
+     - 227.1
+     - 253.5
+     - 282.3
    * - `hclk`
      - FF
-     - 144.5
-     - 168.3
-     - 190.5
+     - 145.4
+     - 163.7
+     - 182.4
 
-The figures are those of `make views` on the released database (run full_05_clean_pass): the earliest with the early derate (0.95) and the latest with the late derate (1.05), over every register and register-file clock pin, and the mean as the sign-off constraints compute it for the port budgets. The latest `clk` pin at SS and at FF is a register-file clock (`u_pipe1/u_rrb_luma/u_ram_high/u_macro/rclk` at SS, `u_pipe1/u_rrb_chroma/u_ram_high/u_macro/rclk` at FF), so those figures are estimates (see Estimates).
+The figures are those of `make views` on the released database (run full_08_clean_pass): the earliest with the early derate (0.95) and the latest with the late derate (1.05), over every register and register-file clock pin, and the mean as the sign-off constraints compute it for the port budgets. The latest `clk` pin at SS and at FF is a register-file clock (`u_pipe1/u_rrb_chroma/u_ram_high/u_macro/rclk` at both), so those figures are estimates (see Estimates). The earliest `clk` pin is a register of pipe 0's chroma upsampler (`u_pipe0/u_chroma_up/luma_horizontal[8]` at SS, `u_pipe0/u_chroma_up/y[5]` at FF). Both ends of the `hclk` tree are registers. The earliest is `u_cfg_cdc/held_quantile[73]` at both corners, and the latest is `u_cfg_cdc/held_config[215]` at SS and `u_regs/staging_config[283]` at FF.
 
 Each domain has its own active-low synchronous reset, `rst_n` for `clk` and `hresetn` for `hclk`. The block has no reset synchronizer, so you must deliver each reset already synchronized to its own clock, as a registered output of your reset controller. The block then leaves reset on one edge, and an access or a frame-timing pulse in the first cycle after the reset is taken. `rst_n` fans out to about 3,500 flops across the die and has a budget of 250 ps, so drive it from a register placed at the west edge.
 
@@ -218,7 +218,7 @@ The core reset also reaches the `hclk` synchronizer that reports `CORE_IN_RESET`
 
 The main arcs of each model were timed in a parent that holds the block alone, with the block's clocks, derates and 4 fF loads, and set beside the block's own timing of the same paths at that corner. The table gives the worst value of each group of ports, the model as saved and the model as the timer wrote it. Clock-to-output counts from the clock edge at the clock pin, and setup and hold are the earliest and latest change at the pin against that edge.
 
-.. list-table:: Worst value of each group in ps, on the released database (run full_05_clean_pass)
+.. list-table:: Worst value of each group in ps, on the released database (run full_08_clean_pass)
    :header-rows: 1
    :widths: 14 8 10 12 12 12 12 20
 
@@ -233,61 +233,61 @@ The main arcs of each model were timed in a parent that holds the block alone, w
    * - `pix0_*`
      - clk
      - clock to output, latest / earliest
-     - 651.1 / 471.6
-     - 651.1 / 486.0
-     - 396.0 / 299.5
-     - 386.2 / 299.5
+     - 663.1 / 447.5
+     - 663.1 / 461.1
+     - 403.0 / 288.4
+     - 393.8 / 288.4
      - compositor
    * - `pix1_*`
      - clk
      - clock to output, latest / earliest
-     - 658.0 / 465.9
-     - 658.0 / 479.9
-     - 400.0 / 295.7
-     - 390.4 / 295.7
+     - 670.8 / 454.9
+     - 670.8 / 468.6
+     - 404.0 / 293.4
+     - 394.4 / 293.4
      - compositor
    * - `m_axi_ar*`
      - clk
      - clock to output, latest / earliest
-     - 584.5 / 466.8
-     - 584.5 / 485.4
-     - 368.1 / 299.5
-     - 354.8 / 299.5
-     - `m_axi_arready`: setup -1.8 / -30.7, hold 307.4 / 222.9 in both
+     - 569.9 / 465.9
+     - 569.9 / 484.7
+     - 360.8 / 302.0
+     - 348.8 / 302.0
+     - `m_axi_arready`: setup 1.6 / -48.2, hold 294.1 / 216.5 in both
    * - `m_axi_r*`
      - clk
      - setup / hold
-     - -107.2 / 312.3
-     - -107.2 / 312.3
-     - -110.3 / 229.5
-     - -110.3 / 229.5
-     - `m_axi_rready` clock to output 579.7 / 498.5 at SS
+     - -107.0 / 293.8
+     - -107.0 / 293.8
+     - -111.7 / 222.3
+     - -111.7 / 222.3
+     - `m_axi_rready` clock to output 550.2 / 472.9 at SS
    * - `ft_*`
      - clk
      - setup / hold
-     - -204.8 / 313.6
-     - -204.8 / 313.6
-     - -157.9 / 226.6
-     - -157.9 / 226.6
+     - -206.5 / 297.4
+     - -206.5 / 297.4
+     - -159.8 / 221.8
+     - -159.8 / 221.8
      - display timing generator
    * - `ahb_*`
      - hclk
      - setup / hold
-     - 534.2 / 221.1
-     - 534.2 / 221.1
-     - 286.6 / 145.0
-     - 286.6 / 145.0
-     - `ahb_hrdata` clock to output 500.3 / 340.8 at SS and 288.7 / 206.9 at FF
+     - 478.7 / 211.6
+     - 478.7 / 211.6
+     - 261.3 / 141.0
+     - 261.3 / 141.0
+     - `ahb_hrdata` clock to output 497.7 / 380.0 at SS and 300.5 / 226.9 at FF
    * - clock insertion
      - clk
      - earliest / latest
-     - 355.4 / 461.5
-     - 355.4 / 461.5
-     - 234.6 / 304.1
-     - 234.6 / 304.1
+     - 338.4 / 445.1
+     - 338.4 / 445.1
+     - 229.4 / 297.8
+     - 229.4 / 297.8
      - the latest at SS and FF is a register-file clock pin
 
-Setup and hold are the latest change before and the earliest hold after the clock edge at the clock pin, so a negative setup means that the input may arrive after that edge. Every arc that the SS model is for (latest clock to output, setup and hold) equals the block's own within 0.01 ps at SS, and every arc that the FF model is for (earliest clock to output, setup and hold) within 0.01 ps at FF. The differences are the other arc of each clock-to-output table, as the next paragraph says: at SS the model's earliest clock to output is up to 26.1 ps later than the block's (`scan_out[9]`; 22.2 ps on `m_axi_rready`, 21.7 ps on `m_axi_arvalid`, 18.6 ps on `pix0_valid`), and at FF its latest is up to 16.1 ps earlier (`scan_out[9]`; 14.2 ps on `m_axi_arvalid`). As the timer wrote them, before the corrections below, the SS model's setup and hold were up to 48.5 ps and 30.2 ps off the block's (`ahb_haddr[4]`, `m_axi_rdata[47]`).
+Setup and hold are the latest change before and the earliest hold after the clock edge at the clock pin, so a negative setup means that the input may arrive after that edge. Every arc that the SS model is for (latest clock to output, setup and hold) equals the block's own within 0.01 ps at SS, and every arc that the FF model is for (earliest clock to output, setup and hold) within 0.01 ps at FF. The differences are the other arc of each clock-to-output table, as the next paragraph says: at SS the model's earliest clock to output is up to 28.8 ps later than the block's (`scan_out[1]`; 21.2 ps on `m_axi_rready`, 21.1 ps on `m_axi_arvalid`, 20.1 ps on `scan_out[15]`, 17.3 ps on `ahb_hrdata[1]` and `pix0_valid`), and at FF its latest is up to 17.6 ps earlier (`scan_out[1]`; 13.2 ps on `m_axi_arvalid`, 13.1 ps on `m_axi_rready`). As the timer wrote them, before the corrections below, the SS model's setup and hold were up to 45.9 ps and 28.6 ps off the block's (`ahb_haddr[2]`, `m_axi_rdata[103]`).
 
 The model as the timer writes it differs from the block for three reasons, and each is corrected before the model is saved:
 
@@ -348,20 +348,20 @@ Every flop is a scan flop on one of 16 chains. Chains 0 to 14 are clocked by `cl
      - Clock
      - Length (flops)
      - Output
-   * - 0 to 13
+   * - 0 to 3, 5 to 8, 10 to 13
      - clk
-     - 828 each
+     - 856 each
      - as shifted in
-   * - 14
+   * - 4, 9, 14
      - clk
-     - 829
+     - 857 each
      - inverted
    * - 15
      - hclk
      - 1,480
      - as shifted in
 
-The lengths are those of the released database (run full_05_clean_pass), traced from each `scan_in` to its `scan_out` by the scan shift check, with no inverter on any link.
+The lengths are those of the released database (run full_08_clean_pass), traced from each `scan_in` to its `scan_out` by the scan shift check, with no inverter on any link.
 
 The ASAP7 scan flop has only an inverting output, so the data is inverted at every stage. A chain delivers its input bits inverted when its flops and the inverters on its links add up to an odd number.
 
@@ -370,7 +370,7 @@ For shifting, hold `scan_en` and `scan_mode` high and run both clocks at up to 1
 Power
 -----
 
-In the bench's sustained workload (both pipes at full rate) the block takes 101.0 mW, 82.0 mW of it in the ten register files (sign-off power check of run full_05_clean_pass, on the released database: 62.0 mW from the register files' Liberty and 2 mW for each macro from the requirements). Static IR drop is 1.45% on VDD and 1.36% on VSS, against a limit of 2% per rail (run full_05_clean_pass), both at the clock buffer of a register file (`clkbuf_regfile_6`). The drop analysis counts each register file at its Liberty's power plus the 2 mW that the requirements give for a macro, 8.2 mW in all, and feeds it in along the macro's centre line.
+In the bench's sustained workload (both pipes at full rate) the block takes 101.1 mW, 82.0 mW of it in the ten register files (sign-off power check of run full_08_clean_pass, on the released database: 62.0 mW from the register files' Liberty and 2 mW for each macro from the requirements). Static IR drop is 1.44% on VDD and 1.35% on VSS, against a limit of 2% per rail (run full_08_clean_pass), both at the clock buffer of a register file (`clkbuf_regfile_6`). The drop analysis counts each register file at its Liberty's power plus the 2 mW that the requirements give for a macro, 8.2 mW in all, and feeds it in along the macro's centre line.
 
 Your grid's drop down to the M9 straps adds to the block's own, so the SoC's limit must be shared out between the two levels.
 
@@ -386,10 +386,12 @@ The register files' Liberty is typical only, so every figure that rests on it is
 Open items
 ----------
 
-The block is not signed off (README, Release 1.1). The released database is the timing ECO's final database of run full_05_clean_pass, made by one `make signoff` from a clean checkout. Every timing, slew, skew, power, IR, DRC and LVS check passes on it. The items below touch you:
+The block is not signed off (README). The released database is the timing ECO's final database of run full_08_clean_pass, made by one `make signoff` from a clean checkout of commit f47b2be (RTL of commit bdf362d). In its sign-off run 28 checks pass, among them every timing, slew, skew, power, IR, DRC and LVS check, and four do not apply. The other two fail because they compare the build with what the checkout held. `rebuilt` found the timing models of run full_05_clean_pass under views/, and `record` found 57,576 timed endpoints recorded against 59,272 measured. The models and figures of this database are recorded after the run, and views/ now holds its models. The items below touch you:
 
-- At TT the clock edge at 11 registers of one leaf inside the block is 71.5 ps against a limit of 60 ps, because the leaf's buffer stands 27 to 41 um from them. Timing on those registers passes at every corner. The tree stage now moves such a buffer, which is not yet in a routed database.
-- The port registers that the budgets count from lie within 17.8 ps of the mean at every corner, and the register clock skew inside the block is 41.8 ps at SS and 32.2 ps at FF, within 44.4 ps.
+- The register clock skew inside the block is 40.6 ps at SS and 27.2 ps at FF on the final database, within 44.4 ps. At the tree stage, on placement parasitics, it is 47.1 ps at SS against 44.4 ps, so the project's own physical check fails there. Every other own check passes.
+- The port registers that the budgets count from lie within 17.7 ps of the mean at every corner.
+- Four mutants in control logic survive the bench. None changes what the ports show under legal inputs, and each is listed with its reason (Verification, Mutants).
+- The register files' views are typical only, so every figure that rests on them is an estimate (see Estimates).
 - The register files have no layout in the kit, so the GDS holds empty cells for them.
 - The models cover the functional mode only. Scan shift is timed at the block level by the shift SDC, and no model of it is delivered.
-- The flow's GDS writer draws each pin's metal only under the router's wire; the flow draws the whole pin shape after it (scripts/gds_pin_metal.py), and the released GDS has it.
+- The flow's GDS writer draws each pin's metal only under the router's wire. The flow draws the whole pin shape after it (scripts/gds_pin_metal.py), and the released GDS has it.
