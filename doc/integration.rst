@@ -386,7 +386,7 @@ The register files' Liberty is typical only, so every figure that rests on it is
 Open items
 ----------
 
-The block is not signed off (README). The released database is the timing ECO's final database of run full_08_clean_pass, made by one `make signoff` from a clean checkout of commit f47b2be (RTL of commit bdf362d). In its sign-off run 28 checks pass, among them every timing, slew, skew, power, IR, DRC and LVS check, and four do not apply. The other two fail because they compare the build with what the checkout held. `rebuilt` found the timing models of run full_05_clean_pass under views/, and `record` found 57,576 timed endpoints recorded against 59,272 measured. The models and figures of this database are recorded after the run, and views/ now holds its models. The items below touch you:
+The block is not signed off (README, Release 1.2). The released database is the timing ECO's final database of run full_08_clean_pass, made by one `make signoff` from a clean checkout of commit f47b2be (RTL of commit bdf362d). Its sign-off run with this database's timing models under views/ ends `SIGNOFF PASS` (29 checks pass and five do not apply), but one of the project's own checks fails. The items below touch you:
 
 - The register clock skew inside the block is 40.6 ps at SS and 27.2 ps at FF on the final database, within 44.4 ps. At the tree stage, on placement parasitics, it is 47.1 ps at SS against 44.4 ps, so the project's own physical check fails there. Every other own check passes.
 - The port registers that the budgets count from lie within 17.7 ps of the mean at every corner.
