@@ -53,7 +53,7 @@ Figures of run full_08_clean_pass on the released database (the ECO's final data
 | Power | | 101.1 mW in the workload, 82.0 mW of it in the register files (estimate, see doc/integration.rst) | sign-off `power` |
 | Router violations, DRC, LVS | none | 0 router violations; DRC passes (52,750 markers in rules that stock blocks break, not judged); LVS passes | sign-off `routing`, `drc`, `lvs` |
 | Signal routing | M1 to M7, M8 and M9 for power | routing layers M2 to M7, grid to M9 | flow/config.mk |
-| CI time | about 20 minutes | 7 min 5 s (3 of 3 jobs pass) in a fresh clone of commit a4616d4 with an empty HOME; not yet run on release 1.2 | scripts/ci.sh |
+| CI time | about 20 minutes | 6 min 23 s (3 of 3 jobs pass) in a fresh clone of the release commit 21a6bf8 with an empty HOME | scripts/ci.sh |
 
 The block holds 2,825 hold buffers (2,399 from the tree stage and 426 from the ECO), 2.7% of its cells, against 19,432 on run full_02_second_pass, whose stock clock tree had 77.5 ps of register skew.
 
@@ -81,7 +81,6 @@ Figures from run full_08_clean_pass (commit f47b2be) unless stated.
 - Four mutants in control logic survive the bench (doc/verification.rst lists them and why no port shows them).
 - Signal routing uses M2 to M7. M1 carries the cells' own pins and rails, as on every ASAP7 block. The tree's top levels are routed on M4 to M7 at twice the default spacing.
 - The flow repairs and reports at SS and FF only; TT is judged by the sign-off run.
-- CI was not run on the release commit in the session that made it; the last CI pass is at commit a4616d4 (3 of 3 jobs).
 
 Closed since release 1.1: the TT clock slew, the data slew miss of run full_07_clean_pass, the `rebuilt` models, the frame-start matrix mix and the C21 reset value.
 
