@@ -90,7 +90,7 @@ The plan was reviewed against the requirements before any RTL was written, by wo
    * - 16
      - After `rst_n` alone, the fetch restarts with no stated set or frame position, so the picture rolls.
      - serious
-     - A core reset returns the committed set to disabled. A commit not yet counted when the reset starts, or written during it, is applied when the reset ends, and software commits again otherwise. Line starts are ignored until the first frame start after a set is loaded.
+     - A core reset returns the committed set to disabled. A commit in progress when the reset starts is either lost or applied when the reset ends (free), and `COMMIT_COUNT` can still count a lost one up to 4 `hclk` cycles after the reset starts. A commit written during the reset is applied when it ends. Software commits again unless a `STATUS` read after `CORE_IN_RESET` has fallen shows `COMMIT_BUSY` at 1. Line starts are ignored until the first frame start after a set is loaded.
      - `test=enable_midframe`, `test=reset_core`. No test writes a commit during a core reset.
    * - 17
      - A late curve is not cancelled. It completes later, and in the next blanking a half-rewritten shadow is swapped in.

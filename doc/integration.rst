@@ -147,7 +147,7 @@ At power-up, assert both resets together for at least 4 `clk` and 4 `hclk` cycle
 
 Each reset can also be asserted alone:
 
-- A core reset (`rst_n` alone) must last at least 3 `hclk` cycles. It returns the committed set to disabled and the tone curve to the identity, stops the fetch and drops the pixel outputs' valid. `m_axi_arvalid` and `m_axi_rready` are low during it. The AHB side sets `CORE_RESET` in `IRQ_STATUS`. A commit that `COMMIT_COUNT` has not yet counted when the reset starts, or one written during it, is applied when the reset ends (see Software).
+- A core reset (`rst_n` alone) must last at least 3 `hclk` cycles. It returns the committed set to disabled and the tone curve to the identity, stops the fetch and drops the pixel outputs' valid. `m_axi_arvalid` and `m_axi_rready` are low during it. The AHB side sets `CORE_RESET` in `IRQ_STATUS`. A commit in progress when the core reset starts is either lost with the applied set or stays pending (`COMMIT_BUSY` reads 1) and is applied when the reset ends. Which of the two happens is free, and `COMMIT_COUNT` can still count a lost commit up to 4 `hclk` cycles after the reset starts. A `COMMIT` written during the reset stays pending and is applied when the reset ends (see Software).
 - A fabric reset (`hresetn` alone) returns the AHB registers and the interrupt state to their reset values. The core keeps its committed set and goes on displaying. A commit in flight is applied whole or not at all, and `COMMIT_COUNT` shows which.
 
 Port timing

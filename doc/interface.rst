@@ -330,7 +330,7 @@ Resets
      - reset to disabled and identity
      - kept, core keeps running
    * - commit transfer
-     - a commit not yet counted, or written during the reset, is applied when the reset ends
+     - a commit in progress is lost or applied when the reset ends (free), and one written during the reset is applied when it ends. `COMMIT_BUSY` read after `CORE_IN_RESET` falls tells which
      - a transfer in flight is applied whole or not at all, and a held `COMMIT` (`COMMIT_HELD`) is dropped
 
 In the first cycle after either reset ends, every port works normally: an AHB address phase at the first edge after `hresetn` rises is taken, and an `ft_frame_start` at the first edge after `rst_n` rises sets `FRAME_START`. After `rst_n` the AXI master first drains for 2,048 quiet cycles. A set applied before `rst_n` is lost, so you commit again unless a `STATUS` read after `CORE_IN_RESET` has fallen shows `COMMIT_BUSY` at 1.

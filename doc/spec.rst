@@ -275,7 +275,7 @@ The clocks are asynchronous. Every crossing goes through `vpf_cfg_cdc` (held dat
 
 Each domain has its own synchronous active-low reset (`rst_n`, `hresetn`). Both arrive synchronized to their clocks from the SoC's reset controller and are timed as inputs, so the block adds no reset synchronizer and every register of a domain leaves reset on the same edge. An access or a frame-timing pulse in the first cycle after a reset ends is therefore taken normally.
 
-- **Core reset alone.** While `rst_n` is asserted, `m_axi_arvalid` and `m_axi_rready` are low, a pending AR is withdrawn, and the pixel outputs are invalid. The committed, fetch and display sets return to their reset values (disabled), the RRB counters and histogram records clear, and the curve returns to the identity. After the reset the master holds `m_axi_rready` high and discards every beat until it has seen no beat for 2,048 cycles, and only then fetches again. This relies on the fabric returning every beat within 2,048 cycles (see the integration notes). Beats discarded in the drain set no `FABRIC_ERROR`, and status events of the last cycles before the reset can be lost. The hclk side sets the sticky `CORE_RESET` flag. A commit that `COMMIT_COUNT` has not yet counted when the reset starts, or one written during the reset, stays pending (`COMMIT_BUSY` reads 1) and is applied when the reset ends. A set applied before the reset is lost, so you commit again unless a `STATUS` read after `CORE_IN_RESET` has fallen shows `COMMIT_BUSY` at 1.
+- **Core reset alone.** While `rst_n` is asserted, `m_axi_arvalid` and `m_axi_rready` are low, a pending AR is withdrawn, and the pixel outputs are invalid. The committed, fetch and display sets return to their reset values (disabled), the RRB counters and histogram records clear, and the curve returns to the identity. After the reset the master holds `m_axi_rready` high and discards every beat until it has seen no beat for 2,048 cycles, and only then fetches again. This relies on the fabric returning every beat within 2,048 cycles (see the integration notes). Beats discarded in the drain set no `FABRIC_ERROR`, and status events of the last cycles before the reset can be lost. The hclk side sets the sticky `CORE_RESET` flag. A commit in progress when the core reset starts is either lost with the applied set or stays pending (`COMMIT_BUSY` reads 1) and is applied when the reset ends. Which of the two happens is free, and `COMMIT_COUNT` can still count a lost commit up to 4 `hclk` cycles after the reset starts. A `COMMIT` written during the reset stays pending and is applied when the reset ends. A set applied before the reset is lost, so you commit again unless a `STATUS` read after `CORE_IN_RESET` has fallen shows `COMMIT_BUSY` at 1.
 - **Fabric reset alone.** While `hresetn` is asserted, the AHB slave accepts no transfer and drives `ahb_hreadyout` high, the staging registers and interrupt state return to their reset values, and the core keeps its committed set and keeps running. The held data and request of `vpf_cfg_cdc` stay as they are through `hresetn` until the acknowledge returns, so a commit is applied whole or not at all, and the commit count shows which. A `COMMIT` held behind the transfer in flight (`COMMIT_HELD`) is dropped.
 - **Length of a core reset.** A core reset alone must last at least 3 hclk cycles, or the hclk side may miss it (`CORE_IN_RESET` and `CORE_RESET`).
 - **Power-up.** Both resets must be asserted together for at least 4 hclk and 4 clk cycles. While `hresetn` is asserted and the core reset (synchronized to hclk) is also seen, the request of `vpf_cfg_cdc` is cleared, so the block starts idle however the request flop powered up.
