@@ -122,9 +122,14 @@ if {$hung != [llength $::macro_clock_pins]} {
   utl::error FLW 41 "Clock tree: $hung of [llength $::macro_clock_pins] register-file clock pins hung on the tree."
 }
 
-# Balance the local trees
+# Balance the local trees by their means, then by their windows of register arrival on the own check's terms
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 detailed_placement
+source $::env(FLOW_SCRIPTS)/clock_window.tcl
+
+# Keep repair off the balanced tree until the end of this stage
+source $::env(FLOW_SCRIPTS)/clock_freeze.tcl
+clock_freeze 1
 
 # Order the scan chains by leaf
 source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
@@ -152,6 +157,7 @@ repair_timing_helper
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
+clock_freeze 0
 global_connect
 estimate_parasitics -placement
 report_worst_slack -max

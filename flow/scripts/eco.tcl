@@ -31,10 +31,14 @@ remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_SCRIPTS)/eco_clock_balance.tcl
+# Keep repair off the balanced tree (flow/scripts/clock_freeze.tcl)
+source $::env(FLOW_SCRIPTS)/clock_freeze.tcl
+clock_freeze 1
 # Repair slew 10% inside the limit, because the block is routed again afterwards and a net's new wires can be slower than its old ones
 repair_design -slew_margin 10 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+clock_freeze 0
 
 # Legalize only the new, moved and resized cells. Every other cell is locked in place, so that its nets keep their wires.
 # A cell that the clock steps moved keeps its master, so its place is compared too: locked, the five leaf buffers that the ECO moved stayed off the site grid and stopped the release run in the placement check (DPL-0033).

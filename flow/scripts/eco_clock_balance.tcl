@@ -1,6 +1,6 @@
 # Clock balance on the routed database, on extracted parasitics
 # The tree stage balances its local trees on placement parasitics, which estimate every clock wire on one layer. On the routed layout of run full_03_third_pass the local trees' mean arrivals at SS then spread over 30 ps (433.8 to 464.3 ps on the flow's SPEF), against 21 ps on placement parasitics: the extracted top-level branches differ by up to 12 ps where the estimate saw none, and global-route parasitics showed the same spread (14.6 ps). So the routed database is balanced once more here, on the SPEF that the ECO has read, before any timing repair.
-# Each local tree (a tap buffer or a clock-gate copy, with every register below it) is moved towards the median register arrival of its clock at the slow corner: an early tree gets delay buffers ahead of its head, and a late tree loses delay buffers that the tree stage put there. Only whole trees move, so the registers of one tree keep their spread.
+# Each local tree (a tap buffer or a clock-gate copy, with every register below it) is moved so that the register arrivals of its clock at the slow corner fit the narrowest window: an early tree gets delay buffers ahead of its head, and a late tree loses delay buffers that the tree stage put there. Only whole trees move, so the registers of one tree keep their spread. Timing repair then runs with the tree frozen (flow/scripts/clock_freeze.tcl).
 
 set ::eco_delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set ::eco_delay_count 0
@@ -112,7 +112,7 @@ proc eco_delay_chain {inst pin} {
         set driver [$other getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(eco_)?clock_delay_\d+$} [$driver getName]]} {
+    if {$driver eq "" || ![regexp {^(eco_)?clock_(window_)?delay_\d+$} [$driver getName]]} {
       break
     }
     lappend chain $driver
@@ -230,6 +230,69 @@ foreach name $::clock_branch_nets {
   incr ::eco_left_out
 }
 
+# Choose the moves of one clock's trees that give the narrowest window of register arrivals. Each tree can take delay buffers ahead of its head or lose those of its delay chain, and for each candidate top, the latest register of some tree after one of its moves, every tree takes the latest move that keeps its own latest register at or below the top. The top with the narrowest window wins, where every buffer added or taken out counts as 0.05 ps of window, so that a shift of every tree by one buffer is not taken for a gain of a picosecond or two.
+proc eco_window_moves {entries step_add} {
+  set candidates {}
+  foreach entry $entries {
+    lassign $entry earliest latest removals
+    foreach shift [eco_shifts $removals $step_add] {
+      lappend candidates [expr {$latest + [lindex $shift 1]}]
+    }
+  }
+  set best ""
+  foreach top [lsort -real -unique $candidates] {
+    set moves {}
+    set low ""
+    set changes 0
+    set feasible 1
+    foreach entry $entries {
+      lassign $entry earliest latest removals
+      set chosen ""
+      foreach shift [lreverse [eco_shifts $removals $step_add]] {
+        if {$latest + [lindex $shift 1] <= $top + 0.01} {
+          set chosen $shift
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        set feasible 0
+        break
+      }
+      lassign $chosen move delta
+      if {$low eq "" || $earliest + $delta < $low} {
+        set low [expr {$earliest + $delta}]
+      }
+      lappend moves $move
+      incr changes [expr {abs($move)}]
+    }
+    if {!$feasible} {
+      continue
+    }
+    set window [expr {$top - $low}]
+    set score [expr {$window + 0.05 * $changes}]
+    if {$best eq "" || $score < [lindex $best 3]} {
+      set best [list $window $changes $moves $score]
+    }
+  }
+  return $best
+}
+
+# The moves open to one tree, each with the shift that it gives, from every delay buffer of its chain taken out to eight added
+proc eco_shifts {removals step_add} {
+  set shifts {}
+  set delta 0.0
+  set move 0
+  foreach removal $removals {
+    incr move -1
+    set delta [expr {$delta - $removal}]
+    set shifts [linsert $shifts 0 [list $move $delta]]
+  }
+  for {set move 0} {$move <= 8} {incr move} {
+    lappend shifts [list $move [expr {$move * $step_add}]]
+  }
+  return $shifts
+}
+
 # The balance runs in a procedure of its own, so that its variables stay clear of the ECO script's
 proc eco_clock_balance {} {
   set ::eco_removed_delay_nets {}
@@ -237,30 +300,42 @@ proc eco_clock_balance {} {
   set arrivals [eco_tree_arrivals $trees]
   eco_report "before" $trees $arrivals
 
-  # Two rounds: the first with the delay that one buffer is assumed to add, the second with the delay that the first round measured
+  # Three rounds: the first with the delay that one buffer is assumed to add or take away, the later ones with what the round before measured
+  # Moving every tree's mean to the median left the whole-tree steps of 15 to 26 ps as skew, so the moves are chosen on each tree's earliest and latest register instead.
   set step(add) 15.0
   set step(remove) 26.0
-  for {set round 1} {$round <= 2} {incr round} {
+  for {set round 1} {$round <= 3} {incr round} {
+    array unset move_of
     foreach clock {clk hclk} {
-      set values [lsort -real $::eco_all($clock)]
-      set target($clock) [lindex $values [expr {[llength $values] / 2}]]
+      set entries {}
+      set indices {}
+      set index 0
+      foreach tree $trees figures $arrivals {
+        lassign $tree tree_clock inst pin net
+        if {$tree_clock eq $clock && $figures ne ""} {
+          set removals {}
+          foreach buffer [eco_delay_chain $inst $pin] {
+            lappend removals [expr {[regexp {^(eco_|clock_window_)} [$buffer getName]] ? $step(add) : $step(remove)}]
+          }
+          lappend entries [list [lindex $figures 1] [lindex $figures 2] $removals]
+          lappend indices $index
+        }
+        incr index
+      }
+      set best [eco_window_moves $entries $step(add)]
+      foreach index $indices move [lindex $best 2] {
+        set move_of($index) $move
+      }
+      puts [format "ECO clock balance: round %d, %s window predicted %.1f ps" $round $clock [lindex $best 0]]
     }
     set moves {}
     set added 0
     set removed 0
-    foreach tree $trees figures $arrivals {
+    set index 0
+    foreach tree $trees {
       lassign $tree clock inst pin net
-      set move 0
-      if {$figures ne ""} {
-        set mean [lindex $figures 0]
-        set error [expr {$target($clock) - $mean}]
-        if {$error > 0} {
-          set move [expr {int(round($error / $step(add)))}]
-        } else {
-          set move [expr {-min([llength [eco_delay_chain $inst $pin]], int(round(-$error / $step(remove))))}]
-        }
-      }
-      for {set index 0} {$index < $move} {incr index} {
+      set move [expr {[info exists move_of($index)] ? $move_of($index) : 0}]
+      for {set buffer 0} {$buffer < $move} {incr buffer} {
         eco_add_delay $inst $pin
         incr added
       }
@@ -269,6 +344,10 @@ proc eco_clock_balance {} {
         incr removed
       }
       lappend moves $move
+      incr index
+    }
+    if {$added + $removed == 0} {
+      break
     }
     set before $arrivals
     set arrivals [eco_tree_arrivals $trees]
@@ -293,11 +372,7 @@ proc eco_clock_balance {} {
       }
     }
     puts [format "ECO clock balance: round %d measured %.1f ps for each buffer added and %.1f ps for each removed" $round $step(add) $step(remove)]
-    if {$added + $removed == 0} {
-      break
-    }
   }
-
   foreach tree $trees figures $arrivals {
     lassign $tree clock inst pin net
     if {$figures ne ""} {
