@@ -136,7 +136,10 @@ foreach net [$block getNets] {
       continue
     }
     set master [[[$iterm getInst] getMaster] getName]
-    if {[string match BUF* $master] || [string match ICG* $master]} {
+    if {[regexp {(^|/)(eco_)?clock_(window_)?delay_\d+$} [[$iterm getInst] getName]]} {
+      # A delay buffer of the balance makes no branch: on a leaf it delays one register, and at a tree's head the net above it was judged before the balance. Counted as a branch, the window balance's buffer at one register of a leaf gave the leaf's other registers a buffer each in the ECO, which then left them out of its figures.
+      continue
+    } elseif {[string match BUF* $master] || [string match ICG* $master]} {
       incr branches
     } elseif {[string match *DF* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
       lappend registers $iterm

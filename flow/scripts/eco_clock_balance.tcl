@@ -97,7 +97,7 @@ proc eco_report {label trees arrivals} {
   }
 }
 
-# The delay buffers that drive a head pin alone, nearest the head first
+# The delay buffers that drive a head pin alone, nearest the head first: the tree stage's (clock_delay_N, clock_window_delay_N) and the ECO's own, also where insert_buffer named them inside a module (u_pipe1/u_matrix_gate/clock_delay_N)
 proc eco_delay_chain {inst pin} {
   set chain {}
   set iterm [$inst findITerm $pin]
@@ -112,7 +112,7 @@ proc eco_delay_chain {inst pin} {
         set driver [$other getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(eco_)?clock_(window_)?delay_\d+$} [$driver getName]]} {
+    if {$driver eq "" || ![regexp {(^|/)(eco_)?clock_(window_)?delay_\d+$} [$driver getName]]} {
       break
     }
     lappend chain $driver
@@ -315,7 +315,7 @@ proc eco_clock_balance {} {
         if {$tree_clock eq $clock && $figures ne ""} {
           set removals {}
           foreach buffer [eco_delay_chain $inst $pin] {
-            lappend removals [expr {[regexp {^(eco_|clock_window_)} [$buffer getName]] ? $step(add) : $step(remove)}]
+            lappend removals [expr {[regexp {(^|/)(eco_|clock_window_)} [$buffer getName]] ? $step(add) : $step(remove)}]
           }
           lappend entries [list [lindex $figures 1] [lindex $figures 2] $removals]
           lappend indices $index
