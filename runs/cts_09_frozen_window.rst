@@ -101,5 +101,30 @@ against 467.2 ps), because the window's top lies above the latest tree of
 the balance by means; the port budgets count from the mean arrival, so
 they move with it.
 
+ECO smoke test
+--------------
+
+The ECO's leaf step and balance were run alone on this tree-stage database
+with placement parasitics (a scratch script; the real ECO reads the routed
+database's SPEF). Its first version found 12,841 registers where the tree
+has 12,843: the ECO's leaf step (``flow/scripts/clock_leaves.tcl``) took
+the leaf ``clknet_4_9__leaf_u_pipe1/pixel_clk_tap13`` for a branch net,
+because it now drives the window balance's delay buffer at one of its
+registers, gave its two other registers a BUFx2 each, and so left them out
+of the balance's figures while delaying them by about 22 ps. Commit 574b124
+makes a balance delay buffer count as no branch; the step then finds no
+branch register and the balance counts 12,843 registers (window predicted
+26.2 ps in its first round). The smoke script stopped at the first inserted
+buffer with EST-0104 (inconsistent parasitics state), which comes from
+running the ECO's buffer insertion on placement parasitics outside the
+flow's session; the ECO itself inserts on the SPEF that it has read.
+
+Known limit: insert_buffer names a delay buffer at a clock gate inside a
+module with the module's prefix (``u_pipe1/u_matrix_gate/clock_delay_N``,
+43 of the 261 delay buffers here). The tree stage's window balance, which
+looks for ``clock_delay_N`` and ``clock_window_delay_N`` at the start of
+the name, therefore cannot take those out, only add; the ECO's balance
+accepts the prefix since commit 574b124.
+
 Not yet checked here: routing, the ECO and sign-off, which a full run
 does.
