@@ -1,7 +1,8 @@
 # Clock network freeze
-# Timing repair swaps clock buffers to a faster Vt where that helps a path. After the tree stage's balance of run full_08_clean_pass, repair_timing swapped the trunk and the west branch (six BUFx24) and one delay buffer from LVT to SLVT, which moved the local trees' register arrivals by 20 to 43 ps, each by how many of them it passed, and the register skew from 47.9 to 47.1 ps with the trees balanced no more (runs/cts_09_frozen_window.rst). Every buffer and inverter of the clock network is therefore dont_touch while timing is repaired, so that repair leaves the balanced tree as it is.
 
-# Every buffer and inverter that the clock ports reach through buffers, inverters and clock gates, up to the register and register-file clock pins
+# Setup repair swapped the trunk and the west branch to SLVT after the balance of run full_08_clean_pass, which unbalanced the trees by up to 23 ps. Keep the clock buffers and inverters dont_touch while timing is repaired.
+
+# Find the clock buffers and inverters
 proc clock_network_insts {} {
   set block [ord::get_db_block]
   set insts {}
@@ -31,7 +32,7 @@ proc clock_network_insts {} {
       }
       set seen([$inst getName]) 1
 
-      # Clock gates stay free, because repair buffers their shared enable nets (RSZ-3006 with the gates dont_touch). Every ICG master is dont_use, so repair cannot swap them.
+      # Leave clock gates free, because repair buffers their shared enable nets (RSZ-3006). Every ICG master is dont_use.
       if {![string match ICG* $master]} {
         lappend insts $inst
       }
@@ -45,7 +46,7 @@ proc clock_network_insts {} {
   return $insts
 }
 
-# Mark the clock network dont_touch (1) or free it again (0)
+# Set or clear dont_touch
 proc clock_freeze {on} {
   set insts [clock_network_insts]
   if {[llength $insts] == 0} {

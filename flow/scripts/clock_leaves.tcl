@@ -137,7 +137,7 @@ foreach net [$block getNets] {
     }
     set master [[[$iterm getInst] getMaster] getName]
     if {[regexp {(^|/)(eco_)?clock_(window_)?delay_\d+$} [[$iterm getInst] getName]]} {
-      # A delay buffer of the balance makes no branch: on a leaf it delays one register, and at a tree's head the net above it was judged before the balance. Counted as a branch, the window balance's buffer at one register of a leaf gave the leaf's other registers a buffer each in the ECO, which then left them out of its figures.
+      # Skip the balance's delay buffers, because one at a single register does not make its leaf a branch
       continue
     } elseif {[string match BUF* $master] || [string match ICG* $master]} {
       incr branches

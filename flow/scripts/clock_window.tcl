@@ -1,10 +1,10 @@
-# Clock balance by arrival window, on the own physical check's terms
-# The balance by means (flow/scripts/clock_balance.tcl) moves every local tree's mean towards the latest mean in steps of a BUFx4 (25 to 27 ps), and the nested trees below a tap move with it. On the tree stage of run full_08_clean_pass it left the register arrivals spread over 47.9 ps at SS without derates (433.9 to 481.7 ps), the trees' means over 29 ps, against a bound of 44.4 ps. This pass, run after it and after legalization, moves whole trees by the window of their earliest and latest registers rather than their means, in steps of a BUFx2, with the measure that scripts/check_physical.tcl uses: placement parasitics, both corners, no derates. Each round legalizes the new buffers before it measures. A last step delays single registers that lie well ahead of their clock's window. The same choice of moves cut the ECO's spread on the routed base database of run full_08_clean_pass from 42.4 to 29.6 ps (runs/eco_03_window_balance.rst).
+# Clock window balance
 
+# Move whole local trees so that each clock's register arrivals fit the narrowest window, in steps of a BUFx2. Measure as scripts/check_physical.tcl does (placement parasitics, no derates) and legalize the new buffers first, because the balance by means left 47.9 ps on run full_08_clean_pass.
 set ::cw_delay_master BUFx2_ASAP7_75t_L
 set ::cw_delay_count 0
 
-# The register clock pins below a net, through buffers, stopping at clock gates
+# Find the registers below a net
 proc cw_registers_below {net} {
   set sinks {}
   set queue [list $net]
@@ -44,7 +44,7 @@ proc cw_slow_arrival {pin_name} {
   return $arrival
 }
 
-# Every local tree: its clock, its head instance and pin, and the net below the head
+# Find the local trees
 proc cw_local_trees {} {
   set trees {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -58,7 +58,7 @@ proc cw_local_trees {} {
   return $trees
 }
 
-# Legalize, estimate and time; return each tree's mean, earliest and latest register arrival at SS, and note every register's
+# Measure each tree at SS
 proc cw_measure {trees} {
   detailed_placement
   estimate_parasitics -placement
@@ -103,7 +103,7 @@ proc cw_report {label} {
   }
 }
 
-# The delay buffers that drive a head pin alone, nearest the head first: the balance by means' (clock_delay_N) and this pass's own (clock_window_delay_N)
+# Find the delay chain ahead of a head pin
 proc cw_delay_chain {inst pin} {
   set chain {}
   set iterm [$inst findITerm $pin]
@@ -127,7 +127,7 @@ proc cw_delay_chain {inst pin} {
   return $chain
 }
 
-# Take a delay buffer out: its loads go back on its input net
+# Remove a delay buffer
 proc cw_remove_delay {buffer} {
   set input [[$buffer findITerm A] getNet]
   set output [[$buffer findITerm Y] getNet]
@@ -155,7 +155,7 @@ proc cw_add_delay {inst pin} {
   incr ::cw_delay_count
 }
 
-# The moves open to one tree, each with the shift that it gives, from every delay buffer of its chain taken out to eight added
+# List a tree's moves and their shifts
 proc cw_shifts {removals step_add} {
   set shifts {}
   set delta 0.0
@@ -171,7 +171,8 @@ proc cw_shifts {removals step_add} {
   return $shifts
 }
 
-# Choose the moves of one clock's trees that give the narrowest window of register arrivals. For each candidate top, the latest register of some tree after one of its moves, every tree takes the latest move that keeps its own latest register at or below the top. The top with the narrowest window wins, where every buffer added or taken out counts as 0.05 ps of window, so that a shift of every tree by one buffer is not taken for a gain of a picosecond or two.
+# Choose one clock's moves
+# Each buffer added or removed costs 0.05 ps of window, so that shifting every tree by one buffer is not taken for a gain of a picosecond or two.
 proc cw_window_moves {entries step_add} {
   set candidates {}
   foreach entry $entries {
@@ -219,7 +220,7 @@ proc cw_window_moves {entries step_add} {
 }
 
 proc cw_balance {} {
-  # Time without derates, as the own check does. The caller reads the constraints again afterwards, which restores them.
+  # Drop the derates until the constraints are read again
   set_timing_derate -early 1.0
   set_timing_derate -late 1.0
   set_propagated_clock [all_clocks]
@@ -227,7 +228,7 @@ proc cw_balance {} {
   set arrivals [cw_measure $trees]
   cw_report "before"
 
-  # Three rounds of whole-tree moves: the first with the delay that one buffer is assumed to add or take away, the later ones with what the round before measured
+  # Move whole trees, then measure the step
   set step(add) 18.0
   set step(remove) 26.0
   for {set round 1} {$round <= 3} {incr round} {
@@ -282,7 +283,7 @@ proc cw_balance {} {
     set arrivals [cw_measure $trees]
     cw_report "round $round, $added delay buffers added and $removed removed"
 
-    # Measure what one buffer added or took away
+    # Measure the step
     foreach kind {add remove} {
       set total($kind) 0.0
       set count($kind) 0
@@ -303,7 +304,8 @@ proc cw_balance {} {
     puts [format "Clock window: round %d measured %.1f ps for each buffer added and %.1f ps for each removed" $round $step(add) $step(remove)]
   }
 
-  # Delay each register that lies in the earliest 15 ps below its clock's median by one BUFx2 at its clock pin, where that keeps it at least 2 ps under the clock's latest register. One BUFx2 with a single load adds about 22 ps at SS (flow/scripts/clock_leaves.tcl).
+  # Delay single early registers
+  # One BUFx2 with a single load adds about 22 ps at SS.
   set single 22.0
   set delayed 0
   foreach sink [array names ::cw_arrival] {
