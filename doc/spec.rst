@@ -402,6 +402,8 @@ A tap has two kinds of load. A BUFx12 at the tap drives every ungated register o
 
 The local trees differ in size, so they arrive at different times. `flow/scripts/clock_balance.tcl` times every local tree at the slow corner with placement parasitics and puts BUFx4 delay buffers ahead of each early tree until its mean register arrival meets the latest tree of its clock, then adds one more buffer to a tree whose earliest register still leads by more than a buffer delay. A delay buffer adds about 26 ps at the slow corner.
 
+Whole trees moved by a BUFx4 leave each tree's registers up to a step apart from the rest. `flow/scripts/clock_window.tcl` therefore moves them once more, in steps of a BUFx2 (about 21 ps), so that each clock's register arrivals fit the narrowest window. It measures as the project's physical check does, without derates and after the new buffers are legalized. A register that still lies more than 15 ps below its clock's median gets a BUFx2 at its own clock pin. From then on the clock buffers and inverters are dont_touch while timing is repaired, because setup repair would otherwise swap trunk buffers to a faster threshold voltage and shift whole halves of the tree.
+
 The register files' clock pins are taken off the clock before the tree is built, because the tree builder would give them a tree of their own, clocked well before the registers. After the tree each register file gets a BUFx12 of its own, fed from the net above the register leaf nearest its pins, so that its clock arrives with the registers around it.
 
 The fabric clock `hclk` has the same structure at its own size. Its trunk runs to a root over the middle of its registers in the northwest, and a two-level tree feeds four taps 45.6 um apart in one row. Its one clock gate is copied in the same way.
