@@ -126,5 +126,5 @@ looks for ``clock_delay_N`` and ``clock_window_delay_N`` at the start of
 the name, therefore cannot take those out, only add; the ECO's balance
 accepts the prefix since commit 574b124.
 
-Not yet checked here: routing, the ECO and sign-off, which a full run
-does.
+Routing took this tree stage to 39.7 ps on the routed base database; the
+ECO and sign-off were not reached (runs/full_09_window_tree.rst).

@@ -77,3 +77,5 @@ full_08_clean_pass,f47b2be,tree stage (RTL bdf362d; fanout limit 32; 2399 hold b
 full_08_clean_pass,f47b2be,base final report (global route no overflow; 0 router violations; own register skew 67.3 ps),-0.0037,-0.0037,-0.0066,0,0,
 full_08_clean_pass,f47b2be,ECO (balance by means; 426 hold buffers; own register skew 40.6 ps),0.0126,0,0.0050,,0,17634
 full_08_clean_pass,f47b2be,sign-off step of make signoff (SIGNOFF FAIL: rebuilt and record only; data slew 281.4 ps; TT clock slew 42.4 ps),0.0126,0,0.0050,,0,17634
+cts_09_frozen_window,30424af,tree stage (window balance and clock freeze; own register skew 26.4 ps),0.0123,0,0.0099,,,
+full_09_window_tree,30424af,base final report (global route no overflow; 0 router violations; own register skew 39.7 ps; stopped in the ECO),-0.0018,-0.0018,-0.0035,0,0,

@@ -73,10 +73,11 @@ The requirements estimate about 52,000 cells. The first synthesis gave 108,168 c
 
 ## Open items
 
-Figures from run full_08_clean_pass (commit f47b2be) unless stated.
+Figures from run full_08_clean_pass (commit f47b2be) unless stated. The flow at HEAD differs from the release commit in its tree stage and ECO (commit 30424af onward), so `make signoff` at HEAD no longer rebuilds the released database.
 
-- Register skew at the tree stage (own check): 47.1 ps at SS on placement parasitics against 44.4 ps. The trees' means lie 30 ps apart after the tree stage's balance, whose own measure differs from the check's by 40.6 to 60.5 ps between trees (runs/eco_03_window_balance.rst). A balance by arrival window at the tree stage measured 50.3 ps and was not kept. Next: make the tree stage balance on the check's terms, then one more clean `make signoff`.
-- Register skew on the final database passes with 3.8 ps to spare (40.6 ps). An ECO balance by arrival window (commit 12b07b5, reverted in 5f888b7 so that the release rebuilds) cut the ECO's predicted spread from 42.4 to 29.6 ps on this run's base database, but has not been routed.
+- Register skew at the tree stage (own check): 47.1 ps at SS on the released database's placement parasitics against 44.4 ps. Two causes were found (runs/cts_09_frozen_window.rst). The balance by means moves whole trees in 26 ps steps and left 47.9 ps, and setup repair then swapped the trunk and the west branch to SLVT, which shifted the trees by 20 to 43 ps. Commit 30424af adds a balance by arrival window on the check's terms and keeps repair off the clock buffers, at the tree stage and in the ECO, whose balance is by window again. On the same placement the tree stage then reads 26.4 ps, and the routed base database 39.7 ps against 67.3 ps on run full_08_clean_pass. That run (runs/full_09_window_tree.rst) was stopped in the ECO's detailed routing, so no final database, views or sign-off run exist for these scripts yet. Next: the ECO, views, `signoff run --record` and the own checks on it, then release 1.3.
+- Register skew on the released database passes with 3.8 ps to spare (40.6 ps).
+- Detailed routing of run full_09_window_tree took 1 h 41 min against 57 min on run full_08_clean_pass, for a cause not yet examined.
 - The worst setup path (+12.6 ps at SS) now starts at the new matrix registers of pipe 1.
 - Four mutants in control logic survive the bench (doc/verification.rst lists them and why no port shows them).
 - Signal routing uses M2 to M7. M1 carries the cells' own pins and rails, as on every ASAP7 block. The tree's top levels are routed on M4 to M7 at twice the default spacing.
