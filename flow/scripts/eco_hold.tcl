@@ -1,0 +1,69 @@
+# Hold round after the ECO's routing
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_SCRIPTS)/eco_steps.tcl
+source $::env(FLOW_SCRIPTS)/clock_freeze.tcl
+eco_read_timing $::env(ECO_SPEF) "routed, before the hold round"
+
+# Repair hold again on the extracted block, because routing the whole block again moves some paths' hold slack by more than the ECO's margin. Only the nets of new and changed cells are routed again.
+eco_note_cells
+remove_fillers
+global_route -start_incremental
+clock_freeze 1
+repair_timing -hold -hold_margin $::env(ECO_ROUTED_HOLD_MARGIN) -verbose
+eco_mend_hold $::env(ECO_ROUTED_HOLD_MARGIN)
+clock_freeze 0
+eco_legalize
+set changed [eco_changed_cells]
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: hold round, [llength $changed] new or changed cells; wires of [dict size $nets] nets stripped"
+global_route -end_incremental
+# A pin without an access point (DRT-1231) stops the router on an untouched net beside the changes, so strip that net too and route again
+for {set attempt 1} {[llength $changed] > 0} {incr attempt} {
+  if {![catch {eco_route 6_0_eco_hold_drc.rpt} message]} {
+    break
+  }
+  if {$attempt > 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    error $message
+  }
+  set pin [string map {\\ {}} $pin]
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+    error $message
+  }
+  puts "ECO: DRT-1231 at $pin, stripping [[$iterm getNet] getName] and routing again"
+  odb::dbWire_destroy [[$iterm getNet] getWire]
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Report on global-route parasitics of the changed nets. The final report extracts the block again.
+puts "ECO: after the hold round"
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
