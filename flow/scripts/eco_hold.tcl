@@ -10,7 +10,7 @@ source $::env(FLOW_SCRIPTS)/eco_steps.tcl
 source $::env(FLOW_SCRIPTS)/clock_freeze.tcl
 eco_read_timing $::env(ECO_SPEF) "routed, before the hold round"
 
-# Repair hold again on the extracted block, because routing the whole block again moves some paths' hold slack by more than the ECO's margin. Only the nets of new and changed cells are routed again.
+# Repair hold again on the extracted block, because the ECO's first repair works on the base database's parasitics and the whole block is routed again after it. Only the nets of new and changed cells are routed again.
 eco_note_cells
 remove_fillers
 global_route -start_incremental
