@@ -99,7 +99,7 @@ Runs
      - The frame start after frame 0 comes Ww + 13 cycles after its last line start and loads another matrix (see the drain checks below). Then two frames with 2,600 cycles of vertical blanking, then 120 cycles twice in a row (`CURVE_LATE` set, the old curve kept), then 2,600 again. A search then finds, to within 4 cycles, the shortest blanking in which the generator finishes and checks it against the specification's 300 + 120 x SEGMENTS cycles plus the 30-cycle drain (1,770 cycles at 12 segments). Five more runs are cut off 2 to 22 cycles before they would finish, while the shadow is written. Every frame is checked against the curve given by the number of swaps so far, so a partly written shadow that is swapped in matches no allowed frame. Four frame starts are then sampled while the last line of a complete frame leaves the pipes (see the drain checks below).
      - review 17, specification (Frame sequencing)
    * - `test=drain_matrix`
-     - Four frame starts sampled while the last line of a complete frame leaves the pipes, at D = 107, 108, 106 and 30 cycles after its line start with Ww = 96, each loading a set with another matrix and other offsets. Every pixel of the last line must leave with the finished frame's matrix and the next frame with the new one (see the drain checks below). No underrun or `FABRIC_ERROR`.
+     - Four frame starts sampled while the last line of a complete frame leaves the pipes, at D = 107, 108, 106 and 30 cycles after its line start with Ww = 96, each loading a set with another matrix and other offsets. The input offsets of the two sets are [0, -512, -512] (full-range luma) and [-80, 40, -524], so every pair of channels has offsets of opposite sign in one set. Every pixel of the last line must leave with the finished frame's matrix and the next frame with the new one (see the drain checks below). No underrun or `FABRIC_ERROR`.
      - specification (Frame sequencing)
    * - `test=underrun`
      - One SLVERR beat in frame 0 and a burst with RLAST on its first beat in frame 2 (`FABRIC_ERROR` each time, pixels still correct). In mid-line 3 of each of frames 1 to 4, one stream stalls (pipe 0 chroma 900 cycles, pipe 1 luma and pipe 0 luma 1,700, pipe 1 chroma 2,000): some invalid pixels on the stalled pipe and none on the other, every valid pixel correct, only the stalled pipe's underrun flag set. The last stall leaves the schedule more than 256 beats past the arrived count, so every late beat must be discarded. Frame 5 is fully valid and correct, with no flag. Frame 6 is flushed at schedule cycle 138 of its line 4, seven cycles after the last read of its 128-pixel windows, with ARREADY held back beforehand so that requests are handed over on the edges around the frame start. Every pixel before the flush must be valid, pixels 112 to 127 of line 4 must not be, and frame 7 must show no data of frame 6. Frame 8 swaps the windows, so that pipe 1 starts at the left plane edge and reads the first chroma beat of every line. In each line one luma burst of each pipe is presented from 10 cycles before to 5 cycles after the first scheduled read of its first beat. The pixel of that read must be valid for the early beats and invalid from one offset on, with valid pixels correct.
@@ -184,7 +184,7 @@ In `test=late_curve` five frame starts are sampled at edge n + D after the last 
 
 On local copies of the bench with this frame start moved earlier, run on the RTL of commit 75538cc, D = 44 failed on pixel 31 of the last line (pipe 0 gave the codes R 120 and B 123 where 168 and 76 were expected), D = 43, 42 and 41 on pixels 30, 29 and 28, and D = 30 on pixel 17. Each first failing pixel is pixel D - 13. D = 45 passed.
 
-`test=drain_matrix` loads another matrix at frame starts inside the window of the mix, on a 96 x 8 plane with pipe 0's window at X0 = 0, Ww = 96 and pipe 1's at X0 = 32, Ww = 64. Line starts are 104 cycles apart. The two sets differ in every coefficient, input offset and output offset, and the five frames show them in turn (sets 0, 1, 0, 1, 0). The frame starts after frames 0 to 3 come at D = Ww + 11, Ww + 12, Ww + 10 and 30 (pixel 0 leaving). The next frame's first line starts 3 cycles after the frame start, or one line period after the last line start where that is later. The set of each frame is committed in the last line of the frame two before it, after the snapshot of the next frame, and the set of frame 1 before frame 0 starts. Every pixel of the last line must leave with the finished frame's matrix, and the next frame must show its own set whole. Both sets keep a flat curve (blend 0), so the curve is the unity gain in every frame and only the matrix decides the pixels. The unity gain maps some neighbouring low codes to one output code, so the plane's luma stays between codes 380 and 700.
+`test=drain_matrix` loads another matrix at frame starts inside the window of the mix, on a 96 x 8 plane with pipe 0's window at X0 = 0, Ww = 96 and pipe 1's at X0 = 32, Ww = 64. Line starts are 104 cycles apart. The two sets differ in every input offset, every output offset and every coefficient that is not zero in both, and the five frames show them in turn (sets 0, 1, 0, 1, 0). In every pair of channels the input offsets have opposite signs in at least one set, and the generator requires that a channel's offset sign-extended with another channel's sign bit changes every line of both pipes in that set. With offsets of one sign in all three channels, such a fault would change no pixel. The frame starts after frames 0 to 3 come at D = Ww + 11, Ww + 12, Ww + 10 and 30 (pixel 0 leaving). The next frame's first line starts 3 cycles after the frame start, or one line period after the last line start where that is later. The set of each frame is committed in the last line of the frame two before it, after the snapshot of the next frame, and the set of frame 1 before frame 0 starts. Every pixel of the last line must leave with the finished frame's matrix, and the next frame must show its own set whole. Both sets keep a flat curve (blend 0), so the curve is the unity gain in every frame and only the matrix decides the pixels. The unity gain maps some neighbouring low codes to one output code, so the plane's luma stays between codes 380 and 700.
 
 The case generator requires that each pixel from D - 13 to D - 11 in either pipe changes under every mix of the finished frame's set with parts of the next one: its input offsets, any of its coefficient rows, and its output offsets whole or only in bits 10 to 4 or 3 to 0. It also requires that the next set changes the last pixel of each pipe's last line.
 
@@ -363,6 +363,29 @@ To show that the flush checks find the faults they are written for, `test=histog
      - not run
 
 With both histogram masks removed, frames 6 to 18 failed on the pixels of the curve, so a dropped pixel that is counted is found through the next generator run. Either mask alone was enough, so the pipe's mask was removed from the RTL after these runs, and the histogram's mask at the frame start is the one that keeps a dropped pixel out. Its removal now is the last row of the table. The `vpf_detile` change shows only in the flushes at schedule cycles 4, 36 and 67, where reads are in flight.
+
+To show that `test=drain_matrix` finds a sign bit taken from the wrong channel, all twelve runs of the bench and cases of the commit that added the mixed-sign offsets were run on local copies of the RTL of commit bdf362d, each with one line of `vpf_csc` changed so that input offset k is sign-extended with bit 10 of offset j. The changes were never committed. In each copy `test=drain_matrix` failed and the other eleven runs passed, as they do on that RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Offset k sign-extended with bit 10 of offset j
+     - `test=drain_matrix`
+   * - k = 0 (Y), j = 1
+     - fail, 5 errors
+   * - k = 0, j = 2
+     - fail, 3 errors
+   * - k = 1 (Cb), j = 0
+     - fail, 5 errors
+   * - k = 1, j = 2
+     - fail, 2 errors
+   * - k = 2 (Cr), j = 0
+     - fail, 3 errors
+   * - k = 2, j = 1
+     - fail, 2 errors
+
+With the unchanged RTL, `signoff run signoff/earwig_vpf.toml --only design,bench` passed 16 of 16 bench items with those cases, and `--only mutants,coverage -j 3` caught 30 of 30 mutants over all modules and 16 of 20 in control logic (the four survivors below) and reached 100% of lines (1,400 of 1,400) and 99.6% of branches (517 of 519). `test=drain_matrix` took 0.22 s.
 
 With the bench and cases of commit 7a8c946 and the RTL of commit bdf362d, all twelve runs, `test=drain_matrix` included, passed in the bench check of `signoff run signoff/earwig_vpf.toml --only design,bench -j 3`. Every run that outputs a line gave 27 cycles, `test=workload` gave 1.0000 pixels per cycle, and the runs took 6.8 s of processor time together (0.17 s for `test=drain_matrix`). Coverage, mutants and gate-level simulation were not run for that combination.
 
