@@ -90,9 +90,21 @@ endpoints with hold violations and inserted 69 hold buffers, and the
 endpoint step found none left under 5 ps. Legalization moved only the 69
 new cells (103,236 cells locked), and the wires of 138 nets were stripped.
 
-Its detailed routing was not partial in time: the router read every net
-(pin access 8 min 29 s) and its first pass walked the whole die, at 70%
-after 25 minutes with 473 violations. Its routing had not ended when this record was written.
+Its detailed routing was not partial in time. The router read every net
+(pin access 8 min 29 s), and each pass walked the whole die:
+
+.. code-block:: text
+
+   pass 0   35:16   696 violations   peak 37.5 GB
+   pass 1   33:28   609 violations   peak 38.1 GB
+
+The run was stopped at the start of pass 2, at 00:33, so the round has no
+final database, extraction or final report here, and its effect on hold
+after routing is not measured. The violations fell slowly, against 25,108
+to 2,746 in the first two passes of the full routing. Where they lie was
+not examined. The round as written therefore costs about as much as a full
+routing and may need many passes, which a routing limited to the changed
+region would avoid.
 
 What was not run
 ----------------

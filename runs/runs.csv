@@ -79,4 +79,4 @@ full_08_clean_pass,f47b2be,ECO (balance by means; 426 hold buffers; own register
 full_08_clean_pass,f47b2be,sign-off step of make signoff (SIGNOFF FAIL: rebuilt and record only; data slew 281.4 ps; TT clock slew 42.4 ps),0.0126,0,0.0050,,0,17634
 cts_09_frozen_window,30424af,tree stage (window balance and clock freeze; own register skew 26.4 ps),0.0123,0,0.0099,,,
 full_09_window_tree,30424af,base final report (global route no overflow; 0 router violations; own register skew 39.7 ps; stopped in the ECO),-0.0018,-0.0018,-0.0035,0,0,
-full_10_hold_round,d72918f,base final report of a clean build (0 overflow; 0 router violations; own register skew 26.4 ps at the tree stage and 38.3 ps routed); the ECO hold round tried alone on it,-0.0023,-0.0023,-0.0055,0,0,
+full_10_hold_round,d72918f,base final report of a clean build (0 overflow; 0 router violations; own register skew 26.4 ps at the tree stage and 38.3 ps routed); the ECO hold round tried alone on it and stopped in its routing (609 violations after pass 1),-0.0023,-0.0023,-0.0055,0,0,

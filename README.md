@@ -75,10 +75,10 @@ The requirements estimate about 52,000 cells. The first synthesis gave 108,168 c
 
 Figures from run full_08_clean_pass (commit f47b2be) unless stated. The flow at HEAD differs from the release commit in its tree stage and ECO (commit 30424af onward), so `make signoff` at HEAD no longer rebuilds the released database.
 
-- Hold at FF after the ECO (signoff/pending, rows `earwig_vpf:slack:hold/func/FF` and `hold/shift/FF`): a `make signoff` from a clean checkout of commit d72918f missed hold by 0.066 ps on one scan path (u_curve_gen/data1[39] to u_pipe0/u_detile/chroma_cr[132]/SI, 1 endpoint in each mode). That ECO repaired hold on the base database's parasitics and checked no hold after it routed the block again. Commit 952b278 adds a hold round on the extracted routed block (see `make eco` under Building). Tried alone on the routed base database of run full_10_hold_round, the round repaired the 73 endpoints under 5 ps (worst -5.5 ps) with 69 buffers and stripped 138 nets, and its router then walked the whole die in its first pass (35 to 40 minutes), as a full routing does. The flow's own ECO, views and sign-off run with the round have not been run, and the miss was not reproduced here, so both rows stay open.
+- Hold at FF after the ECO (signoff/pending, rows `earwig_vpf:slack:hold/func/FF` and `hold/shift/FF`): a `make signoff` from a clean checkout of commit d72918f missed hold by 0.066 ps on one scan path (u_curve_gen/data1[39] to u_pipe0/u_detile/chroma_cr[132]/SI, 1 endpoint in each mode). That ECO repaired hold on the base database's parasitics and checked no hold after it routed the block again. Commit 952b278 adds a hold round on the extracted routed block (see `make eco` under Building). Tried alone on the routed base database of run full_10_hold_round, the round repaired the 73 endpoints under 5 ps (worst -5.5 ps) with 69 buffers and stripped 138 nets, and its router then walked the whole die in each pass, as a full routing does (35 and 33 minutes, 696 and 609 violations after passes 0 and 1). That routing was stopped after pass 1, so the round's final hold is not measured (runs/full_10_hold_round.rst). The flow's own ECO, views and sign-off run with the round have not been run, and the miss was not reproduced here, so both rows stay open.
 - Register skew at the tree stage (own check): 47.1 ps at SS on the released database's placement parasitics against 44.4 ps. The window balance and clock freeze of commit 30424af (runs/cts_09_frozen_window.rst) bring it to 26.4 ps, and a clean build at HEAD gives the same 26.4 ps (run full_10_hold_round), so the flow at HEAD passes this check and its pending row was removed. No final database of these scripts exists yet. Its routed base database reads 39.7 ps on run full_09_window_tree, against 67.3 ps on run full_08_clean_pass. Next: `make signoff` at HEAD with `--record`, then release 1.3.
 - Register skew on the released database passes with 3.8 ps to spare (40.6 ps).
-- Every flow stage of run full_10_hold_round took 1.5 to 2.2 times as long as on run full_08_clean_pass, synthesis included (detailed routing 2 h 6 min against 57 min), so the slower routing of run full_09_window_tree and the longer CI time come at least in part from the machine. On that machine a whole `make signoff` would take an estimated 7 hours.
+- Every flow stage of run full_10_hold_round took 1.5 to 2.2 times as long as on run full_08_clean_pass, synthesis included (detailed routing 2 h 6 min against 57 min), so the slower routing of run full_09_window_tree and the longer CI time come at least in part from the machine. On that machine a whole `make signoff` with the ECO's hold round would take an estimated 8 hours or more.
 - The worst setup path (+12.6 ps at SS) now starts at the new matrix registers of pipe 1.
 - Four mutants in control logic survive the bench (doc/verification.rst lists them and why no port shows them).
 - Signal routing uses M2 to M7. M1 carries the cells' own pins and rails, as on every ASAP7 block. The tree's top levels are routed on M4 to M7 at twice the default spacing.
@@ -94,7 +94,7 @@ The repository builds from its own checkout with the installed tools: OpenROAD-f
 |---|---|
 | `bash scripts/ci.sh` | The test command: the function checks (`signoff run --only lock,design,bench,mutants,coverage`), the flow through global placement with the early sign-off run and the floorplan check, and the model's self-checks, side by side |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | Flow stages, results under build/flow |
-| `make eco` | The timing ECO on the routed database, as the flow variant `eco` with its own final report and GDS: it splits any clock leaf wider than 30 um, moves a leaf's buffer to its registers, balances the local clock trees on the extracted parasitics, repairs slew, hold and setup (to 10 ps), then routes the whole block again from its guides. The routed block is then extracted in a session of its own, hold is repaired again on it to 5 ps (with a BUFx2 at the pin of any endpoint that repair leaves short), and only the nets of new and changed cells are routed again |
+| `make eco` | The timing ECO on the routed database, as the flow variant `eco` with its own final report and GDS: it splits any clock leaf wider than 30 um, moves a leaf's buffer to its registers, balances the local clock trees on the extracted parasitics, repairs slew, hold and setup (to 10 ps), then routes the whole block again from its guides. The routed block is then extracted in a session of its own, hold is repaired again on it to 5 ps (with a BUFx2 at the pin of any endpoint that repair leaves short), and only the nets of new and changed cells are routed again, though the router still walks the whole die in each pass |
 | `make views` | The hand-off views in build/views: timing models at SS and FF (each written in a session of its own and compared with the block's own timing), abstract LEF, pin order, netlists with and without physical cells, GDS, SPEF, and plain SDC for func and shift that needs no sign-off helper; `VIEWS_UPDATE=1` copies the committed ones into views/ |
 | `make signoff` | Every stage, the ECO and the views, then `signoff run signoff/earwig_vpf.toml` and the project's own checks (reset, scan shift, physical figures at the tree stage and on the final database, and the checks' self-test); `SIGNOFF_ARGS` passes options to the sign-off run |
 | `make model` | The two Murphi models (outside CI) |
