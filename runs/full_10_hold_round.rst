@@ -2,8 +2,8 @@ Run full_10_hold_round: a clean rebuild to the base database, and the ECO's hold
 ====================================================================================================
 
 ``make final NUM_CORES=11`` in a clean checkout of commit d72918f (an empty
-build folder), 19:43 to 23:07. Synthesis through the base final report
-take their inputs only from files that commits 952b278 to HEAD leave
+build folder), 19:43 to 23:07. The stages from synthesis through the base
+final report take their inputs only from files that commits 952b278 to HEAD leave
 unchanged, so this base database is also HEAD's.
 
 A ``make signoff`` from a clean checkout of d72918f had missed hold at FF by
@@ -17,8 +17,8 @@ pin of any endpoint that repair leaves short, and only the nets of new and
 changed cells are stripped and routed again.
 
 The full ECO of this flow (clock balance, repair and a whole reroute, then
-the hold round) takes about three hours at this machine's speed, and it was
-not run here. The hold round was tried alone on this run's routed base database,
+the hold round) would take an estimated three hours at this machine's
+speed, and it was not run here. The hold round was tried alone on this run's routed base database,
 as the flow variant holdtest (``eco_hold.tcl`` with the base 6_final.odb
 and 6_final.spef, then ``do-6_report``). This is an experiment on the
 round, not the flow's final database: no clock balance and no setup repair
@@ -43,7 +43,7 @@ full_08_clean_pass in brackets):
    3_5_place_dp        5:13   1.4 GB   (2:39)
    4_1_cts            17:12   2.3 GB   (10:42)
    5_1_grt            12:20   3.5 GB   (7:26)   0 overflow
-   5_2_route        2:05:44  34.2 GB   (56:55)  0 violations after 6 passes (25,108, 2,746, 1,470, ...)
+   5_2_route        2:05:44  34.2 GB   (56:55)  0 violations after 7 passes (25,108, 2,746, 1,470, 15, 2, 2, 0)
    6_report           15:14   4.3 GB   (6:53)
 
 Every stage took 1.5 to 2.2 times as long as on run full_08_clean_pass,
@@ -103,8 +103,8 @@ final database, extraction or final report here, and its effect on hold
 after routing is not measured. The violations fell slowly, against 25,108
 to 2,746 in the first two passes of the full routing. Where they lie was
 not examined. The round as written therefore costs about as much as a full
-routing and may need many passes, which a routing limited to the changed
-region would avoid.
+routing and may need many passes. A routing limited to the changed
+region might avoid that; it was not tried.
 
 What was not run
 ----------------
