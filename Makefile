@@ -68,8 +68,9 @@ tree-shift:
 ECO_RESULTS = $(WORK)/results/asap7/earwig_vpf/eco
 ECO_HOLD_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 10
-# Hold is repaired once more on the extracted block after the ECO's routing, to 5 ps, with BUFx2 at the pins of endpoints that repair leaves short
+# Hold is repaired once more on the extracted block after the ECO's routing, to 5 ps: by swapping cells to a slower flavour, and, if an endpoint still holds by less than 2 ps, by buffers (BUFx2 at the pins of endpoints that repair leaves short) and a routing of their nets
 ECO_ROUTED_HOLD_MARGIN ?= 5
+ECO_ROUTED_HOLD_TRIGGER ?= 2
 ECO_HOLD_CELL ?= BUFx2_ASAP7_75t_L
 
 eco: final
@@ -85,7 +86,7 @@ eco: final
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract
 	test -f $(ECO_RESULTS)/6_0_eco_routed.spef
 	ECO_ODB=$(abspath $(ECO_RESULTS)/6_0_eco_routed.odb) ECO_SPEF=$(abspath $(ECO_RESULTS)/6_0_eco_routed.spef) \
-	  ECO_SDC=$(CURDIR)/constraints/earwig_vpf_flow.sdc ECO_ROUTED_HOLD_MARGIN=$(ECO_ROUTED_HOLD_MARGIN) ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
+	  ECO_SDC=$(CURDIR)/constraints/earwig_vpf_flow.sdc ECO_ROUTED_HOLD_MARGIN=$(ECO_ROUTED_HOLD_MARGIN) ECO_ROUTED_HOLD_TRIGGER=$(ECO_ROUTED_HOLD_TRIGGER) ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds

@@ -10,59 +10,70 @@ source $::env(FLOW_SCRIPTS)/eco_steps.tcl
 source $::env(FLOW_SCRIPTS)/clock_freeze.tcl
 eco_read_timing $::env(ECO_SPEF) "routed, before the hold round"
 
-# Repair hold again on the extracted block, because the ECO's first repair works on the base database's parasitics and the whole block is routed again after it. Only the nets of new and changed cells are routed again.
-eco_note_cells
-remove_fillers
-global_route -start_incremental
+# Repair hold again on the extracted block, because the ECO's first repair works on the base database's parasitics and the whole block is routed again after it.
+# Cells on short paths are first swapped to their slower flavour, which changes no wire; a swap must leave 30 ps of setup slack on every path through the cell and an output slew under 160 ps, half the data slew limit.
+# Buffers are added only if an endpoint still holds by less than the trigger, and then every endpoint under the margin is repaired. Only the nets of new and changed cells are routed again, but the router walks the whole die in each pass (over half an hour a pass on this block in run full_10_hold_round), so the round is not run for endpoints between the trigger and the margin.
+set margin $::env(ECO_ROUTED_HOLD_MARGIN)
+set trigger [expr {[info exists ::env(ECO_ROUTED_HOLD_TRIGGER)] ? $::env(ECO_ROUTED_HOLD_TRIGGER) : 2}]
 clock_freeze 1
-repair_timing -hold -hold_margin $::env(ECO_ROUTED_HOLD_MARGIN) -verbose
-eco_mend_hold $::env(ECO_ROUTED_HOLD_MARGIN)
-clock_freeze 0
-eco_legalize
-set changed [eco_changed_cells]
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
+eco_swap_hold $margin 30 160
+set short [llength [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $trigger]]
+puts "ECO: $short endpoints hold by less than $trigger ps after the swaps"
+if {$short > 0} {
+  eco_note_cells
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $margin -verbose
+  eco_mend_hold $margin
+  clock_freeze 0
+  eco_legalize
+  set changed [eco_changed_cells]
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
     }
   }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: hold round, [llength $changed] new or changed cells; wires of [dict size $nets] nets stripped"
+  global_route -end_incremental
+  # A pin without an access point (DRT-1231) stops the router on an untouched net beside the changes, so strip that net too and route again
+  for {set attempt 1} {[llength $changed] > 0} {incr attempt} {
+    if {![catch {eco_route 6_0_eco_hold_drc.rpt} message]} {
+      break
+    }
+    if {$attempt > 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+      error $message
+    }
+    set pin [string map {\\ {}} $pin]
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+      error $message
+    }
+    puts "ECO: DRT-1231 at $pin, stripping [[$iterm getNet] getName] and routing again"
+    odb::dbWire_destroy [[$iterm getNet] getWire]
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  puts "ECO: after the hold round, on global-route parasitics of the changed nets (the final report extracts the block again)"
+  estimate_parasitics -global_routing
+} else {
+  clock_freeze 0
+  puts "ECO: after the hold round, on the extracted parasitics, which the swaps leave as they are"
 }
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: hold round, [llength $changed] new or changed cells; wires of [dict size $nets] nets stripped"
-global_route -end_incremental
-# A pin without an access point (DRT-1231) stops the router on an untouched net beside the changes, so strip that net too and route again
-for {set attempt 1} {[llength $changed] > 0} {incr attempt} {
-  if {![catch {eco_route 6_0_eco_hold_drc.rpt} message]} {
-    break
-  }
-  if {$attempt > 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
-    error $message
-  }
-  set pin [string map {\\ {}} $pin]
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-    error $message
-  }
-  puts "ECO: DRT-1231 at $pin, stripping [[$iterm getNet] getName] and routing again"
-  odb::dbWire_destroy [[$iterm getNet] getWire]
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
 check_placement -verbose
-
-# Report on global-route parasitics of the changed nets. The final report extracts the block again.
-puts "ECO: after the hold round"
-estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

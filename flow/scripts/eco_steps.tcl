@@ -102,3 +102,112 @@ proc eco_mend_hold {margin} {
   }
   puts "ECO: $added hold buffers put at endpoints that repair left under $margin ps; [array size skipped] left for lack of setup slack"
 }
+
+# The slower flavour of a cell with the same layout: the SLVT, LVT and RVT cells of the library differ only in their threshold implant, so a swap leaves every pin and wire as routed
+proc eco_slower_master {name} {
+  if {[regexp {^(.*)_ASAP7_75t_SL$} $name -> base]} {
+    set next ${base}_ASAP7_75t_L
+  } elseif {[regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
+    set next ${base}_ASAP7_75t_R
+  } else {
+    return ""
+  }
+  if {[[ord::get_db] findMaster $next] eq "NULL" || [llength [get_lib_cells -quiet */$next]] == 0} {
+    return ""
+  }
+  return $next
+}
+
+# Repair hold without new cells or wires: on the worst hold path of each endpoint under the margin, swap cells to their slower flavour, nearest the endpoint first and the launching register last.
+# A swap is kept only if every path through the cell keeps the setup guard, its inputs lose no hold slack below the margin, and its output slew stays under the slew cap at every corner; otherwise the cell gets its master back.
+proc eco_swap_hold {margin setup_guard slew_cap} {
+  set swaps 0
+  set undone 0
+  array set tried {}
+  for {set round 1} {$round <= 8} {incr round} {
+    # Paths found before a swap refer to the timing graph as it was, so only the endpoints' names are kept and each path is found again
+    set endpoints {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
+      lappend endpoints [get_full_name [$end pin]]
+    }
+    if {[llength $endpoints] == 0} {
+      break
+    }
+    set progress 0
+    foreach endpoint_name $endpoints {
+      set endpoint [get_pins -quiet $endpoint_name]
+      if {[llength $endpoint] == 0} {
+        set endpoint [get_ports $endpoint_name]
+      }
+      if {[get_property $endpoint slack_min] >= $margin} {
+        continue
+      }
+      set end [find_timing_paths -path_delay min -to $endpoint]
+      set cells {}
+      set registers {}
+      foreach point [lreverse [get_property $end points]] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set sta_inst [get_cells -of_objects $pin]
+        set inst [sta::sta_to_db_inst $sta_inst]
+        if {[$inst isDoNotTouch] || [info exists tried([$inst getName])]} {
+          continue
+        }
+        if {[[$inst getMaster] isSequential]} {
+          lappend registers [list $inst $sta_inst]
+        } else {
+          lappend cells [list $inst $sta_inst]
+        }
+      }
+      foreach cell [concat $cells $registers] {
+        lassign $cell inst sta_inst
+        set name [$inst getName]
+        set tried($name) 1
+        set old [[$inst getMaster] getName]
+        set new [eco_slower_master $old]
+        if {$new eq ""} {
+          continue
+        }
+        set inputs {}
+        foreach pin [get_pins -of_objects $sta_inst] {
+          if {[get_property $pin direction] eq "input" && [llength [get_nets -quiet -of_objects $pin]] > 0} {
+            dict set inputs [get_full_name $pin] [get_property $pin slack_min]
+          }
+        }
+        replace_cell $sta_inst $new
+        set keep 1
+        foreach pin [get_pins -of_objects $sta_inst] {
+          set full [get_full_name $pin]
+          if {[get_property $pin direction] eq "output" && [llength [get_nets -quiet -of_objects $pin]] > 0} {
+            if {[get_property $pin slack_max] < $setup_guard || [get_property $pin slew_max] > $slew_cap} {
+              set keep 0
+            }
+          } elseif {[dict exists $inputs $full]} {
+            set after [get_property $pin slack_min]
+            if {$after < [dict get $inputs $full] && $after < $margin} {
+              set keep 0
+            }
+          }
+        }
+        if {$keep} {
+          incr swaps
+          set progress 1
+        } else {
+          replace_cell $sta_inst $old
+          incr undone
+        }
+        if {[get_property $endpoint slack_min] >= $margin} {
+          break
+        }
+      }
+    }
+    if {!$progress} {
+      break
+    }
+  }
+  set left [llength [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin]]
+  puts "ECO: $swaps cells swapped to a slower flavour for hold, $undone swaps undone by the setup, hold or slew guard; $left endpoints left under $margin ps"
+  return $left
+}
