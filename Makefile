@@ -1,7 +1,8 @@
 # Earwig-VPF build
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+# The flow's results repeat exactly only at a fixed thread count, so the default is the count of the run whose figures the README gives
+NUM_CORES ?= 14
 WORK ?= build/flow
 RESULTS = $(WORK)/results/asap7/earwig_vpf/base
 LOGS = $(WORK)/logs/asap7/earwig_vpf/base

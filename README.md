@@ -99,7 +99,7 @@ The repository builds from its own checkout with the installed tools: OpenROAD-f
 | `make signoff` | Every stage, the ECO and the views, then `signoff run signoff/earwig_vpf.toml` and the project's own checks (reset, scan shift, physical figures at the tree stage and on the final database, and the checks' self-test); `SIGNOFF_ARGS` passes options to the sign-off run |
 | `make model` | The two Murphi models (outside CI) |
 
-The flow's results repeat at a fixed thread count: the release run used `NUM_CORES=11`. A whole `make signoff` took about 3 h 15 min on 11 threads for run full_08_clean_pass and needs about 36 GB of memory in detailed routing. On the machine of run full_10_hold_round the base database alone took 3 h 24 min, and the ECO now routes twice. `build/` may be a link to a folder elsewhere. Every result in runs/ was made from committed files.
+The flow's results repeat exactly only at a fixed thread count. `NUM_CORES` defaults to 14, the count of the current sign-off run; the release run used `NUM_CORES=11`. A whole `make signoff` took about 3 h 15 min on 11 threads for run full_08_clean_pass and needs about 36 GB of memory in detailed routing. On the machine of run full_10_hold_round the base database alone took 3 h 24 min. The ECO routes the block again once, and its hold round a second time only when an endpoint holds by less than `ECO_ROUTED_HOLD_TRIGGER`. `build/` may be a link to a folder elsewhere. Every result in runs/ was made from committed files.
 
 ## Documents
 
