@@ -45,21 +45,37 @@ if {$short > 0} {
   }
   puts "ECO: hold round, [llength $changed] new or changed cells; wires of [dict size $nets] nets stripped"
   global_route -end_incremental
-  # A pin without an access point (DRT-1231) stops the router on an untouched net beside the changes, so strip that net too and route again
+  # A pin without an access point (DRT-1231) stops the router on an untouched net beside the changes, so strip that net too and route again.
+  # The router's error gives Tcl only its message ID, so the pins are read from the router's log, which is kept in a string as it is printed. Pin names there are as the database holds them, with their escapes.
   for {set attempt 1} {[llength $changed] > 0} {incr attempt} {
-    if {![catch {eco_route 6_0_eco_hold_drc.rpt} message]} {
+    utl::teeStringBegin
+    set failed [catch {eco_route 6_0_eco_hold_drc.rpt} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
       break
     }
-    if {$attempt > 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    set pins [lsort -unique [regexp -all -inline -line {Pin \S+ does not have access point} $route_log]]
+    if {$attempt > 5 || [llength $pins] == 0} {
       error $message
     }
-    set pin [string map {\\ {}} $pin]
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-      error $message
+    set stripped {}
+    foreach line $pins {
+      regexp {Pin (\S+) does not have access point} $line -> pin
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "$message: $pin is on no net"
+      }
+      set net [$iterm getNet]
+      if {[dict exists $stripped [$net getName]]} {
+        continue
+      }
+      if {[$net getWire] eq "NULL"} {
+        error "$message: the net of $pin has no wires to strip"
+      }
+      puts "ECO: DRT-1231 at $pin, stripping [$net getName] and routing again"
+      odb::dbWire_destroy [$net getWire]
+      dict set stripped [$net getName] 1
     }
-    puts "ECO: DRT-1231 at $pin, stripping [[$iterm getNet] getName] and routing again"
-    odb::dbWire_destroy [[$iterm getNet] getWire]
   }
   filler_placement $::env(FILL_CELLS)
   global_connect
