@@ -69,8 +69,8 @@ tree-shift:
 ECO_RESULTS = $(WORK)/results/asap7/earwig_vpf/eco
 ECO_HOLD_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 10
-# Hold is repaired once more on the extracted block after the ECO's routing, to 5 ps: by swapping cells to a slower flavour, and, if an endpoint still holds by less than 2 ps, by buffers (BUFx2 at the pins of endpoints that repair leaves short) and a routing of their nets
-ECO_ROUTED_HOLD_MARGIN ?= 5
+# Hold is repaired once more on the extracted block after the ECO's routing, to 10 ps: by swapping cells to a slower flavour, and, if an endpoint still holds by less than 2 ps, by buffers (BUFx2 at the pins of endpoints that repair leaves short) and a routing of the whole block again, whose new wires move hold slack; the margin is the ECO's first one
+ECO_ROUTED_HOLD_MARGIN ?= 10
 ECO_ROUTED_HOLD_TRIGGER ?= 2
 ECO_HOLD_CELL ?= BUFx2_ASAP7_75t_L
 

@@ -12,7 +12,8 @@ eco_read_timing $::env(ECO_SPEF) "routed, before the hold round"
 
 # Repair hold again on the extracted block, because the ECO's first repair works on the base database's parasitics and the whole block is routed again after it.
 # Cells on short paths are first swapped to their slower flavour, which changes no wire; a swap must leave 30 ps of setup slack on every path through the cell and an output slew under 160 ps, half the data slew limit.
-# Buffers are added only if an endpoint still holds by less than the trigger, and then every endpoint under the margin is repaired. Only the nets of new and changed cells are routed again, but the router walks the whole die in each pass (over half an hour a pass on this block in run full_10_hold_round), so the round is not run for endpoints between the trigger and the margin.
+# Buffers are added only if an endpoint still holds by less than the trigger, and then every endpoint under the margin is repaired and the whole block is routed again from its guides, as in the ECO's first routing.
+# Routing only the nets of new and changed cells did not converge on this block (run full_11_signoff): the router found about 600 spacing violations on M1 and M2 in its first pass, ripped up untouched nets in the second and third, and stopped there three times with DRT-1231 on untouched scan pins, with 1,227 violations after the second start.
 set margin $::env(ECO_ROUTED_HOLD_MARGIN)
 set trigger [expr {[info exists ::env(ECO_ROUTED_HOLD_TRIGGER)] ? $::env(ECO_ROUTED_HOLD_TRIGGER) : 2}]
 clock_freeze 1
@@ -28,24 +29,20 @@ if {$short > 0} {
   clock_freeze 0
   eco_legalize
   set changed [eco_changed_cells]
-  set nets {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
-      }
+  set stripped 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
     }
-  }
-  foreach net [dict values $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+      incr stripped
     }
   }
-  puts "ECO: hold round, [llength $changed] new or changed cells; wires of [dict size $nets] nets stripped"
+  puts "ECO: hold round, [llength $changed] new or changed cells; wires of $stripped nets stripped for rerouting from their guides"
   global_route -end_incremental
-  # A pin without an access point (DRT-1231) stops the router on an untouched net beside the changes, so strip that net too and route again.
+  # A pin without an access point (DRT-1231) stopped the router of an earlier, partial hold round; if it stops this one, the net of that pin is stripped again and the block routed again.
   # The router's error gives Tcl only its message ID, so the pins are read from the router's log, which is kept in a string as it is printed. Pin names there are as the database holds them, with their escapes.
   for {set attempt 1} {[llength $changed] > 0} {incr attempt} {
     utl::teeStringBegin
@@ -79,7 +76,7 @@ if {$short > 0} {
   }
   filler_placement $::env(FILL_CELLS)
   global_connect
-  puts "ECO: after the hold round, on global-route parasitics of the changed nets (the final report extracts the block again)"
+  puts "ECO: after the hold round, on global-route parasitics (the final report extracts the block again)"
   estimate_parasitics -global_routing
 } else {
   clock_freeze 0
