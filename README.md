@@ -94,7 +94,7 @@ The repository builds from its own checkout with the installed tools: OpenROAD-f
 |---|---|
 | `bash scripts/ci.sh` | The test command: the function checks (`signoff run --only lock,design,bench,mutants,coverage`), the flow through global placement with the early sign-off run and the floorplan check, and the model's self-checks, side by side |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | Flow stages, results under build/flow |
-| `make eco` | The timing ECO on the routed database, as the flow variant `eco` with its own final report and GDS: it splits any clock leaf wider than 30 um, moves a leaf's buffer to its registers, balances the local clock trees on the extracted parasitics, repairs slew, hold and setup (to 10 ps), then routes the whole block again from its guides. The routed block is then extracted in a session of its own and hold is repaired again on it to 5 ps: first by swapping cells on the short paths to a slower threshold flavour with the same layout, which changes no wire (SLVT to LVT only: the flow reads no RVT cell layout, and RVT timing only for the buffers and inverters of the ports' driving cell), and then, only if an endpoint still holds by less than 2 ps (`ECO_ROUTED_HOLD_TRIGGER`), by buffers (a BUFx2 at the pin of any endpoint that repair leaves short) and a routing of the nets of new and changed cells, in which the router still walks the whole die in each pass |
+| `make eco` | The timing ECO on the routed database, as the flow variant `eco` with its own final report and GDS: it splits any clock leaf wider than 30 um, moves a leaf's buffer to its registers, balances the local clock trees on the extracted parasitics, repairs slew, hold and setup (to 10 ps), then routes the whole block again from its guides. The routed block is then extracted in a session of its own and hold is repaired again on it to 10 ps (`ECO_ROUTED_HOLD_MARGIN`): first by swapping cells on the short paths to a slower threshold flavour with the same layout, which changes no wire (SLVT to LVT only: the flow reads no RVT cell layout, and RVT timing only for the buffers and inverters of the ports' driving cell), and then, only if an endpoint still holds by less than 2 ps (`ECO_ROUTED_HOLD_TRIGGER`), by buffers (a BUFx2 at the pin of any endpoint that repair leaves short) and a second routing of the whole block from its guides |
 | `make views` | The hand-off views in build/views: timing models at SS and FF (each written in a session of its own and compared with the block's own timing), abstract LEF, pin order, netlists with and without physical cells, GDS, SPEF, and plain SDC for func and shift that needs no sign-off helper; `VIEWS_UPDATE=1` copies the committed ones into views/ |
 | `make signoff` | Every stage, the ECO and the views, then `signoff run signoff/earwig_vpf.toml` and the project's own checks (reset, scan shift, physical figures at the tree stage and on the final database, and the checks' self-test); `SIGNOFF_ARGS` passes options to the sign-off run |
 | `make model` | The two Murphi models (outside CI) |
