@@ -80,3 +80,4 @@ full_08_clean_pass,f47b2be,sign-off step of make signoff (SIGNOFF FAIL: rebuilt 
 cts_09_frozen_window,30424af,tree stage (window balance and clock freeze; own register skew 26.4 ps),0.0123,0,0.0099,,,
 full_09_window_tree,30424af,base final report (global route no overflow; 0 router violations; own register skew 39.7 ps; stopped in the ECO),-0.0018,-0.0018,-0.0035,0,0,
 full_10_hold_round,d72918f,base final report of a clean build (0 overflow; 0 router violations; own register skew 26.4 ps at the tree stage and 38.3 ps routed); the ECO hold round tried alone on it and stopped in its routing (609 violations after pass 1),-0.0023,-0.0023,-0.0055,0,0,
+full_11_signoff,2793925,eco final report of a clean build (0 overflow; 0 router violations; hold round with 40 buffers and a second whole routing; SIGNOFF PASS; own register skew 26.4 ps at the tree stage and 31.5 ps final),0.0203,0,0.0086,0,0,14736

@@ -10,7 +10,7 @@ Release 1.2 is the commit on main whose message begins "Release 1.2". Its figure
 
     SIGNOFF PASS earwig_vpf: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-**The block is not signed off**, because one of the project's own checks fails: the register clock skew at the tree stage, on placement parasitics, is 47.1 ps at SS against 44.4 ps on the released database's tree stage. On the final database the same check reads 40.6 ps and passes, and so do the reset check, the scan shift check, the other physical figures and the checks' self-test. Release 1.1 (run full_05_clean_pass) is superseded. The flow at HEAD passes that tree-stage check (26.4 ps) but has not yet been run through its ECO and sign-off, and `make signoff` at commit d72918f missed hold at FF by 0.066 ps (see Open items).
+**The block is not signed off**, because one of the project's own checks fails: the register clock skew at the tree stage, on placement parasitics, is 47.1 ps at SS against 44.4 ps on the released database's tree stage. On the final database the same check reads 40.6 ps and passes, and so do the reset check, the scan shift check, the other physical figures and the checks' self-test. Release 1.1 (run full_05_clean_pass) is superseded. The flow of commit 2793925 is signed off but not yet released: its clean build, run full_11_signoff, gives `SIGNOFF PASS`, and every own check passes, the tree-stage skew at 26.4 ps (see the next section).
 
 Changes since release 1.1:
 
@@ -27,6 +27,28 @@ Changes since release 1.1:
 | Coverage, mutants | lines 100%, branches 99.6%, mutants 100% over all modules and 80% in control logic, with 4 listed survivors |
 | Every check of the sign-off command | pass on the released database (`SIGNOFF PASS` at 09ac798) |
 | Own checks | all pass except the register skew at the tree stage (47.1 ps against 44.4 ps) |
+
+## Sign-off at commit 2793925
+
+Run full_11_signoff (runs/full_11_signoff.rst) built the block from an empty build folder at 14 threads. `make signoff` at commit b19fb84 ran the base stages and the ECO's first session, and stopped in the ECO's hold round with DRT-1231. The hold round, the rest of the ECO, the views (`VIEWS_UPDATE=1`), `signoff run signoff/earwig_vpf.toml --record -j 15` and the own checks were then run by the Makefile's own commands at commit 2793925, whose earlier stages take only inputs that those commits leave unchanged:
+
+    SIGNOFF PASS earwig_vpf: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+![Layout of run full_11_signoff](runs/full_11_signoff.png)
+
+| Figure | Run full_11_signoff |
+|---|---|
+| Setup WNS (func) | +23.8 ps at SS, +154.9 ps at TT, +230.5 ps at FF |
+| Hold WNS (func and shift) | +24.0 ps at SS, +14.6 ps at TT, +8.6 ps at FF |
+| Scan shift setup | +701.0 ps at SS |
+| Data slew, clock slew at TT | 286.9 ps at SS (limit 320); 39.6 ps (limit 60) |
+| Port register skew | 15.6 ps at SS, 10.0 ps at TT, 8.5 ps at FF |
+| Register clock skew (own check) | 26.4 ps at SS at the tree stage, 31.5 ps on the final database (bound 44.4 ps) |
+| Cells, utilization, SLVT | 104,320 after synthesis, 106,653 placed; 54.87%; 16.98% |
+| IR drop, power | 1.44%; 101.1 mW (82.0 mW in the register files) |
+| Router violations, DRC, LVS | 0; 0 violations (52,799 markers in rules that stock blocks break, not judged); passes |
+
+The ECO's routed database reproduced the hold miss reported for commit d72918f (-0.07 ps at FF on u_curve_gen/data1[39] to u_pipe0/u_detile/chroma_cr[132]/SI). The hold round swapped 1 cell, inserted 40 hold buffers for the 39 endpoints under 10 ps and routed the whole block again to 0 violations. Its timing models are in views/, and runs/signoff.csv holds its recorded figures. The integration notes (doc/integration.rst) and the table below still give the released database's figures.
 
 ## Targets and results
 
@@ -75,16 +97,16 @@ The requirements estimate about 52,000 cells. The first synthesis gave 108,168 c
 
 Figures from run full_08_clean_pass (commit f47b2be) unless stated. The flow at HEAD differs from the release commit in its tree stage and ECO (commit 30424af onward), so `make signoff` at HEAD no longer rebuilds the released database.
 
-- Hold at FF after the ECO (signoff/pending, rows `earwig_vpf:slack:hold/func/FF` and `hold/shift/FF`): a `make signoff` from a clean checkout of commit d72918f missed hold by 0.066 ps on one scan path (u_curve_gen/data1[39] to u_pipe0/u_detile/chroma_cr[132]/SI, 1 endpoint in each mode). That ECO repaired hold on the base database's parasitics and checked no hold after it routed the block again. Commit 952b278 adds a hold round on the extracted routed block (see `make eco` under Building). Tried alone on the routed base database of run full_10_hold_round, the round repaired the 73 endpoints under 5 ps (worst -5.5 ps) with 69 buffers and stripped 138 nets, and its router then walked the whole die in each pass, as a full routing does (35 and 33 minutes, 696 and 609 violations after passes 0 and 1). That routing was stopped after pass 1, so the round's final hold is not measured (runs/full_10_hold_round.rst). The flow's own ECO, views and sign-off run with the round have not been run, and the miss was not reproduced here, so both rows stay open.
-- Register skew at the tree stage (own check): 47.1 ps at SS on the released database's placement parasitics against 44.4 ps. The window balance and clock freeze of commit 30424af (runs/cts_09_frozen_window.rst) bring it to 26.4 ps, and a clean build at HEAD gives the same 26.4 ps (run full_10_hold_round), so the flow at HEAD passes this check and its pending row was removed. No final database of these scripts exists yet. Its routed base database reads 39.7 ps on run full_09_window_tree, against 67.3 ps on run full_08_clean_pass. Next: `make signoff` at HEAD with `--record`, then release 1.3.
+- The released database (release 1.2) still carries the tree-stage skew miss (47.1 ps). The flow of commit 2793925 meets it (26.4 ps, run full_11_signoff) and is signed off, but no release has been cut from it yet. Next: release 1.3.
+- The ECO's hold round, when it adds buffers, routes the whole block again (35 min on run full_11_signoff), because routing only the changed nets did not converge on this block: the router met about 600 spacing violations on M1 and M2 in a block it had routed clean, and stopped with DRT-1231 on untouched scan pins in its third pass (runs/full_11_signoff.rst). Why the reloaded block shows those violations was not examined. After that second routing nothing checks hold again inside the flow; the final report and the sign-off run do (+8.6 ps at FF on run full_11_signoff).
 - Register skew on the released database passes with 3.8 ps to spare (40.6 ps).
-- Every flow stage of run full_10_hold_round took 1.5 to 2.2 times as long as on run full_08_clean_pass, synthesis included (detailed routing 2 h 6 min against 57 min), so the slower routing of run full_09_window_tree and the longer CI time come at least in part from the machine. On that machine a whole `make signoff` with the ECO's hold round would take an estimated 8 hours or more.
-- The worst setup path (+12.6 ps at SS) now starts at the new matrix registers of pipe 1.
+- Every flow stage of run full_10_hold_round took 1.5 to 2.2 times as long as on run full_08_clean_pass, synthesis included (detailed routing 2 h 6 min against 57 min), so the slower routing of run full_09_window_tree and the longer CI time come at least in part from the machine. On the machine of run full_11_signoff the base stages took 1 h 31 min at 14 threads.
+- On the released database the worst setup path (+12.6 ps at SS) starts at the new matrix registers of pipe 1; run full_11_signoff has +23.8 ps.
 - Four mutants in control logic survive the bench (doc/verification.rst lists them and why no port shows them).
 - Signal routing uses M2 to M7. M1 carries the cells' own pins and rails, as on every ASAP7 block. The tree's top levels are routed on M4 to M7 at twice the default spacing.
 - The flow repairs and reports at SS and FF only; TT is judged by the sign-off run.
 
-Closed since release 1.1: the TT clock slew, the data slew miss of run full_07_clean_pass, the `rebuilt` models, the frame-start matrix mix and the C21 reset value.
+Closed since release 1.2, in the flow of commit 2793925 (run full_11_signoff): the FF hold miss of `make signoff` at commit d72918f and the tree-stage register skew. Closed since release 1.1: the TT clock slew, the data slew miss of run full_07_clean_pass, the `rebuilt` models, the frame-start matrix mix and the C21 reset value.
 
 ## Building
 
@@ -99,7 +121,7 @@ The repository builds from its own checkout with the installed tools: OpenROAD-f
 | `make signoff` | Every stage, the ECO and the views, then `signoff run signoff/earwig_vpf.toml` and the project's own checks (reset, scan shift, physical figures at the tree stage and on the final database, and the checks' self-test); `SIGNOFF_ARGS` passes options to the sign-off run |
 | `make model` | The two Murphi models (outside CI) |
 
-The flow's results repeat exactly only at a fixed thread count. `NUM_CORES` defaults to 14, the count of the current sign-off run; the release run used `NUM_CORES=11`. A whole `make signoff` took about 3 h 15 min on 11 threads for run full_08_clean_pass and needs about 36 GB of memory in detailed routing. On the machine of run full_10_hold_round the base database alone took 3 h 24 min. The ECO routes the block again once, and its hold round a second time only when an endpoint holds by less than `ECO_ROUTED_HOLD_TRIGGER`. `build/` may be a link to a folder elsewhere. Every result in runs/ was made from committed files.
+The flow's results repeat exactly only at a fixed thread count. `NUM_CORES` defaults to 14, the count of run full_11_signoff; the release run used `NUM_CORES=11`. A whole `make signoff` took about 3 h 15 min on 11 threads for run full_08_clean_pass and needs about 36 GB of memory in detailed routing. On the machine of run full_10_hold_round the base database alone took 3 h 24 min; on that of run full_11_signoff, 1 h 31 min, with the ECO's two sessions about 1 h 30 min, the views 14 min and the sign-off run 16 min. The ECO routes the block again once, and its hold round a second time only when an endpoint holds by less than `ECO_ROUTED_HOLD_TRIGGER`. `build/` may be a link to a folder elsewhere. Every result in runs/ was made from committed files.
 
 ## Documents
 
