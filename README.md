@@ -75,7 +75,7 @@ Figures of run full_08_clean_pass on the released database (the ECO's final data
 | Power | | 101.1 mW in the workload, 82.0 mW of it in the register files (estimate, see doc/integration.rst) | sign-off `power` |
 | Router violations, DRC, LVS | none | 0 router violations; DRC passes (52,750 markers in rules that stock blocks break, not judged); LVS passes | sign-off `routing`, `drc`, `lvs` |
 | Signal routing | M1 to M7, M8 and M9 for power | routing layers M2 to M7, grid to M9 | flow/config.mk |
-| CI time | about 20 minutes | 15 min 40 s (3 of 3 jobs pass; function checks 662 s, flow 934 s) in a fresh clone of commit 4b3cead with an empty HOME, against 6 min 23 s on the release commit 21a6bf8; every flow stage of run full_10_hold_round was 1.5 to 2.2 times slower than on run full_08_clean_pass, so the machine accounts for at least part of it | scripts/ci.sh |
+| CI time | about 20 minutes | 7 min 9 s (3 of 3 jobs pass; function checks 380 s, flow 426 s) in a fresh clone of commit 7d74ddf with an empty HOME, on the machine of run full_11_signoff; 15 min 40 s for commit 4b3cead on that of run full_10_hold_round, whose flow stages were 1.5 to 2.2 times slower | scripts/ci.sh |
 
 The block holds 2,825 hold buffers (2,399 from the tree stage and 426 from the ECO), 2.7% of its cells, against 19,432 on run full_02_second_pass, whose stock clock tree had 77.5 ps of register skew.
 
